@@ -1,0 +1,206 @@
+.. ======================================================================
+.. interface.rst    GEMV slice ports and registers
+.. ======================================================================
+
+=========================
+GEMV Slice Interface
+=========================
+
+1 Ports
+=======
+
+Every port name starts with the prefix of its interface. The streams follow
+AXI4-Stream and the control port AXI4-Lite: a transfer takes place at a
+rising clock edge at which valid and ready are both high, and a valid beat
+is held unchanged until it is taken.
+
+1.1 Activation stream in (west, core_clk)
+-----------------------------------------
+
+The table below lists the activation stream ports.
+
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+s_act_tdata         in     128    eight FP16 vector elements, element 8j+e in
+                                  bits 16e+15 to 16e of beat j
+s_act_tvalid        in     1      beat valid
+s_act_tlast         in     1      last beat of a vector
+s_act_tready        out    1      beat accepted; registered
+==================  =====  =====  ==============================================
+
+1.2 Index and table stream in (north, core_clk)
+-----------------------------------------------
+
+The table below lists the index and table stream ports.
+
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+s_idx_tdata         in     256    four index words, or one level table
+s_idx_tuser         in     9      bit 8: table beat; bits 7 to 0: its address
+                                  (ignored on index beats)
+s_idx_tvalid        in     1      beat valid
+s_idx_tlast         in     1      last index beat of a matrix; ignored on
+                                  table beats
+s_idx_tready        out    1      beat accepted; registered
+==================  =====  =====  ==============================================
+
+1.3 Result stream out (east, core_clk)
+--------------------------------------
+
+The table below lists the result stream ports.
+
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+m_res_tdata         out    128    eight FP16 row results, lane 8q+e in bits
+                                  16e+15 to 16e of beat q of a group
+m_res_tvalid        out    1      beat valid; registered
+m_res_tlast         out    1      last beat of a matrix; registered
+m_res_tready        in     1      beat taken; not registered
+==================  =====  =====  ==============================================
+
+1.4 Control (south, ctl_clk)
+----------------------------
+
+The table below lists the AXI4-Lite ports. Protection signals are not
+implemented. Responses are always OKAY.
+
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+s_axil_awaddr       in     12     write address
+s_axil_awvalid      in     1
+s_axil_awready      out    1
+s_axil_wdata        in     32
+s_axil_wstrb        in     4      byte enables
+s_axil_wvalid       in     1
+s_axil_wready       out    1
+s_axil_bresp        out    2      always 0 (OKAY)
+s_axil_bvalid       out    1
+s_axil_bready       in     1
+s_axil_araddr       in     12     read address
+s_axil_arvalid      in     1
+s_axil_arready      out    1
+s_axil_rdata        out    32
+s_axil_rresp        out    2      always 0 (OKAY)
+s_axil_rvalid       out    1
+s_axil_rready       in     1
+==================  =====  =====  ==============================================
+
+1.5 Clocks, resets and scan (south)
+-----------------------------------
+
+The table below lists the remaining ports.
+
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+core_clk            in     1      1.41 GHz
+ctl_clk             in     1      705 MHz, divided from core_clk
+core_rst_n          in     1      core domain reset, active low, asynchronous
+ctl_rst_n           in     1      ctl domain reset, active low, asynchronous
+scan_en             in     1      scan shift enable, 0 in functional mode
+scan_in             in     16     chain inputs; chain 15 is on ctl_clk
+scan_out            out    16     chain outputs; tied low until the chains are
+                                  stitched in layout
+==================  =====  =====  ==============================================
+
+2 Registers
+===========
+
+2.1 Map
+-------
+
+The registers sit at the word addresses below. Address bits 1 and 0 are
+ignored. Other addresses read 0 and ignore writes. Writes honour
+``s_axil_wstrb`` byte by byte.
+
+=======  ========  ======  =====================================================
+Offset   Name      Access  Contents
+=======  ========  ======  =====================================================
+0x000    ID        RO      bits 31 to 16: 0x4756; bits 7 to 0: LANES
+0x004    CTRL      RW      bit 0 START (write 1; reads 0); bit 1 KEEP_VECTOR
+0x008    STATUS    RO/W1C  see 2.2
+0x00C    ROWS      RW      bits 15 to 0: row count, 1 to 65,535
+0x010    COLS      RW      bits 13 to 0: column count, 64 to 8,192 in steps
+                           of 64
+0x014    ROW_BASE  RW      bits 7 to 0: table address of the matrix's row 0
+=======  ========  ======  =====================================================
+
+All RW fields reset to 0, and their other bits read 0. A write of CTRL with
+START and KEEP_VECTOR both set starts a matrix that keeps its vector.
+
+2.2 STATUS
+----------
+
+The table below lists the STATUS bits. Bits not listed read 0.
+
+=====  =============  ======  ==================================================
+Bit    Name           Access  Meaning
+=====  =============  ======  ==================================================
+0      BUSY           RO      a matrix has been started and its last result
+                              beat has not yet been taken
+1      VEC_READY      RO      a complete vector is in the buffer
+2      CORE_RESET     RO      the core domain is in reset
+8      ERR_START      W1C     START while BUSY
+9      ERR_SHAPE      W1C     START with a shape out of range
+10     ERR_VEC_LEN    W1C     activation tlast at the wrong count
+11     ERR_IDX_LAST   W1C     index tlast misplaced
+=====  =============  ======  ==================================================
+
+3 Transaction rules
+===================
+
+3.1 AXI4-Lite
+-------------
+
+The slave takes a write when both its address and its data are valid, and
+raises ``awready`` and ``wready`` together for that one cycle. The response
+follows in the next cycle and is held until ``bready``. No new write is
+taken while a response is waiting. Reads are taken one at a time in the
+same way, with the data in the cycle after the address. Reads and writes
+are independent, and a read taken in the same cycle as a write to the same
+register returns the value before the write.
+
+3.2 Requests that meet
+----------------------
+
+The table below gives the outcome wherever two requests meet on one
+address or resource.
+
+=============================================  =================================
+Case                                           Outcome
+=============================================  =================================
+Table beat and a pending reload of its         The beat waits at the head of the
+address (or of any address)                    stream until the reload has read
+                                               its last table.
+Table beat ahead of its group's first index    Written at once. The group's
+beat                                           reload reads it.
+Table beat after its group's first index       Waits for that group's reload,
+beat, same address                             then is written. It takes effect
+                                               from the next group that uses the
+                                               address.
+Index beat before START, or beyond the last    Waits at the port until the next
+index beat of the running matrix               START is captured.
+Index beat for a half still being read         Waits until the group that reads
+                                               the half has issued its last read.
+Two index beats for the same write channel     The second waits one cycle.
+in a row
+Vector beat while a started matrix holds a     Waits at the port until BUSY
+complete vector                                clears.
+Vector beat while idle, with a complete        Starts a new vector and clears
+vector kept                                    VEC_READY.
+START while BUSY                               Ignored; ERR_START set.
+START while the core domain is in reset        Ignored.
+Write and read of one register in one cycle    The read returns the old value.
+Error bit set and cleared in one cycle         The bit stays set.
+Writes to ROWS, COLS, ROW_BASE or              Affect the next START only.
+KEEP_VECTOR while BUSY
+Core reset during a transfer on any stream     Beats inside the slice are lost;
+                                               see the specification, section
+                                               7.2.
+ctl reset during an AXI4-Lite transaction      The transaction is lost; the core
+                                               domain is unaffected.
+=============================================  =================================

@@ -1,0 +1,552 @@
+.. ======================================================================
+.. spec.rst    GEMV slice specification
+.. ======================================================================
+
+=================================
+GEMV Slice Specification
+=================================
+
+1 Overview
+==========
+
+The GEMV slice multiplies a matrix of 4-bit level indices by a vector of
+FP16 activations. Every matrix row has its own table of 16 FP16 levels, and
+each index selects one level of its row's table. The slice keeps the vector
+in an activation buffer, streams index rows through ping-pong index banks,
+and computes ``LANES`` rows at once. A lane owns one row at a time and takes
+four columns per cycle, so eight lanes perform 32 FP16 multiply-accumulates
+per cycle. A group of eight rows of an 8,192-column matrix takes 2,048
+cycles, and groups follow one another without a bubble.
+
+The slice is one hardened level, ``gemv_slice``, built flat in ASAP7 at
+1.41 GHz. Its ports and registers are defined in the GEMV Slice Interface
+document. This document gives the function, the numerics, the timing
+budgets and the physical plan.
+
+1.1 Parameter
+-------------
+
+The table below lists the one design parameter.
+
+=========  =========  =======  ==============================================
+Name       Range      Value    Effect
+=========  =========  =======  ==============================================
+LANES      4 to 9     8        rows computed at once; four index macros each
+=========  =========  =======  ==============================================
+
+The macro count is ``4 x LANES + 12``, which is 44 at eight lanes. The RTL
+and the testbench work at every value of the range. The hardened slice uses
+eight lanes (section 9.1 records the cell count behind that choice).
+
+1.2 Main figures
+----------------
+
+The table below lists the main figures at eight lanes.
+
+=======================================  ================================
+Figure                                   Value
+=======================================  ================================
+core_clk                                 709 ps (1.41 GHz)
+ctl_clk                                  1,418 ps (705 MHz)
+Multiply-accumulates per cycle           4 x LANES (32)
+Cycles per group, 8,192 columns          2,048
+Latency, last index read to result beat  15 core_clk cycles (limit 16)
+Matrix columns                           64 to 8,192, a multiple of 64
+Matrix rows                              1 to 65,535
+Level tables held                        256
+Macros                                   44 fakeram_256x64
+=======================================  ================================
+
+2 Units
+=======
+
+The slice contains the units below, one module each.
+
+==================  =====================================================  ======
+Unit                Function                                               Macros
+==================  =====================================================  ======
+``act_buffer``      west port registers, vector writes, one 64-bit read    8
+                    per cycle, two-stage broadcast to every lane
+``idx_unpacker``    north port registers, beat routing to the even and     0
+                    odd lane write channels and to the table store
+``table_store``     256 level tables, one 256-bit read per reload, reload  4
+                    pipeline into the lanes
+``lane``            index bank, active and shadow level tables, lookup,    4 each
+                    four FP16 multipliers, fused four-input sum, two FP32
+                    partial sums, merge and FP16 rounding
+``result_packer``   one FP16 result per lane into beats, result buffer,    0
+                    east port registers
+``sequencer``       group and column counters, bank and table swaps,       0
+                    reload schedule, group start rule
+``axil_regs``       AXI4-Lite slave and registers (ctl_clk)                0
+``sram_256x64``     wrapper of the fakeram_256x64 macro                    1
+``clock_gate``      wrapper of the ASAP7 integrated clock gate             0
+``reset_sync``      three-stage reset synchronizer                         0
+==================  =====================================================  ======
+
+The arithmetic of the lane sits in modules of its own (``fp16_mul``,
+``fp_sum4``, ``fp32_add``, ``fp_merge``), one module per file.
+
+3 Data organization
+===================
+
+3.1 Matrix and stream order
+---------------------------
+
+A matrix has ``ROWS`` rows and ``COLS`` columns. Rows are processed in
+groups of ``LANES`` rows. Group g holds rows ``g x LANES`` to
+``g x LANES + R - 1``, where R is ``LANES`` except in the last group of a
+matrix whose row count is not a multiple of ``LANES``. Row
+``g x LANES + i`` is computed by lane i. Lanes i >= R take no part in the
+group, receive no clock for it, and their result slots are zero.
+
+3.2 Index bank
+--------------
+
+Each lane has two halves of two macros. A half holds one full row of 4-bit
+indices (8,192 indices). Index word k of a row (the indices of columns
+``16k`` to ``16k + 15``, k from 0 to ``COLS/16 - 1``) lies in macro
+``k mod 2`` of the half at address ``k div 2``. Column ``16k + j`` is bits
+``4j + 3`` to ``4j`` of word k. Three-bit layers arrive padded to four bits
+and need no special treatment.
+
+Group g uses half ``g mod 2`` of each of its lanes. The active half is read
+one word every four cycles, alternating macros. The shadow half is written
+from the north stream.
+
+A north index beat carries four consecutive words of one lane's row, word
+``4b + q`` in bits ``64q + 63`` to ``64q``. The index beats of group g are
+interleaved over its R lanes: beat n of the group goes to lane ``n mod R``
+as that lane's beat ``b = n div R``. A group has ``R x COLS/64`` index
+beats. A beat is written as two word pairs on two consecutive cycles:
+words ``4b`` and ``4b + 1`` to address ``2b`` of macros 0 and 1, then words
+``4b + 2`` and ``4b + 3`` to address ``2b + 1``.
+
+The unpacker has two write channels, one for even lanes and one for odd
+lanes. Each channel takes a beat in two cycles, so the north port sustains
+one beat per cycle while consecutive beats alternate channels. Where two
+consecutive beats need the same channel (odd R), ``s_idx_tready`` is held
+low for one cycle.
+
+3.3 Level tables
+----------------
+
+A level table is 16 FP16 levels, level j in bits ``16j + 15`` to ``16j`` of
+a 256-bit table word. The table store holds 256 table words in four macros,
+macro m holding levels ``4m`` to ``4m + 3`` at the table's address.
+
+A table beat (``s_idx_tuser[8]`` set) writes its 256 bits at address
+``s_idx_tuser[7:0]`` in one cycle. For group g, lane i reloads its shadow
+file from address ``(ROW_BASE + g x LANES + i) mod 256``, one lane per cycle.
+
+The ordering rules of tables and reloads are the stream order below.
+
+- Table beats are written in stream order, whenever they reach the head of
+  the north stream, with or without a matrix running.
+- The reload of group g becomes pending when the first index beat of group
+  g is accepted. It starts once every table beat accepted before that index
+  beat has been written to the macros, and once the lanes' shadow files are
+  free (group g-1 has loaded its active files).
+- A table beat that reaches the head of the stream while a reload is pending
+  waits until that reload has read its last table.
+
+A table therefore takes effect for every group whose first index beat
+follows it in the stream, and for no group whose first index beat precedes
+it. No reload waits for a stream beat, so the rules cannot deadlock.
+
+The active file of a lane is loaded from its shadow file at the edge at
+which the new group's first index word enters the index word register. A
+group-start flag travels with the read to mark that edge. The next reload
+starts only after it.
+
+3.4 Activation buffer
+---------------------
+
+The vector is ``COLS`` FP16 values. Vector word w (columns ``4w`` to
+``4w + 3``, column ``4w + e`` in bits ``16e + 15`` to ``16e``) lies in
+buffer macro ``w mod 8`` at address ``w div 8``. A 128-bit west beat j holds
+columns ``8j`` to ``8j + 7`` (column ``8j + e`` in bits ``16e + 15`` to
+``16e``), that is words ``2j`` and ``2j + 1``, which go to two different
+macros in the same cycle. A vector of 8,192 elements loads in 1,024 beats.
+
+The vector rules are the following.
+
+- Beats are counted from 0. The beat that carries ``s_act_tlast`` ends a
+  vector. If its count is ``COLS/8 - 1``, with ``COLS`` as the register
+  holds it at that moment, the vector is complete and ``VEC_READY`` is set.
+  At any other count the error bit ``ERR_VEC_LEN`` is set and ``VEC_READY``
+  stays clear. The count restarts at 0 after every ``tlast`` beat.
+- The first beat of a vector clears ``VEC_READY``.
+- While ``BUSY`` and ``VEC_READY`` are both set, the west port accepts no
+  beat. A started matrix thus never sees its vector change, and a vector
+  sent early for the next matrix waits at the port.
+- At the end of a matrix started with ``KEEP_VECTOR`` clear, ``VEC_READY``
+  is cleared: the vector was used up. A matrix started with ``KEEP_VECTOR``
+  set leaves it set, so the same vector serves the next matrix (query, key
+  and value projections, for example).
+
+During a matrix one macro is read each cycle and the word is broadcast to
+every lane through two pipeline stages of equal depth.
+
+4 Operation
+===========
+
+4.1 Starting a matrix
+---------------------
+
+Writing ``CTRL.START`` while the slice is idle captures ``ROWS``, ``COLS``,
+``ROW_BASE`` and ``CTRL.KEEP_VECTOR`` and sets ``BUSY``. Later writes to
+these registers affect only the next matrix. A START while ``BUSY`` sets
+``ERR_START`` and is otherwise ignored. A START with ``ROWS`` = 0, or with
+``COLS`` not a multiple of 64 in the range 64 to 8,192, sets ``ERR_SHAPE``
+and is ignored.
+
+The north port accepts index beats only for a started matrix. After the
+last index beat of a matrix, index beats wait at the port until the next
+START has been captured. Index beats of a matrix are therefore never taken
+with another matrix's shape or row base. Table beats are accepted at any
+time, subject to section 3.3.
+
+``BUSY`` clears when the last result beat of the matrix has been accepted
+at the east port.
+
+4.2 Group start rule
+--------------------
+
+Group g starts, with its first index read, when all of the following hold.
+
+- ``VEC_READY`` is set.
+- All index beats of group g have been written.
+- The reload of group g has finished.
+- The previous group, if any, has issued its last index read.
+- Fewer than two groups that have started have results still waiting to
+  leave the east port.
+
+The lanes never stall inside a group, so every stall falls on a group
+boundary. With tables and indices arriving ahead of need and the east port
+ready, group g+1 issues its first index read four cycles after group g's
+last one, and an 8-row group of 8,192 columns repeats every 2,048 cycles.
+
+Group g accepts its index beats into half ``g mod 2`` only once group g-2
+has issued its last read from that half.
+
+4.3 Results
+-----------
+
+A group gives ``ceil(LANES/8)`` result beats. Beat q holds the results of
+lanes ``8q`` to ``8q + 7``, lane ``8q + e`` in bits ``16e + 15`` to
+``16e``. Slots of lanes that take no part in the group, or beyond
+``LANES``, are zero. ``m_res_tlast`` marks the last beat of a matrix. The
+result buffer holds ``2 x ceil(LANES/8)`` beats, which the start rule never
+overfills.
+
+4.4 Errors
+----------
+
+The error bits are sticky and cleared by writing 1 to them. A set and a
+clear in the same cycle leave the bit set. The table below lists them.
+
+==============  =========================================================
+Bit             Set when
+==============  =========================================================
+ERR_START       START is written while ``BUSY`` is set
+ERR_SHAPE       START is written with a shape outside the ranges of 4.1
+ERR_VEC_LEN     an activation ``tlast`` arrives at the wrong beat count
+ERR_IDX_LAST    an index beat has ``s_idx_tlast`` set and is not the last
+                index beat of the matrix, or the last one has it clear
+==============  =========================================================
+
+An error changes nothing else: the beat in question is processed as usual.
+
+5 Numerics
+==========
+
+The result of a row is defined bit for bit by the steps below. The Python
+reference model follows them exactly.
+
+5.1 FP16 operands
+-----------------
+
+An FP16 value has a sign s, a 5-bit exponent field e and a 10-bit fraction
+f. NaN is e = 31 with f nonzero, infinity e = 31 with f = 0. Otherwise the
+integer significand is ``1024 + f`` for e > 0 and ``f`` for e = 0
+(subnormals are kept), and the exponent is ``max(e, 1) - 15``. The value is
+``significand x 2^(exponent - 10)``.
+
+5.2 Products
+------------
+
+For finite operands a and b the product is exact: sign ``sa xor sb``,
+integer significand ``M = sig(a) x sig(b)`` (below ``2^22``) and exponent
+``E = exp(a) + exp(b)``, with value ``M x 2^(E - 20)``. A product is NaN if
+an operand is NaN or if infinity meets zero, and infinite with sign
+``sa xor sb`` if an operand is infinite and the other is not zero or NaN.
+
+5.3 Fused four-input sum
+------------------------
+
+The four products of a cycle are summed as follows.
+
+1. If a product is NaN, or products of both infinite signs are present, the
+   sum is NaN. Otherwise, if a product is infinite, the sum is that
+   infinity.
+2. Products with M = 0 are left out. If none is left, the sum is +0.
+3. ``Emax`` is the largest E of the products left. Each is aligned to it
+   with a 32-bit window: ``A = floor(M x 2^10 / 2^(Emax - E))``, which is 0
+   for a shift of 32 or more. The bits shifted out are discarded.
+4. ``S`` is the signed sum of the aligned magnitudes, each with its
+   product's sign. If S is 0, the sum is +0.
+5. The sum is ``S x 2^(Emax - 30)`` rounded once to FP32, to nearest even.
+
+The window keeps 10 bits below the largest product's lowest bit. Under
+cancellation the result can differ from a rounding of the exact sum: with
+the products ``+2^30``, ``-2^30``, ``2^-10`` and 0 the third product lies
+40 bits below the first and the sum is +0. The magnitude of S is below
+``2^34`` and ``Emax - 30`` lies between -58 and 0, so the sum is always a
+normal FP32 number or zero.
+
+5.4 Accumulation
+----------------
+
+Each lane keeps two FP32 partial sums, both +0 at the start of a row. The
+sum of column group c (columns ``4c`` to ``4c + 3``) is added to partial sum
+``c mod 2``. An addition is an IEEE 754 binary32 addition rounded to nearest
+even, with these rules: NaN if either input is NaN or infinities of both
+signs meet, infinity if either input is infinite, and +0 for an exact zero.
+Overflow and subnormal results cannot occur (the largest possible row sum is
+about ``3.5 x 10^13``, and every nonzero value is a multiple of ``2^-81``),
+and the hardware does not handle them.
+
+5.5 Merge and rounding
+----------------------
+
+At the end of a row the two partial sums are added exactly and the result is
+rounded once to FP16, to nearest even, with these rules.
+
+==========================================  ==============================
+Exact sum of the partial sums               FP16 result
+==========================================  ==============================
+NaN, or infinities of both signs            0x7E00
++infinity or -infinity                      0x7C00 or 0xFC00
+exactly zero                                0x0000
+finite, magnitude rounds above 65,504       0x7BFF or 0xFBFF (saturated)
+finite, below the normal range              subnormal, rounded to nearest
+                                            even, signed zero if it
+                                            rounds to zero
+otherwise                                   rounded to nearest even
+==========================================  ==============================
+
+6 Pipeline and latency
+======================
+
+6.1 Lane pipeline
+-----------------
+
+Edges are counted in core_clk cycles from the edge at which an index read
+is issued to the macro (the macro samples its address). The table below
+gives the budget for the last read of a group.
+
+=============================================  ======  =======================
+Step                                           Stages  Edge of the step's
+                                                       register
+=============================================  ======  =======================
+Index read issued to the macro                         0
+Macro read to index word register              1       1
+Four lookups, one column group each, to the    4       2 to 5
+operand registers
+FP16 multiply                                  2       7
+Fused four-input sum                           3       10
+Accumulate into a partial sum                  2       12
+Merge partial sums and round to FP16           2       14
+East port register, ``m_res_tvalid`` high      1       15
+=============================================  ======  =======================
+
+The budget is 15 cycles against the limit of 16. The lookup at edge
+``2 + c`` uses column group c of the word, so the four lookups of the last
+word load the operand registers at edges 2 to 5 and the last product's
+accumulate finishes at edge 12. The result packer loads the east port
+register straight from the lanes when its buffer is empty and the port
+register is free or being emptied.
+
+The activation word of each column group reaches the lane's operand
+register at the same edge as its levels. Each partial sum is updated every
+second cycle by a two-stage adder, so a partial sum's new value is ready
+exactly when its next column group arrives.
+
+6.2 Active table swap
+---------------------
+
+With the last read of group g issued at edge 0, the first read of group g+1
+is issued at edge 4 and its word enters the index word register at edge 5.
+The active files load from the shadow files at that edge, while the last
+lookup of group g, also at edge 5, still reads the old active file. The
+first lookup of group g+1 at edge 6 reads the new one. The reload of group
+g+2 starts after edge 5.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The table below lists the clocks.
+
+========  ==========  ======  ================================================
+Clock     Period      Source  Clocks
+========  ==========  ======  ================================================
+core_clk  709 ps      port    datapath, memories, sequencer, stream ports
+ctl_clk   1,418 ps    port    AXI4-Lite slave and registers
+========  ==========  ======  ================================================
+
+ctl_clk is divided from core_clk outside the slice, and its rising edges
+coincide with every second rising edge of core_clk at the pins. The clocks
+are related. Paths between them are timed as synchronous single-cycle paths
+of 709 ps, with no clock group or false path. The ctl_clk tree is balanced
+to the mean insertion delay of core_clk within 20 ps.
+
+Control crosses from ctl_clk to core_clk as pulses one ctl_clk cycle long
+(START and the error clears), which core_clk sees for two of its cycles and
+detects by their rising edge. Status crosses from core_clk to ctl_clk as
+levels and sticky bits, which ctl_clk reads directly.
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset input (``core_rst_n``,
+``ctl_rst_n``). Each passes through a three-stage synchronizer
+(``reset_sync``) on assertion and on release. The ready and valid outputs
+of the domain's ports are cleared from the second stage, and every other
+register of the domain is reset synchronously from the third stage, or has
+no reset. The ports therefore close one cycle before the logic behind them
+enters reset and open one cycle after it leaves reset, and the first stage,
+which may be metastable, drives nothing but the second.
+
+The table below gives each reset's minimum length and effect.
+
+===========  =============  ==================================================
+Reset        Minimum low    Effect
+===========  =============  ==================================================
+core_rst_n   4 core_clk     Clears the core domain: the matrix in progress,
+             cycles         the stream port buffers, the result buffer,
+                            ``BUSY``, ``VEC_READY`` and the error bits.
+                            Beats inside the slice are lost. Macro contents
+                            are undefined afterwards, so the vector and the
+                            tables must be sent again. ctl_clk registers keep
+                            their values, and ``STATUS.CORE_RESET`` reads 1
+                            while the core domain is in reset.
+ctl_rst_n    4 ctl_clk      Clears the AXI4-Lite slave and the registers of
+             cycles         ctl_clk (``ROWS``, ``COLS``, ``ROW_BASE``,
+                            ``KEEP_VECTOR``). A transaction in progress is
+                            lost. The core domain is unaffected: a running
+                            matrix completes with its captured shape, and
+                            status and error bits keep their values.
+===========  =============  ==================================================
+
+A START whose pulse overlaps a core reset, in any cycle, has no effect. A
+ctl reset cannot create a START or an error clear. In the first cycle
+after a reset ends, its ports accept transfers as usual.
+
+7.3 Modes
+---------
+
+In mode ``func`` ``scan_en`` is 0 and both clocks run at speed. In mode
+``shift`` ``scan_en`` is 1 and both clock ports run at 10 ns. Every flop
+except the reset synchronizers is a scan flop. There are 16 chains, 15 on
+core_clk and one on ctl_clk, stitched by placement, and no chain mixes
+clocks. Clock gates take ``scan_en`` on their test enable. ASAP7's scan flop
+has an inverted output, so the chains invert.
+
+8 Timing budgets
+================
+
+8.1 Ports
+---------
+
+The table below gives the port budgets, counted from the mean clock arrival
+at the registers. Every input also has a minimum delay of 40 ps.
+
+==========================  ======  ========  ==========  ===================
+Interface                   Edge    Clock     In / out    Registered at the
+                                              (ps)        pins
+==========================  ======  ========  ==========  ===================
+Activation stream           West    core_clk  460 / 460   inputs and tready
+Index and table stream      North   core_clk  320 / 320   inputs and tready
+Result stream               East    core_clk  285 / 285   outputs; tready is
+                                                          not registered
+AXI4-Lite                   South   ctl_clk   709 / 709   outputs
+Scan                        South   both      shift mode
+==========================  ======  ========  ==========  ===================
+
+A west input has 249 ps of the cycle left after its 460 ps budget, less
+21 ps of uncertainty, so its first register sits at the pin. A registered
+``m_res_tready`` would lose or repeat a beat, so it drives the load enable
+of the east port registers directly, with about 400 ps left.
+
+8.2 Margins
+-----------
+
+Setup uncertainty is 21 ps. Hold uncertainty is 5 ps for revision A0 and
+10 ps for B0. Timing uses 5% on-chip variation on cells and nets, and 10%
+on the SRAMs, whose Liberty is typical only. Revision A0 is repaired to
+B0's margins (90 ps data transition at the slow corner, hold with 10 ps of
+uncertainty) and signed off to its own, so that the B0 ECO stays within 3%
+of the instances.
+
+9 Physical plan
+===============
+
+9.1 Size and outline
+--------------------
+
+The outline is a rectangle of width to height 3:2, north and south being
+the long edges, sized so that standard cells and macros fill 63% of the
+core at the floorplan. The plan's estimate, 16,000 um2 of cells and
+30,900 um2 of macros (44 x 16.72 x 42.0 um), gives a core of about
+334 x 223 um. The outline is recomputed from the first synthesis and frozen
+with the RTL. The runs record gives the synthesized figures.
+
+9.2 Floorplan
+-------------
+
+The macros stand in eleven columns of four, in orientation R0 or MY so that
+their pins face a logic channel. Two macro rows lie above and two below a
+horizontal spine at mid-height, which carries the broadcast, the reload
+bus, the index write channels and the lane results. The regions from west
+to east are listed below.
+
+=======================  ==============================================
+Region                   Contents
+=======================  ==============================================
+West port strip          activation port registers at the pins
+Activation buffer        two macro columns facing a channel with the
+                         write and read logic
+Lane pairs 0-1 and 2-3   per pair, two index macro columns facing a
+                         shared channel with both lanes' logic
+Center column            table store column and channel, north port
+                         and unpacker at the top, sequencer and
+                         AXI4-Lite slave at the bottom by the south pins
+Lane pairs 4-5 and 6-7   as the other pairs
+East strip               result packer and port registers
+=======================  ==============================================
+
+In each lane column the top two macros form half 0 and the bottom two half
+1. The north pins sit over the center column, the west and east pins near
+the spine, and the south pins around the center.
+
+9.3 Clock tree, power and threshold voltages
+--------------------------------------------
+
+The core_clk root is at the south center, with a trunk north through the
+center channel to the spine and branches along it. Each lane, each index
+half, the table store and the activation buffer have a clock gate. SRAM
+clock pins hang on their bank gates through a buffer, and reach the macros
+at least 40 ps ahead of the registers that drive the SRAM inputs at the fast
+corner, so that the SRAMs' 50 ps hold is met by skew. Clock-pin slew stays
+under 60 ps at every corner, the slow one included.
+
+M1 and M2 carry the rails, M5 and M6 the straps and M7 the supply pins.
+Signals route on M1 to M7. The static drop stays within 3% per rail, of
+which the block keeps its own share as the integration notes derive it.
+
+Synthesis maps to LVT and RVT. SLVT is used by repair on critical paths only
+and stays at or under 28% of cells. Hold buffers stay under 7% of cell area.
