@@ -314,7 +314,7 @@ sum of column group c (columns ``4c`` to ``4c + 3``) is added to partial sum
 even, with these rules: NaN if either input is NaN or infinities of both
 signs meet, infinity if either input is infinite, and +0 for an exact zero.
 Overflow and subnormal results cannot occur (the largest possible row sum is
-about ``3.5 x 10^13``, and every nonzero value is a multiple of ``2^-81``),
+about ``3.5 x 10^13``, and every value is a multiple of ``2^-58``),
 and the hardware does not handle them.
 
 5.5 Merge and rounding
