@@ -1,0 +1,44 @@
+# ======================================================================
+# tools.mk    commands by which the flow runs each tool
+# ======================================================================
+
+# synthesis: gatesyn, from tools/synth.tcl
+# $(call run_synth,OUT_DIR)
+define run_synth
+	PLATFORM_DIR=$(PLATFORM_DIR) gatesyn --run-record $(1)/run.json tools/synth.tcl \
+	    $(abspath $(1)) $(THREADS) $(TOP) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# layout: laypnr, which runs the OpenROAD scripts of flow/
+# $(call run_layout,SCRIPT,LOG)
+define run_layout
+	laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	    || { tail -20 $(2); exit 1; }
+endef
+
+# ----------------------------------------------------------------------
+# Equivalence of the synthesized netlist and the RTL
+# ----------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below
+LEC_DIR = $(realpath $(BUILD))/lec
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+lec: $(BUILD)/lec/result.txt
+
+$(BUILD)/lec/result.txt: $(BUILD)/synth/$(TOP).v tools/eqcheck.yaml scripts/remove_ports.py
+	rm -rf $(BUILD)/lec && mkdir -p $(BUILD)/lec/inputs
+	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(LEC_DIR)/inputs/ref.v $(RTL_FILES) > $(BUILD)/lec/ref.log 2>&1
+	python3 scripts/remove_ports.py $(BUILD)/synth/$(TOP).v $(LEC_DIR)/inputs/net.v scan_out
+	cp -r $(BUILD)/synth/stages $(LEC_DIR)/inputs/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|g' tools/eqcheck.yaml > $(LEC_DIR)/job.yaml
+	cd $(LEC_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	grep -m1 "Verdict:" $(LEC_DIR)/eqcheck.log | tee $@
+
+.PHONY: lec
