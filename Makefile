@@ -25,6 +25,7 @@ SYNTH_LIBS := $(foreach vt,L R,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.
               $(LIB_DIR)/fakeram_256x64.lib
 
 include tools/tools.mk
+include scripts/checks.mk
 
 export FLOW_DIR := flow
 export SDC_FUNC
