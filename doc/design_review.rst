@@ -1,0 +1,96 @@
+.. ======================================================================
+.. design_review.rst    findings of the plan reviews
+.. ======================================================================
+
+=========================
+GEMV Slice Design Review
+=========================
+
+1 Scope
+=======
+
+The plan was reviewed twice against the requirements, each time by readers
+who had no part in it. They worked concrete cases through the plan and
+reported the faults that they could show. The plan and the specification
+were fixed as listed below. A test named here is a run of the top-level
+testbench (``+test=NAME``), and a run is a layout or sign-off run recorded
+under runs/.
+
+2 First review
+==============
+
+The table below lists the findings of the first review.
+
+====  ========  ===============================  ================================  =========================
+Item  Severity  Failing case                     Fix                               Covered by
+====  ========  ===============================  ================================  =========================
+R1    high      The active level file loaded at  The active file loads when the    test ``tables``
+                the half swap serves columns     new group's first word enters     (swap_tables case)
+                8,188 to 8,191 with the next     the index word register, marked
+                row's table.                     by a group-start flag.
+R2    high      A registered ``m_res_tready``    ``m_res_tready`` drives the east  test ``east_ready``
+                loses or repeats a beat.         port registers' load enable
+                                                 directly.
+R3    high      A matrix starts before its       The first group waits for         test ``vector``
+                vector is complete.              ``VEC_READY``; a ``tlast`` at
+                                                 a wrong count sets an error.
+R4    high      A reload reads a table before    Stream order: a reload starts     test ``tables``
+                its write lands, or after a      after every earlier table write,  (reload_old, reload_new,
+                later table overwrote it.        and later table beats wait for    wrap_300)
+                                                 a pending reload.
+R5    high      A port accepts a beat as its     Resets pass a synchronizer on     tests ``reset_core``,
+                logic enters reset.              both edges; ports close one       ``reset_ctl``,
+                                                 cycle before the logic resets.    ``reset_both``
+R6    high      A last group of fewer than       A group of R rows interleaves     test ``shapes``
+                LANES rows never starts.         over R lanes; unused lanes are    (partial_9, partial_15)
+                                                 gated, their slots zero.
+R7    medium    Odd lane counts overload a       ``s_idx_tready`` drops for a      parameter test at
+                write channel and the result     cycle on a busy channel; the      LANES 4, 5 and 9
+                buffer.                          buffer holds 2 x ceil(LANES/8)
+                                                 beats.
+R8    high      B0 cannot fix every net between  A0 repairs to 90 ps transition    every closure run reports
+                90 and 120 ps and every hold     and 10 ps hold uncertainty.       nets over 90 ps and hold
+                path at 5 ps within 3% of the                                      at 10 ps
+                instances.
+R9    medium    Crossings between ctl_clk and    Crossings are repaired like any   hold of the crossings at
+                core_clk miss hold at the fast   other path and counted in the     the fast corner, func
+                corner.                          hold-buffer share.                mode
+R10   medium    A block share of 2% of IR drop   The block keeps its own share     sign-off drop figure
+                leaves too little for the top    (section 3, item S5).             against the block share
+                level.
+R11   medium    A bank gate driving two SRAM     A buffer between each bank gate   clock-pin slew of
+                clock pins exceeds 60 ps of      and its SRAM clock pins.          sign-off's clock check
+                slew.
+====  ========  ===============================  ================================  =========================
+
+3 Second review
+===============
+
+The table below lists the cases of the second review, each of which held
+for the plan.
+
+====  ========  ===============================  ================================  =========================
+Item  Severity  Failing case                     Fix                               Covered by
+====  ========  ===============================  ================================  =========================
+S1    high      Port ready and valid cleared     A third synchronizer stage. The   tests ``reset_core``,
+                from a metastable first stage    ports clear from stage 2 and the  ``reset_ctl``,
+                can open a port while its logic  logic resets from stage 3, so     ``reset_both``; the
+                is still in reset.               stage 1 drives only stage 2.      crossings check
+S2    high      Index beats of the next matrix   Index beats are accepted only     test ``shapes`` (index
+                are accepted with the previous   for a started matrix, whose       beats before START)
+                matrix's shape and row base.     shape is captured at START.
+S3    medium    Whether a complete vector        ``CTRL.KEEP_VECTOR``, captured    test ``vector``
+                serves the next matrix is        at START, selects reuse; the
+                undefined.                       vector is otherwise used up at
+                                                 the end of the matrix.
+S4    high      The fused sum under              A 32-bit alignment window below   model tests; test
+                cancellation has two readings.   the largest product, discarded    ``specials``
+                                                 bits, one FP32 rounding.
+S5    medium    The IR-drop split counts only    The split is derived from SRAM    not built yet: grid and
+                SRAM current, and the block      and logic power, and the          drop run
+                share is not checked.            project checks the block share.
+S6    medium    Clock slew limited at the        The tree is built to 60 ps at     not built yet: clock
+                typical corner passes there and  the slow corner, and every        tree run
+                fails at the slow one.           clock-tree pin is measured at
+                                                 each corner and mode.
+====  ========  ===============================  ================================  =========================
