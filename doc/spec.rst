@@ -36,7 +36,7 @@ LANES      4 to 9     8        rows computed at once; four index macros each
 
 The macro count is ``4 x LANES + 12``, which is 44 at eight lanes. The RTL
 and the testbench work at every value of the range. The hardened slice uses
-eight lanes (section 9.1 records the cell count behind that choice).
+eight lanes (section 9.1 gives the cell count and the reason).
 
 1.2 Main figures
 ----------------
@@ -503,7 +503,17 @@ the long edges, sized so that standard cells and macros fill 63% of the
 core at the floorplan. The plan's estimate, 16,000 um2 of cells and
 30,900 um2 of macros (44 x 16.72 x 42.0 um), gives a core of about
 334 x 223 um. The outline is recomputed from the first synthesis and frozen
-with the RTL. The runs record gives the synthesized figures.
+with the RTL.
+
+The first synthesis of the complete RTL at the slow corner gave 97,834
+cells (97,790 standard cells and 44 macros), with 13,694 um2 of standard
+cells and 30,899 um2 of macros (run r05 of the runs record). That is 19%
+over the estimate of 82,000 cells, and more than one lane (about 10,800
+cells) away from it. ``LANES`` nevertheless stays at 8. The chip's 128
+slices must take 2.9 TB/s of 4-bit indices at 1.41 GHz, which is 128 bits
+per cycle and slice, so seven lanes would cut the function. The cell count
+was an estimate, and the miss is recorded here with its figure. The core
+that follows from these areas at 63% is 324.0 x 218.2 um.
 
 9.2 Floorplan
 -------------

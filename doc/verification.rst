@@ -1,0 +1,94 @@
+.. ======================================================================
+.. verification.rst    verification plan of the GEMV slice
+.. ======================================================================
+
+===============================
+GEMV Slice Verification Plan
+===============================
+
+1 Approach
+==========
+
+The reference model (``model/gemv_model.py``) computes each row bit for bit
+from the numerics of the specification, with exact fractions. Its own tests
+use hand-worked values. A generator writes the test cases under
+``tests/cases`` from the model, and the top-level testbench reads them.
+
+The testbench was written from the specification and the interface
+document, apart from the RTL. It drives the three streams and the
+AXI4-Lite port, checks every result beat, its order and ``tlast``, the
+status and error bits, and the handshakes, and ends each run with
+``BENCH PASS``. Sign-off runs it in Verilator, and it also runs in the
+four-state simulator.
+
+2 Testbench runs
+================
+
+The table below lists the runs.
+
+=====================  ======================================================
+Run                    What it checks
+=====================  ======================================================
+workload               32 rows of 8,192 columns at full rate; prints the
+                       steady-state cycles between result beats
+                       (``FIGURE group_cycles``, goal 2,048)
+random, two seeds      random gaps on both input streams and random east
+                       ready over several matrices
+east_ready             east ready toggling every cycle and in patterns;
+                       every beat taken exactly once
+vector                 a vector sent with pauses after an early START,
+                       a ``tlast`` at a wrong count, KEEP_VECTOR set and
+                       clear, a vector beat while a matrix holds its vector
+tables                 active-table swap at the group boundary, tables sent
+                       just ahead of their group, 300 rows with wrapping
+                       table addresses, a table beat behind a pending reload
+shapes                 last groups of 1 and 7 rows, shape and START errors,
+                       a misplaced index ``tlast``, index beats before START
+specials               NaN, infinities, saturation, subnormals, the fused
+                       sum's window, rounding ties
+reset_core             core reset alone in mid-traffic at several phases,
+                       at the minimum length, with a transfer in the first
+                       cycle after
+reset_ctl              ctl reset alone during an AXI4-Lite transaction and
+                       a running matrix
+reset_both             both resets together, and a START pulse meeting a
+                       core reset in each of its cycles
+axil                   register access, byte strobes, unmapped addresses, a
+                       read and a write to one register in one cycle
+=====================  ======================================================
+
+3 The project's own checks
+==========================
+
+The table below lists the checks that the project runs beside sign-off,
+because sign-off does not measure them.
+
+=========================  ==================================================
+Check                      Limit or purpose
+=========================  ==================================================
+Lane-count test            the testbench at LANES = 4, 5 and 9
+Four-state reset check     no control output unknown after reset
+Latency                    at most 16 cycles from the last index read of a
+                           group to its result beat
+Scan shift                 every chain shifts its pattern end to end
+SLVT share                 at most 28% of cells
+Hold-buffer share          under 7% of cell area
+Clock-tree slew            every clock-tree pin under 60 ps at each corner
+                           and mode
+Block IR share             the block's own drop within its share of 3%
+Floorplan and scan         utilization, pin sides, macro orientation and
+                           columns, chains, routing layers
+=========================  ==================================================
+
+4 Known gaps
+============
+
+The sign-off mutant check catches 29 of 30 mutants over all modules. The
+survivor inverts a bit of the zero that fills an unused lane's slot, in a
+slot whose lane always takes part. It changes ``m_res_tdata`` only while
+``m_res_tvalid`` is low, where the interface leaves the data undefined, so
+no test of the specified behaviour can see it.
+
+The 15-cycle latency is measured by the latency check and not by the
+testbench, which cannot see the index reads. The largest shape (65,535 rows
+of 8,192 columns) is started but not run to the end.
