@@ -48,13 +48,15 @@ specials               NaN, infinities, saturation, subnormals, the fused
                        sum's window, rounding ties
 reset_core             core reset alone in mid-traffic at several phases,
                        at the minimum length, with a transfer in the first
-                       cycle after
+                       cycle after; a reset at each cycle between a group's
+                       last index read and its result beat
 reset_ctl              ctl reset alone during an AXI4-Lite transaction and
                        a running matrix
 reset_both             both resets together, and a START pulse meeting a
                        core reset in each of its cycles
 axil                   register access, byte strobes, unmapped addresses, a
-                       read and a write to one register in one cycle
+                       read and a write to one register in one cycle, an
+                       error bit cleared around the cycle that sets it
 =====================  ======================================================
 
 3 The project's own checks
@@ -83,11 +85,22 @@ Floorplan and scan         utilization, pin sides, macro orientation and
 4 Known gaps
 ============
 
-The sign-off mutant check catches 29 of 30 mutants over all modules. The
-survivor inverts a bit of the zero that fills an unused lane's slot, in a
-slot whose lane always takes part. It changes ``m_res_tdata`` only while
+The sign-off mutant check catches 29 of 30 mutants over all modules and
+19 of 20 in control logic. Both survivors change ``m_res_tdata`` only while
 ``m_res_tvalid`` is low, where the interface leaves the data undefined, so
-no test of the specified behaviour can see it.
+no test of the specified behaviour can see them. One inverts a bit of the
+zero that fills an unused lane's slot, in the slot of lane 0, which always
+takes part. The other removes the reset of lane 6's last-word flag. After a
+core reset that flag raises lane 6's result valid once more, but the packer
+marks a beat by lane 0's valid alone, so only slot 6 of an invalid beat
+changes. The reset test does fail when the same reset is removed from
+lane 0.
+
+The rule that an error bit set and cleared in the same cycle stays set is
+tested by a sweep of the clear against the error. The specification does
+not give the core edge at which a clear acts, so at the offset where the
+two meet the testbench accepts either outcome, and a design in which the
+clear wins would pass.
 
 The 15-cycle latency is measured by the latency check and not by the
 testbench, which cannot see the index reads. The largest shape (65,535 rows

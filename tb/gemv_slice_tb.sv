@@ -2125,6 +2125,104 @@ module gemv_slice_tb;
       wait_matrix_done(recovery);
     endtask
 
+    // one group on every lane, from the first rows of basic_128
+    function automatic void load_full_group();
+      load_case("basic_128");
+      if (case_rows < lanes) begin
+        derive_case(0, 0);
+      end
+      case_rows = lanes;
+      case_name = "basic_128 on every lane";
+    endfunction
+
+    // Core reset swept over the end of a group that uses every lane, with
+    // the reset pin falling from 22 to 2 cycles before the edge that takes
+    // the result beat without a reset. That edge is measured first, from
+    // the START write, with the vector, the tables and the index beats
+    // waiting at the ports. The beat is taken only while the east port is
+    // still open (edge R+3), and after the reset no beat may leave the
+    // slice until a new matrix gives one.
+    task automatic result_window_sweep();
+      int reference_delay;
+      int outcome_offset [$];
+      bit outcome_taken  [$];
+
+      load_full_group();
+      program_shape();
+      reference_delay = 0;
+      for (int offset = -23; offset <= -2; offset++) begin
+        int matrix;
+        int result_edge;
+        int waited;
+        int taken_before;
+        bit taken;
+        matrix = new_matrix();
+        mark_streams();
+        queue_vector(matrix);
+        queue_matrix_stream(matrix, TABLES_ALL_FIRST);
+        waited = 0;
+        while (act_accepted - act_mark < case_cols / 8 || idx_tables_accepted - table_mark < case_rows) begin
+          wait_core(1);
+          waited++;
+          if (waited > 500) begin
+            fail("vector and tables not taken before START");
+          end
+        end
+        wait_core(8);
+        wait_ctl_aligned();
+        start_matrix(matrix, 1'b0);
+        queue_expected(matrix);
+
+        // reference run without a reset
+        if (offset == -23) begin
+          wait_matrix_done(matrix);
+          reference_delay = result_first_edge[matrix] - matrix_start_edge[matrix];
+          progress($sformatf("result beat taken %0d cycles after the START write", reference_delay));
+        end else begin
+          result_edge = matrix_start_edge[matrix] + reference_delay;
+          if (core_edge >= result_edge + offset) begin
+            fail($sformatf("START write returned at edge %0d, after the reset edge %0d", core_edge,
+                           result_edge + offset));
+          end
+          while (core_edge < result_edge + offset - 1) begin
+            wait_core(1);
+          end
+          core_reset(4);
+          results_expected[matrix] = results_received[matrix];
+          taken = (results_received[matrix] > 0);
+          if (taken != (offset >= -3)) begin
+            fail($sformatf("core reset %0d cycles before the result edge %0d: beat %s", -offset, result_edge,
+                           taken ? "taken after the east port closed" : "lost while the east port was open"));
+          end
+          if (taken && result_first_edge[matrix] != result_edge) begin
+            fail($sformatf("result beat taken at edge %0d, %0d without a reset", result_first_edge[matrix],
+                           result_edge));
+          end
+          outcome_offset.push_back(offset);
+          outcome_taken.push_back(taken);
+
+          // quiet until the next matrix
+          taken_before = results_taken;
+          for (int cycle = 0; cycle < 48; cycle++) begin
+            wait_core(1);
+            if (m_res_tvalid !== 1'b0) begin
+              fail($sformatf("result beat offered %0d cycles after a core reset %0d cycles before the result edge",
+                             cycle + 1, -offset));
+            end
+          end
+          if (results_taken != taken_before) begin
+            fail("result beat taken after the core reset with no matrix started");
+          end
+          expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after a core reset at the end of a group");
+        end
+      end
+      if (outcome_taken[0] || !outcome_taken[outcome_taken.size() - 1]) begin
+        fail("core reset sweep does not span the result beat");
+      end
+      progress($sformatf("core reset %0d to %0d cycles before the result edge: no beat after any of %0d resets",
+                         -outcome_offset[0], -outcome_offset[outcome_offset.size() - 1], outcome_offset.size()));
+    endtask
+
     task automatic test_reset_core();
       for (int offset = 0; offset < 4; offset++) begin
         core_reset_in_traffic("basic", "vector beat", 3 + 9 * offset, offset);
@@ -2137,6 +2235,9 @@ module gemv_slice_tb;
       for (int offset = 0; offset < 3; offset++) begin
         core_reset_in_traffic("wrap_300", "result beat", 4 + offset, offset);
       end
+
+      progress("core reset between the last index read and the result beat");
+      result_window_sweep();
 
       progress("core reset while idle with a complete vector");
       load_case("partial_9");
@@ -2395,6 +2496,163 @@ module gemv_slice_tb;
       expect_register(address, 32'h0, $sformatf("unmapped address %h", address));
     endtask
 
+    // A vector of one beat ends at the wrong count and sets ERR_VEC_LEN.
+    // Returns once the beat has been taken.
+    task automatic send_short_vector(input int delay);
+      act_beat_t beat;
+      int        accepted;
+      int        waited;
+      wait_core(delay);
+      beat.data   = {4{random_next(RANDOM_TEST)}};
+      beat.last   = 1'b1;
+      beat.matrix = -1;
+      accepted    = act_accepted;
+      act_queue.push_back(beat);
+      waited = 0;
+      while (act_accepted == accepted) begin
+        wait_core(1);
+        waited++;
+        if (waited > 50) begin
+          fail("west port did not take a vector beat while idle");
+        end
+      end
+    endtask
+
+    // STATUS is read at ctl_clk edges only. Moving the beat finds the read
+    // delay of a set to the cycle, but that of a clear, whose write is
+    // also taken at a ctl_clk edge, only to two cycles.
+    int set_read_delay;
+    int clear_read_delay;
+
+    task automatic measure_error_delays();
+      int shown_from;
+      int hidden_to;
+
+      // set: beat taken at edge E, STATUS read at edge E + distance
+      shown_from = 1000;
+      hidden_to  = -1000;
+      for (int delay = 0; delay < 12; delay++) begin
+        logic [31:0] value;
+        int          distance;
+        wait_ctl_aligned();
+        fork
+          send_short_vector(delay);
+          begin
+            wait_core(12);
+            axil_read(ADDR_STATUS, value);
+          end
+        join
+        distance = axil_read_edge - act_accept_edge;
+        if ((value & ERR_VEC_LEN) != 0) begin
+          shown_from = (distance < shown_from) ? distance : shown_from;
+        end else begin
+          hidden_to = (distance > hidden_to) ? distance : hidden_to;
+        end
+        wait_core(12);
+        axil_write(ADDR_STATUS, ERR_VEC_LEN);
+        expect_status(ERRORS, 32'h0, "ERR_VEC_LEN cleared between reads");
+      end
+      if (hidden_to != shown_from - 1) begin
+        fail($sformatf("ERR_VEC_LEN read clear up to %0d cycles after its beat, set from %0d", hidden_to, shown_from));
+      end
+      set_read_delay = shown_from;
+
+      // clear: write taken at edge W, STATUS read at edge W + distance
+      shown_from = 1000;
+      hidden_to  = -1000;
+      for (int gap = 0; gap < 5; gap++) begin
+        logic [31:0] value;
+        int          distance;
+        send_short_vector(0);
+        wait_core(12);
+        wait_ctl_aligned();
+        fork
+          axil_write(ADDR_STATUS, ERR_VEC_LEN);
+          begin
+            wait_core(2 * gap);
+            axil_read(ADDR_STATUS, value);
+          end
+        join
+        distance = axil_read_edge - axil_write_edge;
+        if ((value & ERR_VEC_LEN) == 0) begin
+          shown_from = (distance < shown_from) ? distance : shown_from;
+        end else begin
+          hidden_to = (distance > hidden_to) ? distance : hidden_to;
+        end
+        expect_status(ERRORS, 32'h0, "ERR_VEC_LEN after its clear");
+      end
+      if (hidden_to != shown_from - 2) begin
+        fail($sformatf("ERR_VEC_LEN read set up to %0d cycles after its clear, clear from %0d", hidden_to, shown_from));
+      end
+      clear_read_delay = shown_from;
+      progress($sformatf("ERR_VEC_LEN shows in reads %0d cycles after its beat, its clear %0d cycles after the write",
+                         set_read_delay, clear_read_delay));
+    endtask
+
+    // Each write clears ERR_SHAPE and ERR_VEC_LEN while a short vector sets
+    // ERR_VEC_LEN around the cycle of the clear. The read delays place the
+    // set at edge S and the clear at edge C or C+1 from the write. The bit
+    // must end clear where S is before C, and set where S is after C. At
+    // S = C the clear falls in the cycle of the set or the one after, so
+    // either outcome meets the rule. ERR_SHAPE shows that every clear took
+    // effect.
+    task automatic error_meets_clear();
+      int set_offset [$];
+      bit kept       [$];
+      int clear_offset;
+
+      measure_error_delays();
+      axil_write(ADDR_ROWS, 32'd0);
+      for (int delay = 0; delay < 10; delay++) begin
+        logic [31:0] value;
+        axil_write(ADDR_CTRL, 32'h1);
+        wait_core(8);
+        wait_ctl_aligned();
+        fork
+          axil_write(ADDR_STATUS, ERR_SHAPE | ERR_VEC_LEN);
+          send_short_vector(delay);
+        join
+        wait_core(12);
+        axil_read(ADDR_STATUS, value);
+        if ((value & ERR_SHAPE) != 0) begin
+          fail("ERR_SHAPE not cleared by a write that met a new ERR_VEC_LEN");
+        end
+        set_offset.push_back(act_accept_edge + set_read_delay - 1 - axil_write_edge);
+        kept.push_back((value & ERR_VEC_LEN) != 0);
+        axil_write(ADDR_STATUS, ERR_VEC_LEN);
+      end
+
+      // outcome by set edge
+      clear_offset = clear_read_delay - 2;
+      foreach (set_offset[trial]) begin
+        if (set_offset[trial] < clear_offset && kept[trial]) begin
+          fail($sformatf("ERR_VEC_LEN set %0d cycles after the clear write, before the clear, stayed set",
+                         set_offset[trial]));
+        end
+        if (set_offset[trial] > clear_offset && !kept[trial]) begin
+          fail($sformatf("ERR_VEC_LEN set %0d cycles after the clear write, not before the clear, was lost",
+                         set_offset[trial]));
+        end
+        if (trial > 0 && kept[trial - 1] && !kept[trial]) begin
+          fail($sformatf("ERR_VEC_LEN kept when set %0d cycles after the clear write, lost at %0d",
+                         set_offset[trial - 1], set_offset[trial]));
+        end
+      end
+      if (set_offset[0] >= clear_offset || set_offset[set_offset.size() - 1] <= clear_offset) begin
+        fail("error and clear sweep does not span the clear");
+      end
+      foreach (set_offset[trial]) begin
+        if (set_offset[trial] == clear_offset) begin
+          string outcome;
+          outcome = kept[trial] ? "kept" : "cleared";
+          progress($sformatf("ERR_VEC_LEN set %0d cycles after the clear write, the clear at %0d or %0d: %s",
+                             clear_offset, clear_offset, clear_offset + 1, outcome));
+        end
+      end
+      progress($sformatf("ERR_VEC_LEN set %0d to %0d cycles after a clear write", set_offset[0],
+                         set_offset[set_offset.size() - 1]));
+    endtask
+
     task automatic test_axil();
       logic [31:0] read_value;
       logic [31:0] id_value;
@@ -2537,6 +2795,11 @@ module gemv_slice_tb;
       end
       expect_register(ADDR_ROWS, 32'd6, "last of six back-to-back writes");
 
+      progress("error bit set and cleared in one cycle");
+      axil_write(ADDR_COLS, 32'd64);
+      error_meets_clear();
+      expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the error and clear sweep");
+
       // a matrix after the register traffic
       axil_write(ADDR_CTRL, 32'h0);
       run_case("basic");
@@ -2574,7 +2837,7 @@ module gemv_slice_tb;
         watchdog_limit = 40000;
         test_specials();
       end else if (test_name == "reset_core") begin
-        watchdog_limit = 40000;
+        watchdog_limit = 54000;
         test_reset_core();
       end else if (test_name == "reset_ctl") begin
         watchdog_limit = 3000;
@@ -2583,7 +2846,7 @@ module gemv_slice_tb;
         watchdog_limit = 12000;
         test_reset_both();
       end else if (test_name == "axil") begin
-        watchdog_limit = 4000;
+        watchdog_limit = 9000;
         test_axil();
       end else begin
         fail("unknown test");
