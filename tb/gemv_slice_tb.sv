@@ -431,22 +431,31 @@ module gemv_slice_tb;
     end
   endfunction
 
+  // Before the power-on reset has acted the port registers hold any
+  // value, so the consumer stays not ready and nothing is judged.
   always @(posedge core_clk) begin : result_monitor
-    if (result_waiting && !core_in_reset_span()) begin
+    if (!checks_on) begin
+      result_waiting = 1'b0;
+      m_res_tready <= 1'b0;
+    end else if (result_waiting && !core_in_reset_span()) begin
       if (m_res_tvalid !== 1'b1) begin
         fail("m_res_tvalid dropped before the beat was taken");
       end else if (m_res_tdata !== result_waiting_data || m_res_tlast !== result_waiting_last) begin
         fail("result beat changed while it waited for m_res_tready");
       end
     end
-    result_waiting      = (m_res_tvalid === 1'b1 && m_res_tready === 1'b0);
-    result_waiting_data = m_res_tdata;
-    result_waiting_last = m_res_tlast;
-    if (m_res_tvalid === 1'b1 && m_res_tready === 1'b1) begin
-      results_taken = results_taken + 1;
-      check_result_beat(m_res_tdata, m_res_tlast);
+    if (checks_on) begin
+      result_waiting      = (m_res_tvalid === 1'b1 && m_res_tready === 1'b0);
+      result_waiting_data = m_res_tdata;
+      result_waiting_last = m_res_tlast;
+      if (m_res_tvalid === 1'b1 && m_res_tready === 1'b1) begin
+        results_taken = results_taken + 1;
+        check_result_beat(m_res_tdata, m_res_tlast);
+      end
     end
-    if (ready_hold_last && expected_results.size() == 1) begin
+    if (!checks_on) begin
+      m_res_tready <= 1'b0;
+    end else if (ready_hold_last && expected_results.size() == 1) begin
       m_res_tready <= 1'b0;
     end else begin
       case (ready_mode)
