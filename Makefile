@@ -1,5 +1,5 @@
 # ======================================================================
-# Makefile    gemv_slice from RTL to a placed layout
+# Makefile    gemv_slice from RTL to GDS and sign-off
 # ======================================================================
 
 DESIGN    ?= design.json
@@ -26,12 +26,13 @@ SYNTH_LIBS := $(foreach vt,L R,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/ci.mk
 
 export FLOW_DIR := flow
 export SDC_FUNC
 export SDC_SHIFT
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -60,6 +61,17 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb $(LAYOUT_COMMON) flo
                               flow/scan_stitch.tcl flow/report.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb $(LAYOUT_COMMON) flow/cts.tcl flow/clocks.tcl \
+                            flow/report.tcl FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb $(LAYOUT_COMMON) flow/route.tcl flow/clocks.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb $(LAYOUT_COMMON) flow/final.tcl flow/clocks.tcl \
+                              flow/report.tcl FORCE
+	$(call stamp,$(FINAL_SETTINGS))
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
@@ -67,6 +79,10 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb $(LAYOUT_COMMON) flo
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).png
 place: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).png
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).png
+gds: $(BUILD)/final/$(TOP).gds
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -81,6 +97,55 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	STAGE_DIR=$(BUILD)/place DATABASE=$(BUILD)/floorplan/$(TOP).odb \
 	    $(call run_layout,flow/place.tcl,$(BUILD)/place/place.log)
 	cat $(BUILD)/place/summary.rpt
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	STAGE_DIR=$(BUILD)/cts DATABASE=$(BUILD)/place/$(TOP).odb \
+	    $(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
+	cat $(BUILD)/cts/summary.rpt
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	STAGE_DIR=$(BUILD)/route DATABASE=$(BUILD)/cts/$(TOP).odb \
+	    $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
+	cat $(BUILD)/route/route.rpt
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+	STAGE_DIR=$(BUILD)/final DATABASE=$(BUILD)/route/$(TOP).odb \
+	    $(call run_layout,flow/final.tcl,$(BUILD)/final/final.log)
+	cat $(BUILD)/final/summary.rpt
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The SRAM is a black box with no layout of its own
+PYTHON_EXE ?= python3
+LEF_FILES  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
+	    --allow-empty 'fakeram.*' --out $@.new > $(BUILD)/final/gds.log 2>&1 \
+	    || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(BUILD)/final/gds.log
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The whole run needs most of the machine's memory at this size, so its
+# tools run four at a time
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
+signoff: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff_quick: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick
 
 # Layout picture, drawn by OpenROAD from the DEF and cut to 64 colours
 $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/image.tcl
@@ -104,4 +169,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check_floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route final gds signoff signoff_quick check_floorplan early clean FORCE

@@ -16,10 +16,11 @@ export CORE_ASPECT      = 1.5
 # Core to die edge, in um
 export CORE_MARGIN      = 2.16
 
-# Rows and cells kept clear of each macro, and the gap between macros
-# that stand back to back, in um
+# Rows and cells kept clear of each macro, the gap between macros that
+# stand back to back, and that between stacked macros, in um
 export MACRO_HALO       = 2.0
 export MACRO_BACK_GAP   = 1.0
+export MACRO_STACK_GAP  = 2.16
 
 # Strips for the port registers at the west and east edges, in um
 export WEST_STRIP       = 6.0
@@ -33,7 +34,7 @@ export TAP_DISTANCE     = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_BACK_GAP \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_BACK_GAP MACRO_STACK_GAP \
                      WEST_STRIP EAST_STRIP CHANNEL_MIN TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------
@@ -57,3 +58,55 @@ export SETUP_MARGIN     = 0
 
 PLACE_SETTINGS = SCAN_CHAINS_CORE SCAN_CHAINS_CTL PLACE_DENSITY SLEW_MARGIN SETUP_MARGIN \
                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CLOCK_LAYER       = M5
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+
+# Slew aimed at on every clock pin, and the bound on skew, in ps
+export CTS_MAX_SLEW      = 45
+export CTS_MAX_SKEW      = 30
+
+# Each SRAM clock pin hangs on its gate through this buffer, and the SRAM
+# gates take this size. The SRAMs lead the registers that drive their
+# inputs by at least the lead, and by no more than the spread beyond it,
+# in ps
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export SRAM_GATE_CELL    = ICGx4_ASAP7_75t_L
+export SRAM_CLOCK_LEAD   = 50
+export SRAM_CLOCK_SPREAD = 15
+
+# Delay cells at the roots of the register tree and of ctl_clk
+export ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTL_DELAY_BUFFER  = BUFx2_ASAP7_75t_L
+
+# Hold slack that repair aims for beyond the 5 ps uncertainty, in ps
+export HOLD_MARGIN       = 5
+
+CTS_SETTINGS = CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW \
+               SRAM_CLOCK_BUFFER SRAM_GATE_CELL SRAM_CLOCK_LEAD SRAM_CLOCK_SPREAD ROOT_DELAY_BUFFER CTL_DELAY_BUFFER SLEW_MARGIN SETUP_MARGIN \
+               HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Setup slack that repair on global and extracted routes aims for, in ps.
+# The port paths lose about 50 ps to the on-chip variation of the clock
+# latency at the slow corner, and the first routed run kept under 1 ps.
+export ROUTE_SETUP_MARGIN = 5
+
+ROUTE_SETTINGS = CLOCK_LAYER SLEW_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------
+
+# The filler must match the threshold implant of the cells beside it
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+FINAL_SETTINGS = FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER

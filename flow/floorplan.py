@@ -314,6 +314,7 @@ def main():
         "margin": float(os.environ["CORE_MARGIN"]),
         "halo": float(os.environ["MACRO_HALO"]),
         "back_gap": float(os.environ["MACRO_BACK_GAP"]),
+        "stack_gap": float(os.environ["MACRO_STACK_GAP"]),
         "west_strip": float(os.environ["WEST_STRIP"]),
         "east_strip": float(os.environ["EAST_STRIP"]),
         "channel_min": float(os.environ["CHANNEL_MIN"]),
@@ -330,7 +331,8 @@ def main():
     placed, widths = plan_columns(width, macro_width, areas, settings)
     margin = settings["margin"]
     die = (width + 2 * margin, height + 2 * margin)
-    spine = (margin + 2 * macro_height, margin + height - 2 * macro_height)
+    stack_gap = settings["stack_gap"]
+    spine = (margin + 2 * macro_height + stack_gap, margin + height - 2 * macro_height - stack_gap)
     if spine[1] - spine[0] < 10.0:
         raise SystemExit(f"floorplan: the spine is {spine[1] - spine[0]:.1f} um high")
 
@@ -350,8 +352,11 @@ def main():
             continue
         key, orient = entry[1], entry[2]
         column_x = x
-        tops = [margin + height - macro_height, margin + height - 2 * macro_height,
-                margin + macro_height, margin]
+        # the lowest pin of an SRAM lies 48 nm above its edge, where the
+        # router can't reach it past the macro below, so stacked macros
+        # stand a gap apart
+        tops = [margin + height - macro_height, margin + height - 2 * macro_height - stack_gap,
+                margin + macro_height + stack_gap, margin]
         for name, y in zip(columns[key], tops):
             macro_lines.append(f"place_macro -macro_name {{{name}}} "
                                f"-location {{{column_x:.3f} {y:.3f}}} -orientation {orient} -exact")

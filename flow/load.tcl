@@ -16,19 +16,28 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
 # ----------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views
 # ----------------------------------------------------------------------
 
-# SLVT is read for repair on critical paths alone, since synthesis maps to
-# LVT and RVT
-foreach vt {L R SL} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# Floorplan and placement time the slow corner alone. The later stages set
+# corners to {slow fast} before they source this file. SLVT is read for
+# repair on critical paths alone, since synthesis maps to LVT and RVT.
+if {![info exists corners]} { set corners slow }
+set corner_files {slow SS fast FF typical TT}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get $corner_files $corner]
+    set scene [list -corner $corner]
+    foreach vt {L R SL} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    # The SRAM has one typical view, which serves every corner
+    read_liberty {*}$scene $lib_dir/fakeram_256x64.lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
 
 # ----------------------------------------------------------------------
 # Cells kept out of the layout
