@@ -12,10 +12,13 @@ Runs
 The table below lists the runs at full size. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 21 ps of setup uncertainty. At
 placement the clocks are ideal and the wires estimated, and the hold figure
-uses 5 ps of uncertainty. Overflow is the total of a trial global route on
-the placed design, in tracks, which was not run for r03 and r04. Area is
-that of the standard cells, taps included at placement, and cells counts the
-logic cells without taps. Macros are left out of both.
+uses 5 ps of uncertainty at the slow corner. From the clock tree on, the
+trees are propagated, the hold figure is the worse of the slow and the fast
+corner (FF, 0.77 V, 0 C), and from r08 on the wires are extracted. Overflow
+is the total of a global route, in tracks, which was not run for r03 and
+r04. DRC counts the router's violations. Area is that of the standard
+cells, taps included and fill left out, and cells counts the logic cells
+without taps. Macros are left out of both.
 
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 Run    Stage       WNS      TNS       Hold     Overflow  DRC    Area       Cells
@@ -25,6 +28,10 @@ r01    synthesis   -669     n/a       n/a      n/a       n/a    11,705     81,44
 r03    placement   -27.8    -117.6    +29.1    n/a       n/a    17,146     129,634
 r04    placement   +13.8    0         +27.3    n/a       n/a    17,899     131,235
 r05    placement   +4.8     0         +27.0    0         n/a    18,003     132,177
+r06    clock tree  +12.8    0         +7.1     0         n/a    18,575     137,808
+r07    routing     n/a      n/a       n/a      0         42     n/a        n/a
+r08    final       +0.4     0         +10.3    0         0      18,836     141,724
+r09    final       +8.1     0         +10.4    0         0      18,948     142,245
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -32,7 +39,13 @@ pipelined, and its WNS is the synthesis estimate of the miss. Its area is by
 Liberty. Runs r03 and r04 used the RTL just before its last control changes.
 Run r05 used the current RTL, whose synthesis gave 97,834 cells (97,790
 standard cells and 44 macros) and 43,965 um2 by Liberty, of which the macros
-take 30,271 um2. No run has reached routing yet, so no DRC count exists.
+take 30,271 um2. Runs r06 to r09 start from the floorplan with a gap
+between stacked SRAMs (r07), on which placement gave +14.0 ps. Run r07 was
+the first detailed route, on the floorplan without that gap, and stopped at
+42 violations before any timing was read. Run r08 was the first routed
+database that a whole sign-off read. Run r09 repairs the global and
+extracted routes to 5 ps of setup slack with SLVT barred, which took the
+SLVT share from 10.6% to 5.5%.
 
 2 Records
 =========
@@ -47,6 +60,12 @@ r02_channel_widths.rst     channel widths by the netlist's logic, not by
 r03_setup_repair.rst       setup repair at placement, with SLVT freed for it
                            alone
 r05_early_signoff.rst      scan ends, drivers and loads in the constraints
+r06_clock_tree.rst         an SRAM clock branch from the port, a delay at
+                           the register tree's root and a trim at each gate
+r07_stacked_macros.rst     a gap of 2.16 um between stacked SRAMs
+r08_first_signoff.rst      the first whole sign-off and the repairs that
+                           followed it
 =========================  ==================================================
 
-The placed layout of run r05 is shown in ``r05_placed.png``.
+The placed layout of run r05 is shown in ``r05_placed.png`` and the routed
+layout of run r08 in ``r06_routed.png``.
