@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh    continuous integration steps of the GEMV slice
+# ----------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+LAST_STAGE=${LAST_STAGE:-place}
+THREADS=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name  ($((SECONDS - started)) s)"
+        tail -n 30 "$log_dir/$name.log"
+    fi
+}
+
+# Packages
+install_packages() {
+    apt-get update -qq
+    DEBIAN_FRONTEND=noninteractive apt-get install -y -qq imagemagick
+    python3 -m pip install --quiet --disable-pip-version-check pytest
+}
+step install install_packages
+
+# Model, bench, coverage and mutants
+step model python3 -m pytest -q tests/model
+step function signoff run signoff/gemv_slice.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/function -j "$THREADS"
+step lanes python3 tests/lanes/run.py
+step xcheck sh tests/xcheck/run.sh
+step latency make check-latency
+
+# Flow at full size
+step flow make "$LAST_STAGE" THREADS="$THREADS"
+step early make early THREADS="$THREADS"
+step floorplan_targets make check_floorplan
+step equivalence make lec THREADS="$THREADS"
+
+echo
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
