@@ -41,4 +41,32 @@ $(BUILD)/lec/result.txt: $(BUILD)/synth/$(TOP).v tools/eqcheck.yaml scripts/remo
 	cd $(LEC_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
 	grep -m1 "Verdict:" $(LEC_DIR)/eqcheck.log | tee $@
 
-.PHONY: lec
+# ----------------------------------------------------------------------
+# Equivalence of the routed netlist and the RTL, scan held off
+# ----------------------------------------------------------------------
+
+# The routed netlist holds every threshold flavour and the scan flops, and
+# its names no longer follow synthesis, so no hints are given
+FINAL_LIBS = $(foreach vt,L R SL,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+             $(LIB_DIR)/fakeram_256x64.lib
+LEC_FINAL_DIR = $(realpath $(BUILD))/lec_final
+
+lec_final: $(BUILD)/lec_final/result.txt
+
+$(BUILD)/lec_final/result.txt: $(BUILD)/final/$(TOP).odb flow/netlist.tcl tools/eqcheck.yaml scripts/remove_ports.py
+	rm -rf $(BUILD)/lec_final && mkdir -p $(BUILD)/lec_final/inputs
+	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(LEC_FINAL_DIR)/inputs/ref.v $(RTL_FILES) > $(BUILD)/lec_final/ref.log 2>&1
+	DEF=$(BUILD)/final/$(TOP).def NETLIST=$(BUILD)/lec_final/final.v \
+	    openroad -exit -no_splash flow/netlist.tcl > $(BUILD)/lec_final/netlist.log 2>&1
+	python3 scripts/remove_ports.py $(BUILD)/lec_final/final.v $(LEC_FINAL_DIR)/inputs/net.v scan_out
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e '/^hints:/d' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(FINAL_LIBS)))|g' tools/eqcheck.yaml > $(LEC_FINAL_DIR)/job.yaml
+	cd $(LEC_FINAL_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	grep -m1 "Verdict:" $(LEC_FINAL_DIR)/eqcheck.log | tee $@
+
+.PHONY: lec lec_final
