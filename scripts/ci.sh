@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-LAST_STAGE=${LAST_STAGE:-place}
+LAST_STAGE=${LAST_STAGE:-final}
 THREADS=${THREADS:-8}
 log_dir=build/ci
 mkdir -p "$log_dir"
@@ -46,11 +46,18 @@ step lanes python3 tests/lanes/run.py
 step xcheck sh tests/xcheck/run.sh
 step latency make check-latency
 
-# Flow at full size
+# Flow at full size, through detailed routing
 step flow make "$LAST_STAGE" THREADS="$THREADS"
+step flow_gate python3 scripts/flow_gate.py build/flow/final/summary.rpt \
+    build/flow/route/route.rpt signoff/pending
 step early make early THREADS="$THREADS"
 step floorplan_targets make check_floorplan
 step equivalence make lec THREADS="$THREADS"
+step equivalence_routed make lec_final THREADS="$THREADS"
+step scan make check-scan
+step vt_share make check-vt
+step hold_buffers make check-hold-buffers
+step clock_slew make check-clock-slew
 
 echo
 echo "failed steps:${failures:- none}"
