@@ -48,18 +48,19 @@ R7    medium    Odd lane counts overload a       ``s_idx_tready`` drops for a   
                 write channel and the result     cycle on a busy channel; the      LANES 4, 5 and 9
                 buffer.                          buffer holds 2 x ceil(LANES/8)
                                                  beats.
-R8    high      B0 cannot fix every net between  A0 repairs to 90 ps transition    every closure run reports
-                90 and 120 ps and every hold     and 10 ps hold uncertainty.       nets over 90 ps and hold
-                path at 5 ps within 3% of the                                      at 10 ps
-                instances.
-R9    medium    Crossings between ctl_clk and    Crossings are repaired like any   hold of the crossings at
-                core_clk miss hold at the fast   other path and counted in the     the fast corner, func
-                corner.                          hold-buffer share.                mode
-R10   medium    A block share of 2% of IR drop   The block keeps its own share     sign-off drop figure
-                leaves too little for the top    (section 3, item S5).             against the block share
+R8    high      B0 cannot fix every net between  A0 repairs to 90 ps transition    each stage's summary
+                90 and 120 ps and every hold     and 10 ps hold uncertainty.       reports nets over 90 ps
+                path at 5 ps within 3% of the                                      and hold at 10 ps (runs
+                instances.                                                         r05 to r09)
+R9    medium    Crossings between ctl_clk and    Crossings are repaired like any   sign-off hold at FF in
+                core_clk miss hold at the fast   other path and counted in the     func, which times the
+                corner.                          hold-buffer share.                crossings as single-cycle
+                                                                                   paths (run r08)
+R10   medium    A block share of 2% of IR drop   The block keeps its own share     ``make check-ir-share``
+                leaves too little for the top    (section 3, item S5).             on sign-off's drop
                 level.
-R11   medium    A bank gate driving two SRAM     A buffer between each bank gate   clock-pin slew of
-                clock pins exceeds 60 ps of      and its SRAM clock pins.          sign-off's clock check
+R11   medium    A bank gate driving two SRAM     A buffer at each SRAM clock pin,  sign-off's clock check;
+                clock pins exceeds 60 ps of      behind its bank gate.             ``make check-clock-slew``
                 slew.
 ====  ========  ===============================  ================================  =========================
 
@@ -86,11 +87,12 @@ S3    medium    Whether a complete vector        ``CTRL.KEEP_VECTOR``, captured 
 S4    high      The fused sum under              A 32-bit alignment window below   model tests; test
                 cancellation has two readings.   the largest product, discarded    ``specials``
                                                  bits, one FP32 rounding.
-S5    medium    The IR-drop split counts only    The split is derived from SRAM    not built yet: grid and
-                SRAM current, and the block      and logic power, and the          drop run
-                share is not checked.            project checks the block share.
-S6    medium    Clock slew limited at the        The tree is built to 60 ps at     not built yet: clock
-                typical corner passes there and  the slow corner, and every        tree run
+S5    medium    The IR-drop split counts only    The split is derived from SRAM    ``make check-ir-share``;
+                SRAM current, and the block      and logic power (integration      the integration notes
+                share is not checked.            notes), and the project checks
+                                                 the block share.
+S6    medium    Clock slew limited at the        The tree is built to 60 ps at     ``make check-clock-slew``
+                typical corner passes there and  the slow corner, and every        (run r06)
                 fails at the slow one.           clock-tree pin is measured at
                                                  each corner and mode.
 ====  ========  ===============================  ================================  =========================
