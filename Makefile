@@ -141,8 +141,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
+# The own checks follow, since the IR share reads the run's report
 signoff: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) own-checks
 
 signoff_quick: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick
