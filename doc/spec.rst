@@ -543,16 +543,23 @@ In each lane column the top two macros form half 0 and the bottom two half
 1. The north pins sit over the center column, the west and east pins near
 the spine, and the south pins around the center.
 
+Stacked macros stand 2.16 um apart. The macro's lowest pin lies 48 nm above
+its edge, and the router cannot reach it past an abutting macro below. The
+gap leaves a spine 45.8 um high.
+
 9.3 Clock tree, power and threshold voltages
 --------------------------------------------
 
-The core_clk root is at the south center, with a trunk north through the
-center channel to the spine and branches along it. Each lane, each index
-half, the table store and the activation buffer have a clock gate. SRAM
-clock pins hang on their bank gates through a buffer, and reach the macros
-at least 40 ps ahead of the registers that drive the SRAM inputs at the fast
-corner, so that the SRAMs' 50 ps hold is met by skew. Clock-pin slew stays
-under 60 ps at every corner, the slow one included.
+The core_clk tree starts at the south center pin. Each lane, each index
+half, the table store and the activation buffer have a clock gate. The SRAM
+gates hang on a branch of their own from the pin, and every SRAM clock pin
+has its own buffer behind its gate. A delay at the root of the register
+tree makes the SRAMs lead the registers that drive their inputs by at least
+40 ps at the fast corner, so that the SRAMs' 50 ps hold is met by skew, and
+a trim at each gate keeps the lead within 15 ps of 50 ps. The mean
+insertion delay of core_clk is therefore about 530 ps at the slow corner.
+ctl_clk reaches the same mean through a chain of LVT buffers. Clock-pin
+slew stays under 60 ps at every corner, the slow one included.
 
 M1 and M2 carry the rails, M5 and M6 the straps and M7 the supply pins.
 Signals route on M1 to M7. The static drop stays within 3% per rail, of

@@ -32,6 +32,7 @@ r06    clock tree  +12.8    0         +7.1     0         n/a    18,575     137,8
 r07    routing     n/a      n/a       n/a      0         42     n/a        n/a
 r08    final       +0.4     0         +10.3    0         0      18,836     141,724
 r09    final       +8.1     0         +10.4    0         0      18,948     142,245
+r10    final       +8.1     0         +5.1     0         0      18,869     141,250
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -45,7 +46,8 @@ the first detailed route, on the floorplan without that gap, and stopped at
 42 violations before any timing was read. Run r08 was the first routed
 database that a whole sign-off read. Run r09 repairs the global and
 extracted routes to 5 ps of setup slack with SLVT barred, which took the
-SLVT share from 10.6% to 5.5%.
+SLVT share from 10.6% to 5.5%. Run r10 balances ctl_clk again on the routed
+wires.
 
 2 Records
 =========
@@ -65,7 +67,11 @@ r06_clock_tree.rst         an SRAM clock branch from the port, a delay at
 r07_stacked_macros.rst     a gap of 2.16 um between stacked SRAMs
 r08_first_signoff.rst      the first whole sign-off and the repairs that
                            followed it
+r10_ctl_balance.rst        the ctl_clk delay chain trimmed on routed wires
+r10_signoff.rst            the whole sign-off of run r10, which passed
 =========================  ==================================================
 
-The placed layout of run r05 is shown in ``r05_placed.png`` and the routed
-layout of run r08 in ``r06_routed.png``.
+The placed layout of run r05 is shown in ``r05_placed.png``, the routed
+layout of run r08 in ``r06_routed.png`` and that of run r10 in
+``r10_routed.png``. The figures of run r10's sign-off are recorded in
+``signoff.csv`` by the sign-off command.

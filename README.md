@@ -9,43 +9,56 @@ in ASAP7 at 1.41 GHz with 44 SRAM macros. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and
 the integration notes are in `doc/integration.rst`.
 
-![Routed layout](runs/r06_routed.png)
+![Routed layout](runs/r10_routed.png)
 
 ## Targets and results
 
-The table below compares revision A0's targets with the last whole
-sign-off run (run r08 in `runs/runs.rst`) and the project's own checks on
-the same layout. Timing is at SS (0.63 V, 100 C) for setup and at FF for
-hold, with extracted parasitics and 5% on-chip variation.
+The table below compares revision A0's targets with the whole sign-off of
+run r10 (`runs/r10_signoff.rst`) and the project's own checks on the same
+layout. Setup is read at SS (0.63 V, 100 C) and hold at FF, with extracted
+parasitics and 5% on-chip variation.
 
 | Target | Limit (A0) | Measured | Source |
 |---|---|---|---|
-| Setup WNS, func and shift, all corners | at least 0 | +0.9 ps (func, SS) | sign-off, slack |
-| Hold with 5 ps uncertainty | met | +10.1 ps (FF) | sign-off, slack |
-| Max transition on data nets | 120 ps | passes | sign-off, electrical |
-| SLVT share of cells | at most 28% | 10.6% | `make check-vt` |
-| Hold buffers, share of cell area | under 7% | 3.69% | `make check-hold-buffers` |
+| Setup WNS, func and shift, all corners | at least 0 | +14.8 ps (func, SS) | sign-off, slack |
+| Hold with 5 ps uncertainty | met | +6.0 ps (FF) | sign-off, slack |
+| Max transition on data nets | 120 ps | met (3 nets between 90 and 104 ps) | sign-off, electrical |
+| SLVT share of cells | at most 28% | 5.5% | `make check-vt` |
+| Hold buffers, share of cell area | under 7% | 3.35% | `make check-hold-buffers` |
 | Latency, last index read to result beat | at most 16 cycles | 15 cycles | `make check-latency` |
 | Cycles between result beats, 8,192 columns | at most 2,048 | 2,048 | testbench workload |
-| Static IR drop per rail | 3% (block share 1.5%) | 1.27% (VDD) | sign-off, ir |
-| Clock-tree pin slew, every corner and mode | 60 ps | 49.5 ps (SS) | `make check-clock-slew` |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.36% (VDD) | sign-off, ir; `make check-ir-share` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 50.0 ps (SS) | `make check-clock-slew` |
 | Synthesized cells | about 82,000 (estimate) | 97,834 | synthesis, run r05 |
 | Macros | 44 | 44 | synthesis |
 
 The cell count misses the estimate by 19%. The lane count stays at eight,
 because fewer lanes would cut the chip's index bandwidth (see the
-specification, section 9.1).
+specification, section 9.1). Figures that involve the SRAMs (their timing,
+power and the drop) rest on the macro's typical-only, abstract model and
+are estimates.
 
 ## Status
 
-The design is not signed off yet. The first whole sign-off of the routed
-layout passed every timing, layout, power, drop, DRC and LVS check and
-failed on three configuration and testbench items, which are mended. The
-open items are listed in `signoff/pending`. Revision B0's ECO has not been
-started.
+Revision A0 is signed off: the whole sign-off of run r10 gave SIGNOFF PASS
+in both modes at all three corners, and the project's own checks passed on
+the same layout. Two items stay open in `signoff/pending`: ctl_clk reaches
+its registers 22.1 ps ahead of core_clk's mean at FF, against the
+specification's 20 ps, and the locked planned cell count differs from the
+requirements' estimate. Revision B0's ECO has not been started.
 
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
+
+## RTL freeze
+
+The RTL is frozen at commit 24f7d24 ("Add the ports, memories, sequencer,
+AXI4-Lite registers and the top level"). Its synthesis at the slow corner
+gives 13,694 um2 of standard cells by Liberty and 30,899 um2 of macros by
+their LEF outlines, 44,593 um2 in all. At 63% utilization and a width to
+height ratio of 3:2 this gives a core of 324.0 x 218.16 um and a die of
+328.32 x 222.48 um. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Building and testing
 
