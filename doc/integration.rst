@@ -46,6 +46,18 @@ two trees inside the block are balanced to each other, so the top level
 must deliver both clocks to the pins with the same insertion delay. The
 paths between them are timed as single-cycle paths of 709 ps.
 
+The table below gives the mean clock arrival at the registers, from the
+clock pins, in the sign-off of run r10.
+
+=========  =========  =========  =========
+Clock      SS (ps)    TT (ps)    FF (ps)
+=========  =========  =========  =========
+core_clk   532        397        318
+=========  =========  =========  =========
+
+ctl_clk arrives within 2 ps of core_clk at SS and 22 ps ahead of it at FF.
+The port budgets count from these arrivals.
+
 Both resets are asynchronous inputs. Each must stay low for the minimum
 length that the specification gives (section 7.2) and may be released at
 any time.
@@ -69,7 +81,7 @@ testbench's workload at the typical corner, for 286.8 mW in all.
 The 3% limit is shared between the block and the top level, because their
 drops add. The split follows from the whole current of 410 mA at 0.7 V,
 over a die of 0.0730 mm2, or 3.9 W/mm2. The block keeps 1.5% (10.5 mV)
-for its own grid, and measured 1.27% on VDD and 1.14% on VSS in run r08.
+for its own grid, and measured 1.36% on VDD and 1.14% on VSS in run r10.
 The top level's M8 and M9 grid must hold its drop to 1.5% at 3.9 W/mm2.
 A grid that drops 1.5% at the SRAMs' 1.8 W/mm2 alone would drop about
 3.3% here, so the top level needs about 2.2 times that conductance over the

@@ -557,7 +557,7 @@ has its own buffer behind its gate. A delay at the root of the register
 tree makes the SRAMs lead the registers that drive their inputs by at least
 40 ps at the fast corner, so that the SRAMs' 50 ps hold is met by skew, and
 a trim at each gate keeps the lead within 15 ps of 50 ps. The mean
-insertion delay of core_clk is therefore about 530 ps at the slow corner.
+insertion delay of core_clk is therefore about 532 ps at the slow corner.
 ctl_clk reaches the same mean through a chain of LVT buffers. Clock-pin
 slew stays under 60 ps at every corner, the slow one included.
 
