@@ -84,3 +84,13 @@ output_ns = [0.000, 0.000]
 [[goal]]
 figure = "bench_group_cycles"
 max    = 2048
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 44,593 um2 of synthesized cells and macros at RTL freeze, at 63%
+# utilization and 3:2, with a 2.16 um core margin: 328.32 x 222.48 um
+[[goal]]
+figure = "die_area_um2"
+max    = 73100
