@@ -283,3 +283,64 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no writable register field lies above bit 15"
+
+# ----------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------
+
+# Each build damages one input of its check in the copy that sign-off
+# makes. The scan and clock-slew checks take about two minutes each, so
+# they run at a release alone.
+[[fault]]
+name    = "delayed_result"
+build   = "python3 tests/faults/delay_result.py"
+command = "make check-latency"
+says    = "latency_cycles 17"
+
+[[fault]]
+name    = "open_scan_chain"
+build   = "python3 tests/faults/break_scan_chain.py"
+command = "make check-scan"
+says    = "breaks after 21 flops"
+release = true
+
+[[fault]]
+name    = "slvt_over_share"
+build   = "python3 tests/faults/slvt_swap.py"
+command = "make check-vt"
+says    = "vt_share: FAIL"
+
+[[fault]]
+name    = "hold_buffers_over_share"
+build   = "python3 tests/faults/extra_hold_buffers.py"
+command = "make check-hold-buffers"
+says    = "hold_buffers: FAIL"
+
+[[fault]]
+name    = "weak_clock_leaf"
+build   = "python3 tests/faults/weak_clock_buffer.py"
+command = "make check-clock-slew"
+says    = "50 over 60 ps"
+needs   = ["build/flow/final/gemv_slice.spef"]
+release = true
+
+[[fault]]
+name    = "ir_over_share"
+build   = "python3 tests/faults/ir_over_share.py"
+command = "make check-ir-share"
+says    = "ir_share: FAIL"
+
+# The placed database is marked old, so that make judges the placed DEF
+# and never reruns the flow in the copy, which lacks the databases
+[[fault]]
+name    = "turned_macro"
+build   = "python3 tests/faults/turn_macro.py"
+command = "make -o build/flow/place/gemv_slice.odb check_floorplan"
+says    = "FAIL  macro orientation"
+needs   = ["build/flow/place/gemv_slice.def", "build/flow/floorplan/gemv_slice.def"]
+
+[[fault]]
+name    = "router_violations"
+build   = "python3 tests/faults/route_violations.py"
+command = "python3 scripts/flow_gate.py build/flow/final/summary.rpt build/flow/route/route.rpt signoff/pending"
+says    = "FAIL  router violations: 12"
