@@ -82,7 +82,57 @@ Floorplan and scan         utilization, pin sides, macro orientation and
                            columns, chains, routing layers
 =========================  ==================================================
 
-4 Known gaps
+4 Faults in the own checks
+==========================
+
+Each own check is seen to fail once on a realistic bad input. Sign-off's
+faults check plants every fault in a copy of the project and its build,
+after the same check has passed on a clean copy, and counts it as caught
+when the check exits with an error and prints the expected text. The
+faults are listed at the end of the sign-off configuration, and a script
+under ``tests/faults`` damages the file that the check reads. The scan and
+clock-slew checks take about two minutes each, so their faults are
+planted at a release alone.
+
+The table below lists the faults, planted in the layout of run r10.
+
+==================  ===========================  =====================  ==========
+Check               Bad input                    Printed on failure     Planted by
+==================  ===========================  =====================  ==========
+Latency             two register stages between  ``latency_cycles 17``  sign-off
+                    the lanes and the result
+                    packer in the RTL
+Scan shift          the scan input of one flop   ``breaks after 21      release
+                    of chain 15 left open in     flops``
+                    the final DEF
+SLVT share          every LVT cell of the final  ``vt_share: FAIL``     sign-off
+                    DEF swapped for its SLVT
+                    twin (41.7%)
+Hold-buffer share   two more of every hold       ``hold_buffers:        sign-off
+                    buffer in the final DEF      FAIL``
+                    (9.42% of cell area)
+Clock-tree slew     the leaf buffer with the     ``50 over 60 ps``      release
+                    most clock pins (49)
+                    swapped from BUFx12f to
+                    BUFx2 (185.5 ps at SS)
+Block IR share      the drop in the sign-off     ``ir_share: FAIL``     sign-off
+                    report scaled by 1.35
+                    (1.84% on VDD)
+Floorplan and scan  one SRAM of the placed DEF   ``FAIL  macro          sign-off
+                    turned from FN to FS         orientation``
+Flow gate           12 router violations in the  ``FAIL  router         sign-off
+                    route report                 violations: 12``
+==================  ===========================  =====================  ==========
+
+Sign-off plants all eight, the two marked release only in a release run,
+so no check needed a recorded demonstration. A release run cannot be
+limited to one check, so the eight were tried together with their release
+marks taken off in a working copy, and the faults check caught all eight
+in 287 s on two cores. Without the release faults it caught the other six
+in 38 s on four cores. The lane-count test and the four-state reset check
+have no planted fault.
+
+5 Known gaps
 ============
 
 The sign-off mutant check catches 29 of 30 mutants over all modules and
