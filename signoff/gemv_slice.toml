@@ -330,8 +330,8 @@ build   = "python3 tests/faults/ir_over_share.py"
 command = "make check-ir-share"
 says    = "ir_share: FAIL"
 
-# The placed database is marked old, so that make judges the placed DEF
-# and never reruns the flow in the copy, which lacks the databases
+# The placed database is marked old, so that make checks the placed DEF
+# without remaking the flow's stages in the copy
 [[fault]]
 name    = "turned_macro"
 build   = "python3 tests/faults/turn_macro.py"
