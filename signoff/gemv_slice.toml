@@ -324,10 +324,12 @@ says    = "50 over 60 ps"
 needs   = ["build/flow/final/gemv_slice.spef"]
 release = true
 
+# A whole sign-off empties its own report until it ends, so the check
+# reads an excerpt of run r10's report, with the power and ir checks
 [[fault]]
 name    = "ir_over_share"
 build   = "python3 tests/faults/ir_over_share.py"
-command = "make check-ir-share"
+command = "make check-ir-share SIGNOFF_REPORT=tests/faults/r10_ir_report.json"
 says    = "ir_share: FAIL"
 
 # The placed database is marked old, so that make checks the placed DEF
