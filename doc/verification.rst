@@ -90,7 +90,9 @@ faults check plants every fault in a copy of the project and its build,
 after the same check has passed on a clean copy, and counts it as caught
 when the check exits with an error and prints the expected text. The
 faults are listed at the end of the sign-off configuration, and a script
-under ``tests/faults`` damages the file that the check reads. The scan and
+under ``tests/faults`` damages the file that the check reads. A whole
+sign-off empties its own report until it ends, so the IR share is checked
+on an excerpt of run r10's report, kept beside the faults. The scan and
 clock-slew checks take about two minutes each, so their faults are
 planted at a release alone.
 
@@ -115,9 +117,10 @@ Clock-tree slew     the leaf buffer with the     ``50 over 60 ps``      release
                     most clock pins (49)
                     swapped from BUFx12f to
                     BUFx2 (185.5 ps at SS)
-Block IR share      the drop in the sign-off     ``ir_share: FAIL``     sign-off
-                    report scaled by 1.35
-                    (1.84% on VDD)
+Block IR share      the drop in an excerpt of    ``ir_share: FAIL``     sign-off
+                    run r10's sign-off report
+                    scaled by 1.35 (1.84% on
+                    VDD)
 Floorplan and scan  one SRAM of the placed DEF   ``FAIL  macro          sign-off
                     turned from FN to FS         orientation``
 Flow gate           12 router violations in the  ``FAIL  router         sign-off
