@@ -131,8 +131,8 @@ Sign-off plants all eight, the two marked release only in a release run,
 so no check needed a recorded demonstration. A release run cannot be
 limited to one check, so the eight were tried together with their release
 marks taken off in a working copy, and the faults check caught all eight
-in 287 s on two cores. Without the release faults it caught the other six
-in 38 s on four cores. The lane-count test and the four-state reset check
+in 262 s on two cores and in 252 s on four. Without the release faults it
+caught the other six in 36 s on four cores. The lane-count test and the four-state reset check
 have no planted fault.
 
 5 Known gaps
