@@ -10,8 +10,8 @@ from pathlib import Path
 WEAK = "BUFx2_ASAP7_75t_L"
 
 # The leaf buffer of the clock tree with the most clock pins on its net
-# is swapped for the weakest buffer, as a sizing step that ignored the
-# tree's slew target might leave it. The pins keep their names, so the
+# is swapped for a BUFx2, as a sizing step that ignored the tree's slew
+# target might leave it. The pins keep their names, so the
 # extracted parasitics still annotate every net.
 layout = Path("build/flow/final/gemv_slice.def")
 text = layout.read_text()
