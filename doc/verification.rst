@@ -104,8 +104,8 @@ Check               Bad input                    Printed on failure     Planted 
 Latency             two register stages between  ``latency_cycles 17``  sign-off
                     the lanes and the result
                     packer in the RTL
-Scan shift          the scan input of one flop   ``breaks after 21      release
-                    of chain 15 left open in     flops``
+Scan shift          the scan input of one flop   ``scan: FAIL``         release
+                    of chain 15 left open in
                     the final DEF
 SLVT share          every LVT cell of the final  ``vt_share: FAIL``     sign-off
                     DEF swapped for its SLVT
@@ -113,7 +113,7 @@ SLVT share          every LVT cell of the final  ``vt_share: FAIL``     sign-off
 Hold-buffer share   two more of every hold       ``hold_buffers:        sign-off
                     buffer in the final DEF      FAIL``
                     (9.42% of cell area)
-Clock-tree slew     the leaf buffer with the     ``50 over 60 ps``      release
+Clock-tree slew     the leaf buffer with the     ``SS FAIL``            release
                     most clock pins (49)
                     swapped from BUFx12f to
                     BUFx2 (185.5 ps at SS)
@@ -132,8 +132,10 @@ so no check needed a recorded demonstration. A release run cannot be
 limited to one check, so the eight were tried together with their release
 marks taken off in a working copy, and the faults check caught all eight
 in 262 s on two cores and in 252 s on four. Without the release faults it
-caught the other six in 36 s on four cores. The lane-count test and the four-state reset check
-have no planted fault.
+caught the other six in 36 s on four cores. The scan and clock-slew checks
+print a FAIL line of their own, so that the expected text does not depend
+on the layout. The lane-count test and the four-state reset check have no
+planted fault.
 
 5 Known gaps
 ============

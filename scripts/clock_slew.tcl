@@ -121,4 +121,5 @@ close $report
 lassign [lindex $slews 0] worst name cell
 puts [format "clock_slew: %-5s %s  worst %6.1f ps at %s (%s), %d pins, %d over %s ps, wires %s" \
     $mode $corner $worst $name $cell [llength $slews] $over $limit $wires]
+if {$over > 0} { puts "clock_slew: $mode $corner FAIL" }
 exit [expr {$over > 0}]

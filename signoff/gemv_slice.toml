@@ -301,7 +301,7 @@ says    = "latency_cycles 17"
 name    = "open_scan_chain"
 build   = "python3 tests/faults/break_scan_chain.py"
 command = "make check-scan"
-says    = "breaks after 21 flops"
+says    = "scan: FAIL"
 release = true
 
 [[fault]]
@@ -320,7 +320,7 @@ says    = "hold_buffers: FAIL"
 name    = "weak_clock_leaf"
 build   = "python3 tests/faults/weak_clock_buffer.py"
 command = "make check-clock-slew"
-says    = "50 over 60 ps"
+says    = "SS FAIL"
 needs   = ["build/flow/final/gemv_slice.spef"]
 release = true
 

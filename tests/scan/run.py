@@ -261,6 +261,8 @@ def main():
         failures += 1
     print(f"scan: {scan_flops} scan flops, {cycles} shift cycles")
     print(f"scan: {passed} passed, {failures} failed")
+    if failures:
+        print("scan: FAIL")
     sys.exit(1 if failures else 0)
 
 
