@@ -166,9 +166,11 @@ check_floorplan: $(BUILD)/place/$(TOP).odb
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early
 
+include scripts/views.mk
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff_quick check_floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route final gds signoff signoff_quick check_floorplan early views clean FORCE
