@@ -110,4 +110,16 @@ $(eval $(call view_rules,b0,B0))
 
 views: views-a0 views-b0
 
-.PHONY: views-a0 views-b0
+# ----------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------
+
+# The table is written over the committed one, which it must equal
+PIN_ORDER_DEF ?= $(A0_DIR)/$(TOP).def
+PIN_ORDER_RUN ?= r10
+
+pin-order:
+	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --out doc/pin_order.csv
+	git diff --exit-code -- doc/pin_order.csv
+
+.PHONY: views-a0 views-b0 pin-order
