@@ -21,21 +21,28 @@ Interface document, and the function in the GEMV Slice Specification.
 The pin order is computed from the synthesized netlist by the floorplan
 script of the flow (``flow/floorplan.py``), which writes it into the
 floorplan stage's build folder. The table below gives each interface's edge
-and span on the routed layout of run r09, whose die is 328.32 x 222.48 um.
-Every bus runs in bit order from its lowest bit, followed by its control
-pins.
+and the span of its pin centres on the routed layout of run r10, whose die
+is 328.32 x 222.48 um. Every bus runs in bit order from its lowest bit,
+followed by its control pins.
 
 ===============================  =======  =====  ============================
 Ports                            Edge     Layer  Span (um)
 ===============================  =======  =====  ============================
-``s_act_*``                      West     M4     y = 98.76 to 123.72
-``m_res_*``                      East     M4     y = 98.76 to 123.72
-``s_idx_*``                      North    M5     x = 174.67 to 200.30
-``s_axil_*``                     South    M5     x = 180.67 to 190.75
-``core_clk``, ``ctl_clk``,       South    M5     x = 190.85 to 191.14
-``core_rst_n``, ``ctl_rst_n``
-``scan_*``                       South    M5     x = 191.23 to 194.30
+``s_act_*``                      West     M4     y = 98.748 to 123.708
+``m_res_*``                      East     M4     y = 98.748 to 123.708
+``s_idx_*``                      North    M5     x = 174.684 to 200.316
+``s_axil_*``                     South    M5     x = 180.684 to 190.764
+``ctl_rst_n``, ``ctl_clk``,      South    M5     x = 190.860 to 191.148
+``core_clk``, ``core_rst_n``
+``scan_*``                       South    M5     x = 191.244 to 194.316
 ===============================  =======  =====  ============================
+
+Every signal pin is listed with its edge, layer, centre and order along
+the edge in the pin order table, ``doc/pin_order.csv``. The order runs from
+west to east on the north and south edges and from south to north on the
+east and west edges. ``make pin-order`` writes the table again from the
+final DEF and fails if it differs from the committed one. The supply pins
+are left out of it (section 4).
 
 3 Clocks and resets
 ===================
@@ -57,6 +64,36 @@ core_clk   532        397        318
 
 ctl_clk arrives within 2 ps of core_clk at SS and 22 ps ahead of it at FF.
 The port budgets count from these arrivals.
+
+The timing models of section 5 carry the insertion delay from the clock
+pins without a driving cell at the port. The table below gives the
+arrival at the clock pins of the registers and the SRAMs in the timing
+sessions that wrote A0's models from run r10, each pin's arrival taken as
+the mean of its early and late arrival. The means lie 13 ps (SS) and 6 ps
+(FF) below those of the final stage's report on the same layout, which
+keeps the driving cell at the port, and the spreads are the same.
+
+=========  ==========  ======  ================  ================  ================
+Clock      Sinks       Count   SS (ps)           TT (ps)           FF (ps)
+=========  ==========  ======  ================  ================  ================
+core_clk   registers   16,891  499 to 527 (28)   375 to 394 (19)   302 to 317 (15)
+ctl_clk    registers   83      528 to 530 (1)    382 to 383 (1)    295 to 297 (1)
+core_clk   SRAMs       44      338 to 376 (39)   252 to 279 (27)   204 to 223 (20)
+=========  ==========  ======  ================  ================  ================
+
+The spread is given in parentheses. The mean register arrival of core_clk
+is 517 ps at SS, 386 ps at TT and 310 ps at FF, and that of ctl_clk 529,
+382 and 296 ps. Without the driving cells ctl_clk arrives 12 ps after
+core_clk at SS and 14 ps ahead of it at FF, so the gap between the two at
+the top level depends on the drivers that it gives the two pins. The SRAMs
+are clocked ahead of the registers that drive their inputs on purpose, by
+at least 50 ps at FF.
+
+Each model gives the early and late clock tree path from the pin to all
+sinks, SRAMs included, so its range is wider than that of the mean
+arrivals. At zero input slew it spans 332 to 537 ps at SS, 249 to 401 ps
+at TT and 201 to 322 ps at FF for core_clk, and 518 to 539 ps, 375 to
+389 ps and 291 to 300 ps for ctl_clk.
 
 Both resets are asynchronous inputs. Each must stay low for the minimum
 length that the specification gives (section 7.2) and may be released at
@@ -87,3 +124,98 @@ A grid that drops 1.5% at the SRAMs' 1.8 W/mm2 alone would drop about
 3.3% here, so the top level needs about 2.2 times that conductance over the
 slice. The project's IR-share check fails when the block's own drop
 exceeds 1.5%.
+
+5 Views
+=======
+
+The hand-off views of a revision are built by ``make views``, under
+``build/views/a0`` for A0 and ``build/views/b0`` for B0. A0's views come
+from the final database of run r10, and B0's from the database of its ECO.
+The table below lists the views of one revision.
+
+================================  ============================================  =========
+File                              Contents                                      Corners
+================================  ============================================  =========
+``gemv_slice.gds``                the final GDS, copied and compared byte for   all
+                                  byte
+``gemv_slice.lef``                abstract: size, pins on their layers, and     all
+                                  obstructions over the whole die on M1 to M7
+                                  and the threshold layers
+``gemv_slice.v``                  logic netlist, without fill and tap cells     all
+``gemv_slice_physical.v``         every cell, fill and taps included, with VDD  all
+                                  and VSS
+``gemv_slice_{ss,tt,ff}.lib``     timing model: port checks, clock-to-output    one each
+                                  arcs, clock tree paths, pin loads and limits
+``gemv_slice_{ss,tt,ff}.spef``    extracted parasitics of the routed layout     one each
+``gemv_slice_{func,shift}.sdc``   the mode's constraints as read on the built   all
+                                  tree, with propagated clocks
+================================  ============================================  =========
+
+5.1 Timing models
+-----------------
+
+Each model is written in a session that loads its own corner alone,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output, which hides hold misses at the top level. It is written
+in func mode, with ``scan_en`` held at 0, so ``scan_en`` has no arc. The
+constraints are a copy of the func mode's without ``set_driving_cell``,
+because the model would count the port's driving cell into every arc and
+the top level adds its own drivers. The models keep the 5% derates of the
+constraints and 10% on the SRAMs, whose arcs come from the macro's
+typical-only Liberty at every corner. Four AXI4-Lite address bits, sixteen
+write data bits, two strobe bits and the two response fields have no arc,
+because the registers ignore them or drive them constant. The models
+carry no power. Power analysis at the top level must take the SRAMs at
+3 mW per macro, the estimate on the abstract, typical-only model that
+section 4 gives.
+
+5.2 Parasitics and constraints
+------------------------------
+
+The platform has one set of extraction rules, so one extraction of the
+routed layout serves the slow, typical and fast corners, and the three
+SPEF files are links to one file. The SDC of each mode is read with the
+tree built and written again, so its port budgets count from the register
+nearest the mean clock arrival over all three corners, given by name. Its
+driving cells name no library, so that a session at any corner can read
+them.
+
+5.3 Read-back
+-------------
+
+Every view is read back by OpenROAD in a fresh session before
+``make views`` passes, and the target fails when a view cannot be read or
+disagrees with the others. The checks are the following:
+
+- the abstract is a block whose signal pins are those of each timing
+  model, and the pins of both netlists are those of the abstract;
+- both netlists link against the cell views, and the logic netlist holds
+  no fill, tap or decap cell;
+- each mode is timed at SS, TT and FF on the logic netlist with each
+  corner's SPEF, and no loaded net lacks parasitics;
+- the largest clock-to-output falls from SS to TT to FF, and each model
+  is at its corner's voltage;
+- the GDS has the one top cell ``gemv_slice`` and lies within the
+  abstract's outline.
+
+The read-back on A0's views of run r10 timed func at +8.1 ps setup and
++14.9 ps hold at SS, +91.9 and +10.5 ps at TT, and +123.9 and +5.2 ps at
+FF. These figures come from OpenROAD on the written views, not from the
+sign-off. The table below lists the sizes of A0's views.
+
+============================  ===========
+View                          Size (MB)
+============================  ===========
+GDS                           197.1
+LEF                           0.1
+Logic netlist                 16.6
+Physical netlist              52.3
+Timing model, each            1.8
+SPEF, each name               188.4
+SDC, each mode                0.3
+============================  ===========
+
+``make views`` took 6 min 49 s for A0 from an empty folder with four
+threads, of which the read-back took 6 minutes. A second build of the same
+views from the same database gave identical files. B0's views were not
+built, because its database did not exist yet.

@@ -75,6 +75,8 @@ equivalence of the synthesized and the routed netlists with the RTL.
 | `make signoff` | the whole sign-off run on the final layout and GDS |
 | `make own-checks` | the project's own checks on the final layout |
 | `make lec`, `make lec_final` | equivalence of the synthesized and routed netlists with the RTL |
+| `make views` | hand-off views of A0 and B0 under `build/views/`, each read back |
+| `make pin-order` | writes the pin order table again and fails if it moved |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 A stage reruns only when the content of its inputs or settings changes.
