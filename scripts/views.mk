@@ -38,9 +38,9 @@ B0_INPUTS    := $(B0_DIR)/$(TOP).odb $(B0_DIR)/$(TOP).gds
 
 # The models are written in func mode from the constraints without
 # set_driving_cell, continued lines included. A driving cell on the clock
-# ports would be counted into every arc of the model (about 25 ps), which
-# the top level then adds again through its own drivers, and so reads
-# hold at the block's pins that much too optimistic.
+# ports would be counted into every arc of the model (13 ps at SS on A0's
+# core_clk), which the top level adds again through its own drivers, so
+# it would read hold at the block's pins that much too optimistic.
 NO_DRIVER_SED := '/^[[:space:]]*set_driving_cell/{:a;/\\$$/{N;ba};d}'
 
 # ----------------------------------------------------------------------
