@@ -180,7 +180,37 @@ nearest the mean clock arrival over all three corners, given by name. Its
 driving cells name no library, so that a session at any corner can read
 them.
 
-5.3 Read-back
+5.3 Port timing with the models
+-------------------------------
+
+The SS model of A0 was tried in a top level that only passes the ports
+through, timed by OpenSTA with propagated clocks and the func port budgets
+counted from the mean register arrival (517 ps for core_clk and 529 ps for
+ctl_clk). The table below compares its worst slack on each interface with
+the block's own timing of the same constraints, without driving cells, by
+the layout tool on run r10's layout at SS.
+
+============================  ===============  ===============  ===============  ===============
+Ports                         Block setup      Block hold       Model setup      Model hold
+                              (ps)             (ps)             (ps)             (ps)
+============================  ===============  ===============  ===============  ===============
+``s_act_*`` inputs            36.9             19.6             72.5             56.0
+``s_idx_*`` inputs            104.5            2.3              140.1            38.7
+``s_axil_*``, three inputs    256.7            14.4             292.7            50.5
+``m_res_*`` outputs           175.2            84.9             211.7            116.9
+``s_axil_rdata``, ``rvalid``  443.5            124.6            450.7            126.6
+============================  ===============  ===============  ===============  ===============
+
+The inputs read 36 ps more slack in setup and in hold with the model,
+because the block's constraints count the budgets from the reference
+register's late arrival for setup (552 ps) and its early arrival for hold
+(480 ps), not from their mean. A top level that times the block by its
+models must therefore keep 36 ps of margin at the ports at SS. The three
+AXI4-Lite inputs were ``s_axil_wdata[0]``, ``s_axil_awaddr[2]`` and
+``s_axil_wvalid``. This comparison was run by hand on A0 at SS only, and it
+is not part of ``make views``.
+
+5.4 Read-back
 -------------
 
 Every view is read back by OpenROAD in a fresh session before
