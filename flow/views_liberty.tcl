@@ -6,8 +6,8 @@ set design $::env(DESIGN_NAME)
 set flow   $::env(FLOW_DIR)
 set corner $::env(CORNER)
 
-# One corner a session, since with several loaded every model takes the
-# slow corner's clock-to-output
+# One corner a session, since a fast model written beside the slow corner
+# took the slow minimum period (701 ps for core_clk against 441 ps)
 set corners [list $corner]
 source $flow/load.tcl
 read_db $::env(DATABASE)

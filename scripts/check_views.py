@@ -111,10 +111,15 @@ def liberty_figures(path, top):
                 if values:
                     clock_to_output = max(clock_to_output, values[0])
     insertion = {}
+    period = {}
     for clock in ("core_clk", "ctl_clk"):
         body = pins.get(clock)
         if body is None:
             raise ViewError(f"{path}: no pin {clock}")
+        found = re.search(r"timing_type : minimum_period;\s*rise_constraint\(scalar\)\s*\{\s*values\(\"([\d.]+)\"", body)
+        if not found:
+            raise ViewError(f"{path}: {clock} has no minimum_period")
+        period[clock] = float(found.group(1))
         for side in ("min", "max"):
             group = re.search(rf"timing_type : {side}_clock_tree_path;(.*?)\n      \}}", body, re.S)
             values = group and first_values(group.group(1), "cell_rise")
@@ -129,6 +134,7 @@ def liberty_figures(path, top):
         "voltage": float(voltage.group(1)) if voltage else None,
         "clock_to_output": clock_to_output,
         "insertion": insertion,
+        "period": period,
     }
 
 
@@ -210,12 +216,18 @@ def main():
         if found["voltage"] is None or abs(found["voltage"] - voltage) > 1e-3:
             raise ViewError(f"{top}_{corner}.lib is at {found['voltage']} V, not {voltage} V")
         figures[corner] = found
-    # A model written beside slower corners takes their clock-to-output
+    # A model written beside a slower corner takes some of its figures
     order = [figures[corner]["clock_to_output"] for corner, _ in CORNERS]
     if not order[0] > order[1] > order[2]:
         raise ViewError(f"clock-to-output does not fall from SS to FF: {order}")
     lines.append("Liberty      largest clock-to-output, ps: " +
                  ", ".join(f"{corner.upper()} {figures[corner]['clock_to_output']:.1f}" for corner, _ in CORNERS))
+    for clock in ("core_clk", "ctl_clk"):
+        order = [figures[corner]["period"][clock] for corner, _ in CORNERS]
+        if not order[0] > order[1] > order[2]:
+            raise ViewError(f"the minimum period of {clock} does not fall from SS to FF: {order}")
+        lines.append(f"Liberty      minimum period of {clock}, ps: " +
+                     ", ".join(f"{corner.upper()} {value:.1f}" for (corner, _), value in zip(CORNERS, order)))
     for clock in ("core_clk", "ctl_clk"):
         cells = []
         for corner, _ in CORNERS:
