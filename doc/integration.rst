@@ -154,20 +154,26 @@ File                              Contents                                      
 5.1 Timing models
 -----------------
 
-Each model is written in a session that loads its own corner alone,
-because with several corners loaded the fast model takes the slow corner's
-clock-to-output, which hides hold misses at the top level. It is written
-in func mode, with ``scan_en`` held at 0, so ``scan_en`` has no arc. The
-constraints are a copy of the func mode's without ``set_driving_cell``,
-because the model would count the port's driving cell into every arc and
-the top level adds its own drivers. The models keep the 5% derates of the
-constraints and 10% on the SRAMs, whose arcs come from the macro's
-typical-only Liberty at every corner. Four AXI4-Lite address bits, sixteen
-write data bits, two strobe bits and the two response fields have no arc,
-because the registers ignore them or drive them constant. The models
-carry no power. Power analysis at the top level must take the SRAMs at
-3 mW per macro, the estimate on the abstract, typical-only model that
-section 4 gives.
+Each model is written in a session that loads its own corner alone. An FF
+model written as a trial with the slow corner loaded beside it took the
+slow corner's minimum period of both clocks (701 ps for core_clk against
+441 ps), though its arcs were the same. It is written in func mode, with
+``scan_en`` held at 0, so ``scan_en`` has no arc. The constraints are a
+copy of the func mode's without ``set_driving_cell``, because the model
+would count the port's driving cell into every arc and the top level adds
+its own drivers. The SRAMs' delays come from the macro's typical-only
+Liberty at every corner.
+
+The setup and hold checks of the models include the constraints' derates
+(5%, and 10% on the SRAMs), but the clock-to-output arcs and the clock
+tree paths do not. A TT model written as a trial without the derates had
+the same arcs and clock tree paths and different checks. The top level
+must therefore apply its own on-chip variation to the block's outputs and
+insertion delay. Four AXI4-Lite address bits, sixteen write data bits, two
+strobe bits and the two response fields have no arc, because the registers
+ignore them or drive them constant. The models carry no power. Power
+analysis at the top level must take the SRAMs at 3 mW per macro, the
+estimate on the abstract, typical-only model that section 4 gives.
 
 5.2 Parasitics and constraints
 ------------------------------
@@ -213,9 +219,10 @@ is not part of ``make views``.
 5.4 Read-back
 -------------
 
-Every view is read back by OpenROAD in a fresh session before
-``make views`` passes, and the target fails when a view cannot be read or
-disagrees with the others. The checks are the following:
+Every view is read back before ``make views`` passes, in fresh OpenROAD
+sessions and by a script that compares the views (KLayout reads the GDS).
+The target fails when a view cannot be read or disagrees with the others.
+The checks are the following:
 
 - the abstract is a block whose signal pins are those of each timing
   model, and the pins of both netlists are those of the abstract;
@@ -223,8 +230,8 @@ disagrees with the others. The checks are the following:
   no fill, tap or decap cell;
 - each mode is timed at SS, TT and FF on the logic netlist with each
   corner's SPEF, and no loaded net lacks parasitics;
-- the largest clock-to-output falls from SS to TT to FF, and each model
-  is at its corner's voltage;
+- the largest clock-to-output and the minimum period of each clock fall
+  from SS to TT to FF, and each model is at its corner's voltage;
 - the GDS has the one top cell ``gemv_slice`` and lies within the
   abstract's outline.
 
@@ -245,7 +252,8 @@ SPEF, each name               188.4
 SDC, each mode                0.3
 ============================  ===========
 
-``make views`` took 6 min 49 s for A0 from an empty folder with four
-threads, of which the read-back took 6 minutes. A second build of the same
+``make views`` took 6 min 49 s and, in a second build, 6 min 22 s for A0
+from an empty folder with four threads, of which the read-back took
+6 minutes. A second build of the same
 views from the same database gave identical files. B0's views were not
 built, because its database did not exist yet.
