@@ -27,6 +27,7 @@ SYNTH_LIBS := $(foreach vt,L R,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/ci.mk
+include eco/eco.mk
 
 export FLOW_DIR := flow
 export SDC_FUNC

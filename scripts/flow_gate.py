@@ -3,10 +3,9 @@
 # flow_gate.py    fails a layout run on misses that pending omits
 # ----------------------------------------------------------------------
 
+import argparse
 import re
 import sys
-
-DESIGN = "gemv_slice"
 
 # summary line, kind of bound, limit, pending key
 RULES = [
@@ -22,12 +21,28 @@ ROUTE_RULES = [
     ("router violations",            "max", 0,   "flow:router_violations"),
 ]
 
+# B0's ECO: its summary, then the counts against A0's instances
+B0_RULES = [
+    ("setup WNS, slow",              "min", 0.0, "flow:setup_slow"),
+    ("hold WNS at 10 ps, slow",      "min", 0.0, "flow:hold_slow"),
+    ("hold WNS at 10 ps, typical",   "min", 0.0, "flow:hold_typical"),
+    ("hold WNS at 10 ps, fast",      "min", 0.0, "flow:hold_fast"),
+    ("nets over 90 ps",              "max", 0,   "flow:slew"),
+    ("SLVT share",                   "max", 28,  "flow:slvt"),
+    ("hold buffer share of area",    "max", 7,   "flow:hold_buffers"),
+    ("router violations after fill", "max", 0,   "flow:router_violations"),
+]
+B0_COUNT_RULES = [
+    ("instances removed",            "max", 0,   "flow:removed"),
+    ("changed share of A0 instances", "max", 3, "flow:changes"),
+]
+
 
 def read_figures(path):
     figures = {}
     with open(path) as report:
         for line in report:
-            if not line.strip():
+            if not line.strip() or line.startswith("#"):
                 continue
             match = re.match(r"^(.*?)\s{2,}(-?[0-9.]+)\s*(ps|%|um2)?\s*$", line.rstrip())
             if not match:
@@ -49,12 +64,19 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: flow_gate.py FINAL_SUMMARY ROUTE_REPORT PENDING")
-    summary, route, pending = sys.argv[1:]
-    listed = pending_keys(pending)
+    parser = argparse.ArgumentParser(description="fails a layout run on misses that pending omits")
+    parser.add_argument("--revision", choices=["a0", "b0"], default="a0")
+    parser.add_argument("summary", help="the final summary")
+    parser.add_argument("second", help="the route report (A0) or the counts against A0 (B0)")
+    parser.add_argument("pending")
+    options = parser.parse_args()
+    if options.revision == "a0":
+        design, checks = "gemv_slice", ((options.summary, RULES), (options.second, ROUTE_RULES))
+    else:
+        design, checks = "gemv_slice_b0", ((options.summary, B0_RULES), (options.second, B0_COUNT_RULES))
+    listed = pending_keys(options.pending)
     failed = 0
-    for path, rules in ((summary, RULES), (route, ROUTE_RULES)):
+    for path, rules in checks:
         figures = read_figures(path)
         for name, bound, limit, key in rules:
             if name not in figures:
@@ -63,7 +85,7 @@ def main():
                 continue
             value = figures[name]
             met = value >= limit if bound == "min" else value <= limit
-            waived = f"{DESIGN}:{key}" in listed
+            waived = f"{design}:{key}" in listed
             verdict = "PASS" if met else ("OPEN" if waived else "FAIL")
             print(f"{verdict}  {name}: {value:g} ({bound} {limit:g})")
             failed += verdict == "FAIL"
