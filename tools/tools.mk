@@ -70,3 +70,25 @@ $(BUILD)/lec_final/result.txt: $(BUILD)/final/$(TOP).odb flow/netlist.tcl tools/
 	grep -m1 "Verdict:" $(LEC_FINAL_DIR)/eqcheck.log | tee $@
 
 .PHONY: lec lec_final
+
+# ----------------------------------------------------------------------
+# Equivalence of B0's netlist and the RTL, scan held off
+# ----------------------------------------------------------------------
+
+# B0's netlist comes from the ECO, which writes it without fill
+LEC_B0     := build/b0/lec
+LEC_B0_DIR  = $(realpath build/b0)/lec
+
+lec_b0: $(LEC_B0)/result.txt
+
+$(LEC_B0)/result.txt: build/b0/$(TOP).odb tools/eqcheck.yaml scripts/remove_ports.py
+	rm -rf $(LEC_B0) && mkdir -p $(LEC_B0)/inputs
+	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(LEC_B0_DIR)/inputs/ref.v $(RTL_FILES) > $(LEC_B0)/ref.log 2>&1
+	python3 scripts/remove_ports.py build/b0/$(TOP).v $(LEC_B0_DIR)/inputs/net.v scan_out
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e '/^hints:/d' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(FINAL_LIBS)))|g' tools/eqcheck.yaml > $(LEC_B0_DIR)/job.yaml
+	cd $(LEC_B0_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	grep -m1 "Verdict:" $(LEC_B0_DIR)/eqcheck.log | tee $@
+
+.PHONY: lec_b0
