@@ -71,6 +71,26 @@ b0-gate: $(B0_DIR)/counts.rpt
 	python3 scripts/flow_gate.py --revision b0 $(B0_DIR)/summary.rpt $(B0_DIR)/counts.rpt signoff/pending
 
 # ----------------------------------------------------------------------
+# Own checks on B0
+# ----------------------------------------------------------------------
+
+# The frozen check of sign-off has no item for the supply grid, so its
+# shapes are compared with A0's here
+check-grid-b0:
+	@$(call need_file,check-grid-b0,$(B0_DIR)/$(TOP).def)
+	@python3 scripts/grid_equal.py $(A0_FINAL).def $(B0_DIR)/$(TOP).def
+
+# The project's checks read B0's layout, constraints and sign-off report.
+# The latency check reads the RTL alone, which B0 shares with A0.
+B0_SIGNOFF_REPORT ?= build/so_b0_ir/report.json
+B0_OWN_CHECKS     := check-scan check-vt check-hold-buffers check-clock-slew check-ir-share check-grid-b0
+
+own-checks-b0:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(B0_OWN_CHECKS)" CHECKS=build/checks_b0 \
+	    CHECK_DEF=$(B0_DIR)/$(TOP).def CHECK_SPEF=$(B0_DIR)/$(TOP).spef \
+	    SDC_FUNC=$(B0_SDC_FUNC) SDC_SHIFT=$(B0_SDC_SHIFT) SIGNOFF_REPORT=$(B0_SIGNOFF_REPORT)
+
+# ----------------------------------------------------------------------
 # Violation classes, one mode and corner a run
 # ----------------------------------------------------------------------
 
@@ -96,4 +116,4 @@ violations-%:
 	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) REPORT=$(VIOLATION_DIR)/$*.rpt \
 	    openroad -exit -no_splash -threads 1 eco/violations.tcl > $(VIOLATION_DIR)/$*.log 2>&1
 
-.PHONY: b0 b0-gate b0-violations
+.PHONY: b0 b0-gate b0-violations check-grid-b0 own-checks-b0
