@@ -38,9 +38,12 @@ proc note {text} {
 # Figures
 # ----------------------------------------------------------------------
 
-# Pins over the transition limit, as {net {pin slew ...}}
-proc slew_misses {} {
+# Pins over a transition limit, B0's by default, as {net {pin slew ...}}
+set slew_limit 90
+proc slew_misses {{limit ""}} {
+    if {$limit ne ""} { set_max_transition $limit [current_design] }
     with_output_to_variable text { report_check_types -max_slew -violators -digits 2 }
+    set_max_transition $::slew_limit [current_design]
     set misses {}
     foreach line [split $text \n] {
         if {![string match *VIOLATED* $line]} continue
@@ -97,7 +100,9 @@ set start_masters [masters]
 # Transition
 # ----------------------------------------------------------------------
 
-set slew_target [expr {90.0 * (1 - $::env(B0_SLEW_MARGIN) / 100.0)}]
+# Sign-off extracts afresh and read two nets 0.6 ps over the limit that
+# this extraction put at 89 ps, so every net over the target is fixed
+set slew_target [expr {$slew_limit * (1 - $::env(B0_SLEW_MARGIN) / 100.0)}]
 
 # Larger cells of the same function and threshold, smallest first
 proc larger_cells {lib_cell} {
@@ -134,6 +139,10 @@ proc fix_slew {net pins} {
     set worst [tcl::mathfunc::max {*}[dict values $pins]]
     if {$worst - $driver_slew <= $driver_slew} {
         set from [get_property [get_cells $inst] ref_name]
+        if {![llength [larger_cells [lindex [get_lib_cells $from] 0]]]} {
+            note [format "transition: %-40s driver %s %s has no larger size, %.1f ps" $net $inst $from $worst]
+            return
+        }
         foreach size [larger_cells [lindex [get_lib_cells $from] 0]] {
             replace_cell $inst $size
             if {[worst_pin_slew [get_full_name $driver]] <= $::slew_target} break
@@ -207,10 +216,10 @@ proc changed_cells {before} {
 set round 0
 while {$round < $::env(B0_ROUNDS)} {
     incr round
-    set misses [slew_misses]
+    set misses [slew_misses $slew_target]
     set ends [hold_ends $::env(B0_HOLD_MARGIN)]
     if {![dict size $misses] && ![llength $ends]} break
-    note "round $round: [dict size $misses] nets over $slew_target ps or the limit, [llength $ends] hold ends under $::env(B0_HOLD_MARGIN) ps"
+    note "round $round: [dict size $misses] nets over $slew_target ps, [llength $ends] hold ends under $::env(B0_HOLD_MARGIN) ps"
     foreach end $ends { note [format "hold: %-70s %-16s %6.2f ps" {*}$end] }
 
     set before [masters]

@@ -44,13 +44,14 @@ uncertainty_ns = [0.010, 0.021]
 # ----------------------------------------------------------------------
 
 # The ECO changes sizes and adds buffers, and legalization moves only the
-# cells that it changed. _112346_ drove a net at 91.7 ps and grew from
-# INVx1 to INVx2, one site wider than its gap, so it moved one site west.
+# cells that it resized. Each of these grew for the 90 ps transition limit
+# and found no room in its own gap: _112346_ and rebuffer2835 moved one site
+# or row, _110659_ and load_slew47986 under 1 um, rebuffer2834 5 um.
 [frozen]
 start  = "build/flow/final/gemv_slice.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_112346_"]
-reason = "_112346_ was resized for the 90 ps transition limit and moved one site by legalization to fit"
+except = ["_110659_", "_112346_", "load_slew47986", "rebuffer2834", "rebuffer2835"]
+reason = "cells resized for the 90 ps transition limit and moved by legalization to fit"
 
 # ----------------------------------------------------------------------
 # Port budgets outside the locked modes, drivers and loads
