@@ -59,6 +59,14 @@ step vt_share make check-vt
 step hold_buffers make check-hold-buffers
 step clock_slew make check-clock-slew
 
+# B0's ECO on the routed layout, its gate, equivalence and own checks. The
+# IR share needs a sign-off report of B0, which CI does not run.
+step b0 make b0 THREADS="$THREADS"
+step b0_gate make b0-gate
+step b0_equivalence make lec_b0 THREADS="$THREADS"
+step b0_own_checks make own-checks-b0 \
+    B0_OWN_CHECKS="check-scan check-vt check-hold-buffers check-clock-slew check-grid-b0"
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
