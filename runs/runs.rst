@@ -69,6 +69,7 @@ r08_first_signoff.rst      the first whole sign-off and the repairs that
                            followed it
 r10_ctl_balance.rst        the ctl_clk delay chain trimmed on routed wires
 r10_signoff.rst            the whole sign-off of run r10, which passed
+b0_eco.rst                 revision B0 by an ECO on run r10's routed layout
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed

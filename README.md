@@ -45,7 +45,8 @@ in both modes at all three corners, and the project's own checks passed on
 the same layout. Two items stay open in `signoff/pending`: ctl_clk reaches
 its registers 22.1 ps ahead of core_clk's mean at FF, against the
 specification's 20 ps, and the locked planned cell count differs from the
-requirements' estimate. Revision B0's ECO has not been started.
+requirements' estimate. Revision B0 is made by an ECO on A0's routed
+layout (`make b0`), whose record is `runs/b0_eco.rst`.
 
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
