@@ -237,7 +237,8 @@ and ir are open on B0's layout. The IR share check needs the report of
 sign-off's ir check, so it did not run on B0 and is left out of CI. The
 violation classes after the ECO were not read with ``eco/violations.tcl``
 one corner a session; the figures above are the ECO's own, with three
-corners in one session, and sign-off's. One net stays at 85.0 ps at SS
-(sign-off: 85.8 ps at ``rebuffer37972/Y``), since its driver has no
-larger size. A rerun of ``make b0`` was not compared with the first for
-identical results.
+corners in one session, and sign-off's. One net (``_067758_``) stays at 85.0 ps at SS,
+because its driver (OA332x2) has no larger size, and sign-off's worst pin
+is at 85.8 ps (``rebuffer37972/Y``), so B0 keeps about 4 ps of transition
+margin. A second ``make b0`` on the same start wrote a DEF identical to the
+first, byte for byte.
