@@ -118,10 +118,34 @@ clock-slew-%:
 	    openroad -exit -no_splash -threads 1 scripts/clock_slew.tcl > $(CHECKS)/clock_slew/$*.log 2>&1
 
 # ----------------------------------------------------------------------
+# Cells that layout adds beyond synthesis
+# ----------------------------------------------------------------------
+
+# Each earlier stage's database is read in a run of its own, since one
+# session holds one design, and the final run classifies the cells
+ADDED_CELLS        := $(CHECKS)/added_cells
+ADDED_CELLS_STAGES := floorplan place cts route
+
+added-cells:
+	@mkdir -p $(ADDED_CELLS)
+	@for stage in $(ADDED_CELLS_STAGES) final; do \
+	    $(call need_file,added-cells,$(BUILD)/$$stage/$(TOP).odb); \
+	done
+	@for stage in $(ADDED_CELLS_STAGES); do \
+	    DATABASE=$(BUILD)/$$stage/$(TOP).odb LIST=$(ADDED_CELLS)/$$stage.tsv \
+	        $(call run_layout,scripts/added_cells.tcl,$(ADDED_CELLS)/$$stage.log); \
+	done
+	@DATABASE=$(BUILD)/final/$(TOP).odb NETLIST=$(BUILD)/synth/$(TOP).v LISTS=$(ADDED_CELLS) \
+	REPORT=$(ADDED_CELLS)/added_cells.rpt \
+	    $(call run_layout,scripts/added_cells.tcl,$(ADDED_CELLS)/final.log)
+	@grep '^added_cells:' $(ADDED_CELLS)/final.log
+	@cat $(ADDED_CELLS)/added_cells.rpt
+
+# ----------------------------------------------------------------------
 # Static drop against the block share
 # ----------------------------------------------------------------------
 
 check-ir-share:
 	@python3 scripts/ir_share.py $(SIGNOFF_REPORT) --share $(BLOCK_IR_SHARE_PCT)
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) added-cells
