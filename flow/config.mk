@@ -48,15 +48,20 @@ export SCAN_CHAINS_CTL  = 1
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY    = 0.70
+export PLACE_DENSITY     = 0.70
+
+# Timing-driven placement keeps its own buffers and sizes up to this
+# overflow. At 0 it leaves the netlist to repair, which needed 8,500 fewer
+# cells than the placer's buffering (run r11).
+export PLACE_KEEP_RESIZE = 0
 
 # Repair keeps 25% of the 120 ps transition limit in hand, which is 90 ps
-export SLEW_MARGIN      = 25
+export SLEW_MARGIN       = 25
 
 # Setup slack that repair aims for beyond the 21 ps uncertainty, in ps
-export SETUP_MARGIN     = 0
+export SETUP_MARGIN      = 0
 
-PLACE_SETTINGS = SCAN_CHAINS_CORE SCAN_CHAINS_CTL PLACE_DENSITY SLEW_MARGIN SETUP_MARGIN \
+PLACE_SETTINGS = SCAN_CHAINS_CORE SCAN_CHAINS_CTL PLACE_DENSITY PLACE_KEEP_RESIZE SLEW_MARGIN SETUP_MARGIN \
                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------

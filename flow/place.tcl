@@ -32,7 +32,8 @@ source $flow/scan_stitch.tcl
 # Global placement
 # ----------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
 
 # ----------------------------------------------------------------------
 # Repair
