@@ -33,6 +33,7 @@ r07    routing     n/a      n/a       n/a      0         42     n/a        n/a
 r08    final       +0.4     0         +10.3    0         0      18,836     141,724
 r09    final       +8.1     0         +10.4    0         0      18,948     142,245
 r10    final       +8.1     0         +5.1     0         0      18,869     141,250
+r11    final       +14.6    0         +9.7     0         0      18,481     132,739
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -47,7 +48,8 @@ the first detailed route, on the floorplan without that gap, and stopped at
 database that a whole sign-off read. Run r09 repairs the global and
 extracted routes to 5 ps of setup slack with SLVT barred, which took the
 SLVT share from 10.6% to 5.5%. Run r10 balances ctl_clk again on the routed
-wires.
+wires. Run r11 leaves buffering after timing-driven placement to repair,
+which took 8,511 cells off the count of r10. It has had no whole sign-off.
 
 2 Records
 =========
@@ -69,6 +71,10 @@ r08_first_signoff.rst      the first whole sign-off and the repairs that
                            followed it
 r10_ctl_balance.rst        the ctl_clk delay chain trimmed on routed wires
 r10_signoff.rst            the whole sign-off of run r10, which passed
+r10_added_cells.rst        the cells that layout adds beyond synthesis, by
+                           class, net and hold path
+r11_planned_repeaters.rst  buffering left to repair after placement, and no
+                           planned repeaters on the broadcast buses
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
