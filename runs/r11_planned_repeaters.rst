@@ -15,11 +15,12 @@ placement keeps buffers of its own, which took 33,133 of them, and it
 dropped 1,794 buffers and inverters of synthesis. The activation broadcast
 and the table reload buses, which cross all eight lanes, carried 2,660
 repair buffers, 10.6 per ``act_data`` bit and 6.1 per ``reload_data`` bit.
-In run r10 slew repair found little left to do after the placer:
+Slew repair found little left to do after the placer, 1,486 buffers on
+1,458 nets, and setup repair at placement started from:
 
 .. code-block:: text
 
-   [INFO RSZ-0038] Inserted 1486 buffers in 1458 nets.
+   before setup repair: WNS -99.5 ps, TNS -5792.8 ps
 
 2 Fix
 =====
@@ -27,20 +28,19 @@ In run r10 slew repair found little left to do after the placer:
 The placement stage now runs timing-driven global placement with
 ``-keep_resize_below_overflow 0`` (``PLACE_KEEP_RESIZE`` in the placement
 settings), so that the placer leaves the netlist alone and
-``repair_design`` and the setup repairs decide the buffers:
+``repair_design`` and the setup repairs decide the buffers. Slew repair now
+inserts 15,231 buffers on 9,379 nets, and setup repair starts further back:
 
 .. code-block:: text
 
-   [INFO RSZ-0038] Inserted 15231 buffers in 9379 nets.
    before setup repair: WNS -243.4 ps, TNS -98983.5 ps
 
 Placement then ended at +24.9 ps of setup slack, where run r10 ended at
 +14.0 ps. The layout through routing holds 8,511 fewer standard cells and
 388 um2 less cell area, with more setup and hold slack on the flow's
-extracted wires.
-Hold repair added 2,150 more buffers than in run r10 at this seed, and the
-hold buffers' share of cell area rose from 3.35% to 4.38%, within the
-7% limit. The fix is kept.
+extracted wires. Hold repair added 2,150 more buffers than in run r10 at
+this seed, and the hold buffers' share of cell area rose from 3.35% to
+4.38%, within the 7% limit. The fix is kept.
 
 3 Planned Repeaters
 ===================

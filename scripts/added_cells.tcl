@@ -5,6 +5,10 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+proc area {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
 # ----------------------------------------------------------------------
 # Instance list of an earlier stage
 # ----------------------------------------------------------------------
@@ -45,7 +49,7 @@ dict for {name master_name} $synth {
     if {$master eq "NULL"} { error "added_cells: no cell $master_name in the database" }
     if {[$master isBlock]} continue
     incr synth_cells
-    set synth_area [expr {$synth_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set synth_area [expr {$synth_area + [area $master]}]
 }
 
 # ----------------------------------------------------------------------
@@ -79,10 +83,6 @@ foreach stage [lrange $stages 0 end-1] {
 # ----------------------------------------------------------------------
 # Connectivity
 # ----------------------------------------------------------------------
-
-proc area {master} {
-    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
-}
 
 proc base_cell {master_name} {
     regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
