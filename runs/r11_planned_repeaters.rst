@@ -175,12 +175,25 @@ on that ground. ``PLACE_KEEP_RESIZE = 1`` restores the placement of r10.
 The flow counts nine nets over 90 ps against three in r10, which matters if
 revision B0 tightens the slew limit to 90 ps.
 
-7 Not Checked
+7 Own Checks
+============
+
+The project's own checks on the final layout of r11 passed, and ``make
+lec_final`` proved the routed netlist equal to the RTL with scan held off:
+
+.. code-block:: text
+
+   vt_share: pass, SLVT 6.8 % of 132764 standard cells (limit 28 %), fill, decap and tap cells left out
+   hold_buffers: pass, 9989 buffers, 794.3 of 18139.8 um2 cell area, 4.38 % (limit under 7 %)
+   clock_slew: func  SS  worst   50.2 ps at u_table_store.g_macro[0].u_sram.u_macro.clock_buffer/Y (BUFx8_ASAP7_75t_L), 19656 pins, 0 over 60 ps, wires extracted
+   scan: 16 passed, 0 failed
+
+8 Not Checked
 =============
 
 The layout of r11 has had no whole sign-off. Its clocks, crossings, power,
-drop, DRC and LVS were not checked by sign-off, and the project's own
-checks and the equivalence of its routed netlist were not run. Seeds 2 and
-3 were taken through routing, not the final stage, and the trial with
-planned repeaters through routing only. The clock stage's buffering for
-setup was left as it is, since that stage is not changed here.
+drop, DRC and LVS were not checked by sign-off, and the IR share and the
+latency check were not run on it. Seeds 2 and 3 were taken through routing,
+not the final stage, and the trial with planned repeaters through routing
+only. The clock stage's buffering for setup was left as it is, since that
+stage is not changed here.
