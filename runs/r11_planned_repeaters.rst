@@ -61,10 +61,11 @@ Slew repair then inserted 14,829 buffers instead of 15,231, so placement
 held 83 more buffers in all. Through routing the reload buses carried 1,332
 buffers against 1,191 without the repeaters, and the activation broadcast
 351 against 295. After legalization and the second slew repair, 6 ends of
-lane 5's four-input sum were left at up to -66.9 ps, and routed setup fell to +5.4 ps, below both
-run r10 and the fix alone. The trial was not kept. Its lower cell count
-(122,643) comes from the clock stage, whose setup repair sized cells only,
-where with the fix alone it also inserted 10,456 buffers.
+lane 5's four-input sum were left at up to -66.9 ps, and routed setup fell
+to +5.4 ps, below both run r10 and the fix alone. The trial was not kept.
+Its lower cell count (122,643) comes from the clock stage, whose setup
+repair sized cells only, where with the fix alone it also inserted 10,456
+buffers.
 
 4 Figures
 =========
