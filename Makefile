@@ -2,6 +2,8 @@
 # Makefile    gemv_slice from RTL to GDS and sign-off
 # ======================================================================
 
+.DEFAULT_GOAL := all
+
 DESIGN    ?= design.json
 THREADS   ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
@@ -142,10 +144,16 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-# The own checks follow, since the IR share reads the run's report
-signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks
+# A0 is built to GDS and B0 by its ECO. Both are signed off whole, one
+# after the other, and the own checks of each follow, since the IR share
+# reads the run's report. Every step runs, also after one has failed.
+signoff: $(BUILD)/final/$(TOP).gds b0
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
+	exit $$status
 
 signoff_quick: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick

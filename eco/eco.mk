@@ -82,7 +82,7 @@ check-grid-b0:
 
 # The project's checks read B0's layout, constraints and sign-off report.
 # The latency check reads the RTL alone, which B0 shares with A0.
-B0_SIGNOFF_REPORT ?= build/so_b0_ir/report.json
+B0_SIGNOFF_REPORT ?= build/signoff/$(TOP)_b0/report.json
 B0_OWN_CHECKS     := check-scan check-vt check-hold-buffers check-clock-slew check-ir-share check-grid-b0
 
 own-checks-b0:

@@ -116,7 +116,14 @@ CTS_SETTINGS = CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW
 # latency at the slow corner, and the first routed run kept under 1 ps.
 export ROUTE_SETUP_MARGIN = 5
 
+# Hold margin of the crossings between ctl_clk and core_clk beyond the
+# uncertainty, and the largest gap between the two clocks' mean arrivals
+# on extracted wires, in ps
+export CROSSING_HOLD_MARGIN = 8
+export CTL_BALANCE_LIMIT    = 20
+
 ROUTE_SETTINGS = CLOCK_LAYER CTL_DELAY_BUFFER SLEW_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN \
+                 CROSSING_HOLD_MARGIN CTL_BALANCE_LIMIT \
                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------

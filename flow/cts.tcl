@@ -308,12 +308,12 @@ if {![llength $best]} { error "ctl_clk: no chain balances the slow corner" }
 
 lassign $best count span
 build_chain $count $span
-foreach corner $corners gap [balance_gaps] {
-    puts [format "ctl_clk balance: %d stages, loop spans of %.1f um, mean %.1f ps against %.1f ps of core_clk at the %s corner" \
-        $count $span [mean_clock_arrival ctl_clk $corner] [dict get $core_mean $corner] $corner]
-}
 detailed_placement
 estimate_parasitics -placement
+foreach corner $corners gap [balance_gaps] {
+    puts [format "ctl_clk balance: %d stages, loop spans of %.1f um, mean %.1f ps against %.1f ps of core_clk at the %s corner, legalized" \
+        $count $span [mean_clock_arrival ctl_clk $corner] [dict get $core_mean $corner] $corner]
+}
 
 # ----------------------------------------------------------------------
 # Repair

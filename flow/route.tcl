@@ -20,6 +20,14 @@ set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use *_ASAP7_75t_SL
 
+# Sign-off read ctl_clk 5 to 8 ps earlier than this stage's extraction, so
+# hold repair on the crossings between the two clocks takes that much more
+# margin here. The final stage reads the constraints afresh.
+foreach {from to} {ctl_clk core_clk core_clk ctl_clk} {
+    set_clock_uncertainty -hold [expr {5 + $::env(CROSSING_HOLD_MARGIN)}] \
+        -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
@@ -73,10 +81,12 @@ puts "router violations: [detailed_route_num_drvs]"
 # ctl_clk balance on extracted wires
 # ----------------------------------------------------------------------
 
-# The clock stage balances ctl_clk on estimated wires, which put core_clk
-# about 13 ps later than the routed tree. The delay chain after the ctl_clk
-# port loses or gains a buffer while one step brings the worse corner
-# closer to core_clk's mean, and the changed nets are routed again.
+# The clock stage balances ctl_clk on estimated wires, and the router takes
+# the loop's spans to other layers than the estimate's, which moved the
+# balance by up to 30 ps. The chain loses or gains a BUFx4 stage at its
+# port end while one step brings the worse corner closer, and the changed
+# nets are routed again. A gap over CTL_BALANCE_LIMIT at either corner
+# stops the flow.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
@@ -85,37 +95,64 @@ proc ctl_gaps {} {
 }
 proc largest {values} { tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }] }
 
+# The last delay stage, which drives ctl_clk's tree
+proc last_stage {} {
+    set last {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ctl_clk_delay_([0-9]+)$} [$inst getName] -> index]} {
+            if {![llength $last] || $index > [lindex $last 0]} { set last [list $index [$inst getName]] }
+        }
+    }
+    return [lindex $last 1]
+}
+
+# Every net of the chain is routed again after an edit
+proc reroute {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm ctl_clk] getNet]]
+    foreach inst [$block getInsts] {
+        if {![string match ctl_clk_* [$inst getName]]} continue
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    extract_parasitics -for_timing -ext_model_file $::rules
+}
+
 extract_parasitics -for_timing -ext_model_file $rules
 set gaps [ctl_gaps]
 puts "ctl_clk gaps before: $gaps"
 set moves 0
 while {$moves < 4} {
-    set port_net [[$block findBTerm ctl_clk] getNet]
-    set head [[[lindex [$port_net getITerms] 0] getInst] getName]
+    set stage [last_stage]
     set steps [lmap corner $corners {
-        expr {[clock_arrival [get_pins $head/Y] $corner late] - [clock_arrival [get_pins $head/A] $corner late]}
+        expr {[clock_arrival [get_pins $stage/Y] $corner late] - [clock_arrival [get_pins $stage/A] $corner late]}
     }]
     set fewer [lmap gap $gaps step $steps { expr {$gap + $step} }]
     set more  [lmap gap $gaps step $steps { expr {$gap - $step} }]
-    if {[string match ctl_clk_delay* $head] && [largest $fewer] < [largest $gaps]} {
+    if {[largest $fewer] < [largest $gaps]} {
         global_route -start_incremental
-        remove_buffers [get_cells $head]
+        remove_buffers [get_cells $stage]
         global_route -end_incremental
+        reroute
     } elseif {[largest $more] < [largest $gaps]} {
+        set output_net [[[$block findInst $stage] findITerm Y] getNet]
         global_route -start_incremental
-        insert_buffer -buffer_cell $::env(CTL_DELAY_BUFFER) -net [$port_net getName] \
-            -buffer_name ctl_clk_delay -net_name ctl_clk_delay
+        insert_buffer -buffer_cell $::env(CTL_DELAY_BUFFER) -net [$output_net getName] \
+            -buffer_name ctl_clk_delay_extra -net_name ctl_clk_delay_extra
         detailed_placement
         global_route -end_incremental
+        reroute
     } else {
         break
     }
-    set port_net [[$block findBTerm ctl_clk] getNet]
-    if {[$port_net getWire] ne "NULL"} { odb::dbWire_destroy [$port_net getWire] }
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-    extract_parasitics -for_timing -ext_model_file $rules
     set gaps [ctl_gaps]
     puts "ctl_clk gaps after move [incr moves]: $gaps"
+}
+if {[largest $gaps] > $::env(CTL_BALANCE_LIMIT)} {
+    error "route: ctl_clk is [largest $gaps] ps from core_clk's mean, over $::env(CTL_BALANCE_LIMIT) ps"
 }
 
 # ----------------------------------------------------------------------

@@ -321,8 +321,10 @@ foreach inst [$block getInsts] {
         set class "clock tree: [clock_branch $inst]"
     } elseif {[string match *.clock_buffer $name] || $name eq "sram_clock_root"} {
         set class "clock tree: SRAM clock buffers"
-    } elseif {[regexp {^(core_clk|sram_clock|ctl_clk)_delay[0-9]+$} $name -> chain]} {
+    } elseif {[regexp {^(core_clk|sram_clock)_delay[0-9]+$} $name -> chain]} {
         set class "clock tree: $chain delay chain"
+    } elseif {[regexp {^ctl_clk_(delay_[0-9]+|delay_extra[0-9]*|loop_[0-9]+)$} $name]} {
+        set class "clock tree: ctl_clk delay chain"
     } elseif {[regexp {^hold[0-9]+$} $name]} {
         set path [hold_path $inst]
         add hold_paths "$path, $stage" $inst_area
