@@ -229,7 +229,7 @@ proc loop_x {distance} {
 proc add_chain_buffer {master name input x y} {
     global block
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block $name.out]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
@@ -269,7 +269,7 @@ proc remove_chain {count} {
     for {set index 0} {$index < $count} {incr index} { lappend names ctl_clk_delay_$index }
     foreach name $names {
         odb::dbInst_destroy [$block findInst $name]
-        odb::dbNet_destroy [$block findNet $name]
+        odb::dbNet_destroy [$block findNet $name.out]
     }
 }
 

@@ -141,7 +141,7 @@ while {$moves < 4} {
         set output_net [[[$block findInst $stage] findITerm Y] getNet]
         global_route -start_incremental
         insert_buffer -buffer_cell $::env(CTL_DELAY_BUFFER) -net [$output_net getName] \
-            -buffer_name ctl_clk_delay_extra -net_name ctl_clk_delay_extra
+            -buffer_name ctl_clk_delay_extra -net_name ctl_clk_delay_extra_out
         detailed_placement
         global_route -end_incremental
         reroute

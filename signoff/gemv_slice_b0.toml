@@ -44,14 +44,19 @@ uncertainty_ns = [0.010, 0.021]
 # ----------------------------------------------------------------------
 
 # The ECO changes sizes and adds buffers, and legalization moves only the
-# cells that it resized. Each of these grew for the 90 ps transition limit
-# and found no room in its own gap: _112346_ and rebuffer2835 moved one site
-# or row, _110659_ and load_slew47986 under 1 um, rebuffer2834 5 um.
+# cells that it resized, each grown for the 90 ps transition limit or for
+# hold and left without room in its own gap. The list is the one that
+# make b0 prints as moved on the A0 layout of the same commit.
 [frozen]
 start  = "build/flow/final/gemv_slice.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_110659_", "_112346_", "load_slew47986", "rebuffer2834", "rebuffer2835"]
-reason = "cells resized for the 90 ps transition limit and moved by legalization to fit"
+except = ["_111153_", "_114459_", "_130951_", "g_lane[0].u_lane.shadow_levels[80]$_DFFE_PP_",
+          "g_lane[0].u_lane.u_merge.addend_1[33]$_DFF_P_", "g_lane[0].u_lane.word[24]$_DFF_P_",
+          "g_lane[6].u_lane.ram_wdata[9]$_DFF_P_", "input124224", "load_slew125504",
+          "load_slew125591", "load_slew130878", "load_slew131240", "load_slew132453",
+          "rebuffer158611", "u_idx_unpacker.wr_data[161]$_DFFE_PP_",
+          "u_idx_unpacker.wr_data[205]$_DFFE_PP_", "u_idx_unpacker.wr_data[29]$_DFFE_PP_"]
+reason = "cells resized by the ECO and moved by legalization to fit"
 
 # ----------------------------------------------------------------------
 # Port budgets outside the locked modes, drivers and loads
