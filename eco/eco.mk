@@ -23,7 +23,7 @@ export B0_REPEATER           = BUFx4_ASAP7_75t_L
 
 # Fix, legalize and route rounds, and the cap on hold buffers in percent
 # of the instances
-export B0_ROUNDS             = 3
+export B0_ROUNDS             = 6
 export B0_MAX_BUFFER_PERCENT = 1
 
 # Share of A0's instances that B0 may add or resize, in percent

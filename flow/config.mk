@@ -88,22 +88,17 @@ export SRAM_CLOCK_SPREAD = 15
 # Delay cells at the root of the register tree and in front of SRAM gates
 export ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
-# ctl_clk's delay chain: a loop of wire in spans driven by trunk buffers,
-# the longest span in um, and the counts of delay stages tried
-export CTL_LOOP_BUFFER   = BUFx12f_ASAP7_75t_L
-export CTL_LOOP_SEGMENTS = 4
-export CTL_LOOP_SPAN     = 80
-export CTL_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
-export CTL_DELAY_FEWEST  = 4
-export CTL_DELAY_MOST    = 20
+# Delay cells of ctl_clk's chain, and how much later than core_clk's mean
+# the flow aims ctl_clk, in ps, since sign-off's timer reads it earlier
+export CTL_DELAY_BUFFER   = BUFx2_ASAP7_75t_L
+export CTL_BALANCE_OFFSET = 6
 
 # Hold slack that repair aims for beyond the 5 ps uncertainty, in ps
 export HOLD_MARGIN       = 5
 
 CTS_SETTINGS = CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW \
                SRAM_CLOCK_BUFFER SRAM_GATE_CELL SRAM_CLOCK_LEAD SRAM_CLOCK_SPREAD \
-               ROOT_DELAY_BUFFER CTL_LOOP_BUFFER CTL_LOOP_SEGMENTS CTL_LOOP_SPAN \
-               CTL_DELAY_BUFFER CTL_DELAY_FEWEST CTL_DELAY_MOST \
+               ROOT_DELAY_BUFFER CTL_DELAY_BUFFER CTL_BALANCE_OFFSET \
                SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
@@ -123,7 +118,7 @@ export CROSSING_HOLD_MARGIN = 8
 export CTL_BALANCE_LIMIT    = 20
 
 ROUTE_SETTINGS = CLOCK_LAYER CTL_DELAY_BUFFER SLEW_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN \
-                 CROSSING_HOLD_MARGIN CTL_BALANCE_LIMIT \
+                 CROSSING_HOLD_MARGIN CTL_BALANCE_OFFSET CTL_BALANCE_LIMIT \
                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------

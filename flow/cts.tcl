@@ -194,125 +194,44 @@ foreach corner $corners {
 # ctl_clk balance
 # ----------------------------------------------------------------------
 
-# ctl_clk's tree is two levels deep, and a delay chain after its port brings
-# its mean arrival to core_clk's. core_clk's delay is partly wire, in the
-# long trunks of its tree, and a chain of cells alone scales apart from it
-# between the corners. The chain is therefore a loop of wire along the
-# south edge, in CTL_LOOP_SEGMENTS spans driven by trunk buffers, followed
-# by BUFx4 stages at the port.
-set dbu [$block getDbUnitsPerMicron]
-set ctl_port_net [[$block findBTerm ctl_clk] getNet]
-set ctl_loads [$ctl_port_net getITerms]
-set ctl_master  [$db findMaster $::env(CTL_DELAY_BUFFER)]
-set loop_master [$db findMaster $::env(CTL_LOOP_BUFFER)]
-set core_area [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set ctl_x [[[$block findBTerm ctl_clk] getBBox] xMin]
-set ctl_y [expr {[$core_area yMin] + 4 * $row_height}]
-set ctl_low  [expr {[$core_area xMin] + 5 * $dbu}]
-set ctl_high [expr {[$core_area xMax] - 5 * $dbu}]
+# ctl_clk has a tree of two levels. Buffers after its port bring its mean
+# arrival up to that of core_clk, so that the crossings need no bulk hold
+# repair. They are LVT like the register tree. Their delay is in cells and
+# that of core_clk partly in wires, so the two scale apart between the
+# corners by about 20 ps, and the chain is cut where the worse corner is
+# closest. Sign-off's timer reads ctl_clk 5 to 8 ps earlier than this
+# flow's, so the flow aims CTL_BALANCE_OFFSET later. A loop of wire in the
+# chain would scale with the tree in this flow, but sign-off's timer read
+# it 50 ps faster at SS (the runs record, run r14).
 set core_mean [dict create {*}[concat {*}[lmap corner $corners { list $corner [mean_clock_arrival core_clk $corner] }]]]
-
-# A place on the loop, which goes out from the port toward the farther core
-# edge, folds back at the edges, and returns to the port
-proc loop_x {distance} {
-    global ctl_x ctl_low ctl_high
-    set span [expr {$ctl_high - $ctl_low}]
-    if {$ctl_high - $ctl_x > $ctl_x - $ctl_low} {
-        set t [expr {($ctl_x - $ctl_low + $distance) % (2 * $span)}]
-    } else {
-        set t [expr {(2 * $span - ($ctl_x - $ctl_low) + $distance) % (2 * $span)}]
-    }
-    expr {$t <= $span ? $ctl_low + $t : $ctl_low + 2 * $span - $t}
-}
-
-proc add_chain_buffer {master name input x y} {
-    global block
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name.out]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-
-proc build_chain {count span} {
-    global ctl_port_net ctl_loads ctl_master loop_master ctl_x ctl_y row_height dbu
-    set input $ctl_port_net
-    set segments $::env(CTL_LOOP_SEGMENTS)
-    set loop [expr {$segments * $span}]
-    for {set index 0} {$index < $segments} {incr index} {
-        set distance [expr {$span * $index}]
-        set distance [expr {$distance <= $loop / 2.0 ? $distance : $loop - $distance}]
-        set input [add_chain_buffer $loop_master ctl_clk_loop_$index $input \
-            [loop_x [expr {round($distance * $dbu)}]] [expr {$ctl_y + $row_height}]]
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        set input [add_chain_buffer $ctl_master ctl_clk_delay_$index $input $ctl_x $ctl_y]
-    }
-    foreach iterm $ctl_loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    estimate_parasitics -placement
-}
-
-proc remove_chain {count} {
-    global block ctl_port_net ctl_loads
-    foreach iterm $ctl_loads {
-        $iterm disconnect
-        $iterm connect $ctl_port_net
-    }
-    set names {}
-    for {set index 0} {$index < $::env(CTL_LOOP_SEGMENTS)} {incr index} { lappend names ctl_clk_loop_$index }
-    for {set index 0} {$index < $count} {incr index} { lappend names ctl_clk_delay_$index }
-    foreach name $names {
-        odb::dbInst_destroy [$block findInst $name]
-        odb::dbNet_destroy [$block findNet $name.out]
-    }
-}
-
 proc balance_gaps {} {
     global corners core_mean
-    lmap corner $corners { expr {[dict get $core_mean $corner] - [mean_clock_arrival ctl_clk $corner]} }
+    lmap corner $corners {
+        expr {[dict get $core_mean $corner] + $::env(CTL_BALANCE_OFFSET) - [mean_clock_arrival ctl_clk $corner]}
+    }
 }
 proc largest {values} { tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }] }
 
-proc chain_gaps {count span} {
-    build_chain $count $span
+# The chain grows while one more buffer, at the step that the last one
+# gave at each corner, would bring the worse corner closer
+set ctl_net [get_full_name [get_nets -of_objects [get_ports ctl_clk]]]
+set gaps [balance_gaps]
+set steps {}
+set count 0
+while {![llength $steps] || [largest [lmap gap $gaps step $steps { expr {$gap - $step} }]] < [largest $gaps]} {
+    insert_buffer -buffer_cell $::env(CTL_DELAY_BUFFER) -net $ctl_net \
+        -buffer_name ctl_clk_delay -net_name ctl_clk_delay_net
+    estimate_parasitics -placement
+    set last $gaps
     set gaps [balance_gaps]
-    remove_chain $count
-    return $gaps
+    set steps [lmap before $last after $gaps { expr {$before - $after} }]
+    incr count
 }
-
-# Stages weigh more at the slow corner and wire more at the fast one. For
-# each count of stages, the span that balances the slow corner is found by
-# bisection, and the count that then leaves the fast corner closest is
-# built.
-set best {}
-for {set count $::env(CTL_DELAY_FEWEST)} {$count <= $::env(CTL_DELAY_MOST)} {incr count} {
-    set low  1.0
-    set high $::env(CTL_LOOP_SPAN)
-    if {[lindex [chain_gaps $count $low] 0] < 0 || [lindex [chain_gaps $count $high] 0] > 0} continue
-    while {$high - $low > 0.5} {
-        set middle [expr {($low + $high) / 2.0}]
-        if {[lindex [chain_gaps $count $middle] 0] > 0} { set low $middle } else { set high $middle }
-    }
-    set span [expr {round($low * 2) / 2.0}]
-    set gaps [chain_gaps $count $span]
-    puts [format "ctl_clk chain of %d stages, loop spans of %.1f um: gaps %.1f and %.1f ps" $count $span {*}$gaps]
-    if {![llength $best] || [largest $gaps] < [lindex $best 2]} { set best [list $count $span [largest $gaps]] }
-}
-if {![llength $best]} { error "ctl_clk: no chain balances the slow corner" }
-
-lassign $best count span
-build_chain $count $span
 detailed_placement
 estimate_parasitics -placement
-foreach corner $corners gap [balance_gaps] {
-    puts [format "ctl_clk balance: %d stages, loop spans of %.1f um, mean %.1f ps against %.1f ps of core_clk at the %s corner, legalized" \
-        $count $span [mean_clock_arrival ctl_clk $corner] [dict get $core_mean $corner] $corner]
+foreach corner $corners {
+    puts [format "ctl_clk balance: %d buffers, mean %.1f ps against %.1f ps of core_clk at the %s corner, legalized" \
+        $count [mean_clock_arrival ctl_clk $corner] [dict get $core_mean $corner] $corner]
 }
 
 # ----------------------------------------------------------------------

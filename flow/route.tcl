@@ -81,29 +81,26 @@ puts "router violations: [detailed_route_num_drvs]"
 # ctl_clk balance on extracted wires
 # ----------------------------------------------------------------------
 
-# The clock stage balances ctl_clk on estimated wires, and the router takes
-# the loop's spans to other layers than the estimate's, which moved the
-# balance by up to 30 ps. The chain loses or gains a BUFx4 stage at its
-# port end while one step brings the worse corner closer, and the changed
-# nets are routed again. A gap over CTL_BALANCE_LIMIT at either corner
-# stops the flow.
+# The clock stage balances ctl_clk on estimated wires. Here the chain
+# loses or gains a buffer at the port while one step brings the worse
+# corner closer, and the changed nets are routed again. A gap over
+# CTL_BALANCE_LIMIT at either corner, as sign-off would read it, stops the
+# flow.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
 proc ctl_gaps {} {
-    lmap corner $::corners { expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival ctl_clk $corner]} }
+    lmap corner $::corners {
+        expr {[mean_clock_arrival core_clk $corner] + $::env(CTL_BALANCE_OFFSET) - [mean_clock_arrival ctl_clk $corner]}
+    }
 }
 proc largest {values} { tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }] }
 
-# The last delay stage, which drives ctl_clk's tree
-proc last_stage {} {
-    set last {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^ctl_clk_delay_([0-9]+)$} [$inst getName] -> index]} {
-            if {![llength $last] || $index > [lindex $last 0]} { set last [list $index [$inst getName]] }
-        }
-    }
-    return [lindex $last 1]
+# The first delay buffer after the port
+proc head_stage {} {
+    set port_net [[ord::get_db_block] findBTerm ctl_clk]
+    set iterm [lindex [[$port_net getNet] getITerms] 0]
+    return [[$iterm getInst] getName]
 }
 
 # Every net of the chain is routed again after an edit
@@ -126,7 +123,8 @@ set gaps [ctl_gaps]
 puts "ctl_clk gaps before: $gaps"
 set moves 0
 while {$moves < 4} {
-    set stage [last_stage]
+    set stage [head_stage]
+    if {![string match ctl_clk_delay* $stage]} { error "route: $stage follows the ctl_clk port, not the delay chain" }
     set steps [lmap corner $corners {
         expr {[clock_arrival [get_pins $stage/Y] $corner late] - [clock_arrival [get_pins $stage/A] $corner late]}
     }]
@@ -138,10 +136,9 @@ while {$moves < 4} {
         global_route -end_incremental
         reroute
     } elseif {[largest $more] < [largest $gaps]} {
-        set output_net [[[$block findInst $stage] findITerm Y] getNet]
         global_route -start_incremental
-        insert_buffer -buffer_cell $::env(CTL_DELAY_BUFFER) -net [$output_net getName] \
-            -buffer_name ctl_clk_delay_extra -net_name ctl_clk_delay_extra_out
+        insert_buffer -buffer_cell $::env(CTL_DELAY_BUFFER) -net [[[$block findBTerm ctl_clk] getNet] getName] \
+            -buffer_name ctl_clk_delay -net_name ctl_clk_delay_net
         detailed_placement
         global_route -end_incremental
         reroute

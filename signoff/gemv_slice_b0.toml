@@ -50,12 +50,13 @@ uncertainty_ns = [0.010, 0.021]
 [frozen]
 start  = "build/flow/final/gemv_slice.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_111153_", "_114459_", "_130951_", "g_lane[0].u_lane.shadow_levels[80]$_DFFE_PP_",
-          "g_lane[0].u_lane.u_merge.addend_1[33]$_DFF_P_", "g_lane[0].u_lane.word[24]$_DFF_P_",
-          "g_lane[6].u_lane.ram_wdata[9]$_DFF_P_", "input124224", "load_slew125504",
-          "load_slew125591", "load_slew130878", "load_slew131240", "load_slew132453",
-          "rebuffer158611", "u_idx_unpacker.wr_data[161]$_DFFE_PP_",
-          "u_idx_unpacker.wr_data[205]$_DFFE_PP_", "u_idx_unpacker.wr_data[29]$_DFFE_PP_"]
+except = ["_120540_", "_125343_", "_130191_", "_130946_", "_130948_", "_130951_", "_130953_",
+          "_159305_", "_159307_", "g_lane[0].u_lane.u_merge.lead_frame_1[33]$_DFF_P_",
+          "g_lane[1].u_lane.ram_wdata[41]$_DFF_P_", "g_lane[3].u_lane.word[5]$_DFF_P_",
+          "hold173145", "load_slew125442", "load_slew125501", "load_slew125504", "load_slew131044",
+          "rebuffer158882", "rebuffer158883", "u_table_store.sram_wdata[0][44]$_DFFE_PP_",
+          "u_table_store.sram_wdata[0][47]$_DFFE_PP_", "u_table_store.sram_wdata[0][49]$_DFFE_PP_",
+          "u_table_store.sram_wdata[0][52]$_DFFE_PP_", "u_table_store.sram_wdata[0][53]$_DFFE_PP_"]
 reason = "cells resized by the ECO and moved by legalization to fit"
 
 # ----------------------------------------------------------------------
