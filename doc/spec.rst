@@ -446,6 +446,30 @@ A START whose pulse overlaps a core reset, in any cycle, has no effect. A
 ctl reset cannot create a START or an error clear. In the first cycle
 after a reset ends, its ports accept transfers as usual.
 
+At power-on every register holds an unknown value, and so do the port
+outputs, until a reset that is held low reaches them through the stages.
+Counted in rising core_clk edges from the first edge at which a reset is
+low, the outputs are as follows.
+
+==========================================  ================================
+Outputs                                     Value
+==========================================  ================================
+``s_act_tready``, ``s_idx_tready``,         unknown up to the third edge
+``m_res_tvalid``                            with ``core_rst_n`` low, 0 from
+                                            that edge on
+AXI4-Lite ``awready``, ``wready``,          unknown up to the third ctl_clk
+``bvalid``, ``arready``, ``rvalid``         edge with ``ctl_rst_n`` low,
+                                            which is the fifth or sixth
+                                            core_clk edge, 0 from that edge
+``m_res_tdata``, ``m_res_tlast``,           defined only while their valid
+``s_axil_rdata``, ``s_axil_bresp``,         is 1
+``s_axil_rresp``
+``scan_out``                                defined in mode ``shift`` only
+==========================================  ================================
+
+A neighbour must therefore ignore the slice's ports until those edges
+have passed, which the minimum reset lengths above cover.
+
 7.3 Modes
 ---------
 
@@ -557,9 +581,20 @@ has its own buffer behind its gate. A delay at the root of the register
 tree makes the SRAMs lead the registers that drive their inputs by at least
 40 ps at the fast corner, so that the SRAMs' 50 ps hold is met by skew, and
 a trim at each gate keeps the lead within 15 ps of 50 ps. The mean
-insertion delay of core_clk is therefore about 532 ps at the slow corner.
-ctl_clk reaches the same mean through a chain of LVT buffers. Clock-pin
-slew stays under 60 ps at every corner, the slow one included.
+insertion delay of core_clk is therefore about 560 ps at the slow corner.
+Taking the SRAM gates from upper levels of the register tree instead, so
+that the two share their trunk, was tried twice and gave up to 62 ps of
+SRAM lag at the fast corner (the runs record, run r12).
+
+ctl_clk reaches core_clk's mean through a chain of LVT buffers after its
+pin. The chain's delay is in cells and the register tree's partly in wire,
+so the two scale apart by about 20 ps between the slow and the fast
+corner, and the chain is cut where the worse corner is closest. The flow
+corrects the count on extracted wires and stops when either corner is more
+than 20 ps apart. A loop of wire in the chain, which would scale as the
+tree does, was tried and is not used, because sign-off's timer read it
+50 ps faster than the flow's (the runs record, run r15). Clock-pin slew
+stays under 60 ps at every corner, the slow one included.
 
 M1 and M2 carry the rails, M5 and M6 the straps and M7 the supply pins.
 Signals route on M1 to M7. The static drop stays within 3% per rail, of
