@@ -593,7 +593,7 @@ corner, and the chain is cut where the worse corner is closest. The flow
 corrects the count on extracted wires and stops when either corner is more
 than 20 ps apart. A loop of wire in the chain, which would scale as the
 tree does, was tried and is not used, because sign-off's timer read it
-50 ps faster than the flow's (the runs record, run r15). Clock-pin slew
+50 ps faster than the flow's (the runs record, run r14). Clock-pin slew
 stays under 60 ps at every corner, the slow one included.
 
 M1 and M2 carry the rails, M5 and M6 the straps and M7 the supply pins.
