@@ -100,34 +100,36 @@ S6    medium    Clock slew limited at the        The tree is built to 60 ps at  
 4 Review of the ctl_clk delay chain
 ===================================
 
-The chain of BUFx2 cells that balanced ctl_clk against core_clk was
-replaced by a loop of wire driven by BUFx12f buffers and followed by BUFx4
-stages (the runs record, runs r12 to r14). That change of clock structure
-was reviewed in the same way as the plan, by a reader who had no part in
-it, on the layouts of runs r12 and r13. The table below lists the findings.
+In runs r12 and r13 the chain of BUFx2 cells that balances ctl_clk against
+core_clk was replaced by a loop of wire driven by BUFx12f buffers and
+followed by BUFx4 stages (the runs record, runs r12 to r16). That change of
+clock structure was reviewed in the same way as the plan, by a reader who
+had no part in it, on the layouts of runs r12 and r13. The table below
+lists the findings and what became of them. The loop was later dropped,
+because sign-off's timer read it 50 ps faster than the flow's (run r14).
 
 ====  ========  ===============================  ================================  =========================
 Item  Severity  Failing case                     Fix                               Covered by
 ====  ========  ===============================  ================================  =========================
-C1    high      The loop is estimated on M5 but  The route stage corrects the      route stage of runs r13
-                routed on M6, so extraction      chain on extracted wires and      and r14 (one stage
-                reads it 31 ps faster at SS. In  stops over 20 ps (C2). The loop   added, gaps 1.6 and
-                run r13 ctl_clk came 29.4 ps     nets keep the estimate's layer    4.4 ps)
-                early at SS before correction.   error, which is recorded.
-C2    medium    The route stage could only add   It adds or removes a BUFx4 stage  route stage; a gap over
-                a buffer, not remove one, and    while the worse corner comes      20 ps stops the flow
-                no stage failed on a gap over    closer, and fails the flow above
-                20 ps.                           20 ps.
+C1    high      The loop is estimated on M5 but  The loop is dropped and the       runs r14 and r16
+                routed on M6, so extraction      chain is of cells again. The
+                reads it 31 ps faster at SS. In  route stage corrects the chain
+                run r13 ctl_clk came 29.4 ps     on extracted wires (C2).
+                early at SS before correction.
+C2    medium    The route stage could only add   It adds or removes a buffer       route stage of run r16
+                a buffer, not remove one, and    while the worse corner comes      (two buffers removed);
+                no stage failed on a gap over    closer, and fails the flow above  a gap over 20 ps stops
+                20 ps.                           20 ps.                            the flow
 C3    low       The clock stage printed the      The balance is printed after      clock-stage log of run
-                balance before legalization.     legalization.                     r14
-C4    low       The specification, integration  Updated with the runs of the      this document set
-                notes and pending list still     change.
-                described the BUFx2 chain.
+                balance before legalization.     legalization.                     r16
+C4    low       The specification, integration  Updated for the structure that    this document set
+                notes and pending list still     was kept.
+                described the earlier chain.
 C5    low       The added-cell breakdown had no  The chain's names join the clock  ``make added-cells``
                 class for the new chain's        tree class.
                 cells.
-C6    low       Attempt 2's clock-pin slew came  Noted in the runs record. Its     run r12 record
-                from its ctl_clk chain, not from SRAM lag alone rejects it.
+C6    low       Attempt 2's clock-pin slew came  Noted in the runs record. Its     runs record, runs r12
+                from its ctl_clk chain, not from SRAM lag alone rejects it.        to r16
                 the SRAM branches.
 ====  ========  ===============================  ================================  =========================
 
@@ -135,4 +137,3 @@ The reviewer found no fault in the typical corner (ctl_clk 4.6 ps early in
 run r12), the loop's slew (19 to 22 ps at SS), the crossings in func and
 shift, the AXI4-Lite port budget, scan shift, the loop's power (about
 40 uW) or routing congestion at the south edge.
-

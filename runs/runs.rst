@@ -34,6 +34,12 @@ r08    final       +0.4     0         +10.3    0         0      18,836     141,7
 r09    final       +8.1     0         +10.4    0         0      18,948     142,245
 r10    final       +8.1     0         +5.1     0         0      18,869     141,250
 r11    final       +14.6    0         +9.7     0         0      18,481     132,739
+r12a   clock tree  +4.6     0         +7.0     0         n/a    18,715     139,119
+r12b   clock tree  +12.0    0         +6.9     0         n/a    18,061     133,934
+r12    final       +16.1    0         +6.8     0         0      18,868     141,214
+r13    final       +7.6     0         +5.1     0         0      18,532     133,870
+r14    final       +7.3     0         +5.7     0         0      18,468     133,348
+r16    final       +11.0    0         +5.8     0         0      18,483     132,917
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -50,6 +56,11 @@ extracted routes to 5 ps of setup slack with SLVT barred, which took the
 SLVT share from 10.6% to 5.5%. Run r10 balances ctl_clk again on the routed
 wires. Run r11 leaves buffering after timing-driven placement to repair,
 which took 8,511 cells off the count of r10. It has had no whole sign-off.
+Runs r12a and r12b hung the SRAM gates on the register tree and stopped at
+the clock stage. Runs r12 to r14 built ctl_clk's delay from a loop of wire,
+r13 and r14 on the placement of r11, and r15 repeated r14 with the chain's
+nets renamed. Run r16 returns ctl_clk to a chain of cells and is the layout
+of release 1.0.
 
 2 Records
 =========
@@ -75,7 +86,9 @@ r10_added_cells.rst        the cells that layout adds beyond synthesis, by
                            class, net and hold path
 r11_planned_repeaters.rst  buffering left to repair after placement, and no
                            planned repeaters on the broadcast buses
-b0_eco.rst                 revision B0 by an ECO on run r10's routed layout
+r12_clock_structure.rst    the SRAM clock branch and root delay kept after two
+                           tap structures, and ctl_clk's chain kept of cells
+b0_eco.rst                 revision B0 by an ECO on A0's routed layout
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
