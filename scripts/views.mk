@@ -17,7 +17,7 @@ corner_ff := fast
 # Revisions
 # ----------------------------------------------------------------------
 
-# A0 is the signed-off layout of run r10, taken as it stands. Its files
+# A0 is the signed-off layout of run r16, taken as it stands. Its files
 # are hashed instead of being prerequisites, because the final stage's
 # stamp holds THREADS and a call with another thread count would rebuild
 # the layout from synthesis.
@@ -116,7 +116,7 @@ views: views-a0 views-b0
 
 # The table is written over the committed one, which it must equal
 PIN_ORDER_DEF ?= $(A0_DIR)/$(TOP).def
-PIN_ORDER_RUN ?= r10
+PIN_ORDER_RUN ?= r16
 
 pin-order:
 	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --out doc/pin_order.csv
