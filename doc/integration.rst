@@ -21,7 +21,7 @@ Interface document, and the function in the GEMV Slice Specification.
 The pin order is computed from the synthesized netlist by the floorplan
 script of the flow (``flow/floorplan.py``), which writes it into the
 floorplan stage's build folder. The table below gives each interface's edge
-and the span of its pin centres on the routed layout of run r10, whose die
+and the span of its pin centres on the routed layout of run r16, whose die
 is 328.32 x 222.48 um. Every bus runs in bit order from its lowest bit,
 followed by its control pins.
 
@@ -54,46 +54,40 @@ must deliver both clocks to the pins with the same insertion delay. The
 paths between them are timed as single-cycle paths of 709 ps.
 
 The table below gives the mean clock arrival at the registers, from the
-clock pins, in the sign-off of run r10.
+clock pins, in the sign-off of run r16.
 
 =========  =========  =========  =========
 Clock      SS (ps)    TT (ps)    FF (ps)
 =========  =========  =========  =========
-core_clk   532        397        318
+core_clk   565        421        338
+ctl_clk    575        415        321
 =========  =========  =========  =========
 
-ctl_clk arrives within 2 ps of core_clk at SS and 22 ps ahead of it at FF.
-The port budgets count from these arrivals.
+ctl_clk arrives 10.6 ps after core_clk at SS, and 5.8 ps and 17.5 ps ahead
+of it at TT and FF. Its delay is a chain of cells and that of core_clk's
+tree partly wire, so the two scale apart between the corners. The port
+budgets count from these arrivals.
 
 The timing models of section 5 carry the insertion delay from the clock
 pins without a driving cell at the port. The table below gives the
 arrival at the clock pins of the registers and the SRAMs in the timing
-sessions that wrote A0's models from run r10, each pin's arrival taken as
-the mean of its early and late arrival. The means lie 13 ps (SS) and 6 ps
-(FF) below those of the final stage's report on the same layout, which
-keeps the driving cell at the port, and the spreads are the same.
+sessions that wrote A0's models from run r16, each pin's arrival taken as
+the mean of its early and late arrival.
 
 =========  ==========  ======  ================  ================  ================
 Clock      Sinks       Count   SS (ps)           TT (ps)           FF (ps)
 =========  ==========  ======  ================  ================  ================
-core_clk   registers   16,891  499 to 527 (28)   375 to 394 (19)   302 to 317 (15)
-ctl_clk    registers   83      528 to 530 (1)    382 to 383 (1)    295 to 297 (1)
-core_clk   SRAMs       44      338 to 376 (39)   252 to 279 (27)   204 to 223 (20)
+core_clk   registers   16,891  537 to 572 (35)   401 to 424 (23)   322 to 339 (17)
+ctl_clk    registers   83      573 to 574 (1)    413 to 415 (1)    319 to 321 (1)
+core_clk   SRAMs       44      363 to 413 (50)   270 to 304 (34)   217 to 241 (24)
 =========  ==========  ======  ================  ================  ================
 
 The spread is given in parentheses. The mean register arrival of core_clk
-is 517 ps at SS, 386 ps at TT and 310 ps at FF, and that of ctl_clk 529,
-382 and 296 ps. Without the driving cells ctl_clk arrives 12 ps after
-core_clk at SS and 14 ps ahead of it at FF, so the gap between the two at
-the top level depends on the drivers that it gives the two pins. The SRAMs
-are clocked ahead of the registers that drive their inputs on purpose, by
-at least 50 ps at FF.
-
-Each model gives the early and late clock tree path from the pin to all
-sinks, SRAMs included, so its range is wider than that of the mean
-arrivals. At zero input slew it spans 332 to 537 ps at SS, 249 to 401 ps
-at TT and 201 to 322 ps at FF for core_clk, and 518 to 539 ps, 375 to
-389 ps and 291 to 300 ps for ctl_clk.
+is 550 ps at SS, 411 ps at TT and 330 ps at FF, and that of ctl_clk 573,
+414 and 320 ps. The gap between the two at the top level therefore depends
+on the drivers that it gives the two pins. The SRAMs are clocked ahead of
+the registers that drive their inputs on purpose, by at least 45 ps at FF.
+B0 keeps A0's clock trees, and its models give the same arrivals.
 
 Both resets are asynchronous inputs. Each must stay low for the minimum
 length that the specification gives (section 7.2) and may be released at
@@ -118,7 +112,7 @@ testbench's workload at the typical corner, for 286.8 mW in all.
 The 3% limit is shared between the block and the top level, because their
 drops add. The split follows from the whole current of 410 mA at 0.7 V,
 over a die of 0.0730 mm2, or 3.9 W/mm2. The block keeps 1.5% (10.5 mV)
-for its own grid, and measured 1.36% on VDD and 1.14% on VSS in run r10.
+for its own grid, and measured 1.38% in the sign-off of run r16.
 The top level's M8 and M9 grid must hold its drop to 1.5% at 3.9 W/mm2.
 A grid that drops 1.5% at the SRAMs' 1.8 W/mm2 alone would drop about
 3.3% here, so the top level needs about 2.2 times that conductance over the
@@ -130,7 +124,8 @@ exceeds 1.5%.
 
 The hand-off views of a revision are built by ``make views``, under
 ``build/views/a0`` for A0 and ``build/views/b0`` for B0. A0's views come
-from the final database of run r10, and B0's from the database of its ECO.
+from the final database of run r16, and B0's from the database of its ECO
+on that layout.
 The table below lists the views of one revision.
 
 ================================  ============================================  =========
@@ -235,25 +230,57 @@ The checks are the following:
 - the GDS has the one top cell ``gemv_slice`` and lies within the
   abstract's outline.
 
-The read-back on A0's views of run r10 timed func at +8.1 ps setup and
-+14.9 ps hold at SS, +91.9 and +10.5 ps at TT, and +123.9 and +5.2 ps at
-FF. These figures come from OpenROAD on the written views, not from the
-sign-off. The table below lists the sizes of A0's views.
+The read-back on A0's views of run r16 timed func at +9.2 ps setup and
++14.6 ps hold at SS, +78.1 and +13.1 ps at TT, and +115.5 and +5.8 ps at
+FF, and on B0's at +9.2 and +9.6 ps at SS, +78.1 and +9.9 ps at TT and
++115.5 and +4.6 ps at FF, with B0's 10 ps of hold uncertainty. These
+figures come from OpenROAD on the written views, not from the sign-off.
+The table below lists the sizes of the views of run r16.
 
-============================  ===========
-View                          Size (MB)
-============================  ===========
-GDS                           197.1
-LEF                           0.1
-Logic netlist                 16.6
-Physical netlist              52.3
-Timing model, each            1.8
-SPEF, each name               188.4
-SDC, each mode                0.3
-============================  ===========
+============================  ===========  ===========
+View                          A0 (MB)      B0 (MB)
+============================  ===========  ===========
+GDS                           195.3        195.4
+LEF                           0.1          0.1
+Logic netlist                 16.1         16.1
+Physical netlist              51.8         51.8
+Timing model, each            1.8          2.0
+SPEF, each name               181.0        181.0
+SDC, each mode                0.3          0.3
+============================  ===========  ===========
 
-``make views`` took 6 min 49 s and, in a second build, 6 min 22 s for A0
-from an empty folder with four threads, of which the read-back took
-6 minutes. A second build of the same
-views from the same database gave identical files. B0's views were not
-built, because its database did not exist yet.
+On run r10's layout, ``make views`` took 6 min 49 s for A0 from an empty
+folder with four threads, of which the read-back took 6 minutes, and a
+second build from the same database gave identical files. On run r16 it
+built the views of A0 and B0 in about 20 minutes while a sign-off shared
+the machine.
+
+6 Revision B0
+=============
+
+B0 is A0's routed layout of run r16 after a scripted ECO (``make b0``,
+``eco/b0.tcl``), which meets hold with 10 ps of uncertainty and a 90 ps
+transition limit on data nets. Its RTL, logic, macros, pins and pin order,
+outline, power grid and clock trees are A0's, so the pin table and the
+clock arrivals of sections 2 and 3 hold for both. The table below gives
+the changes against A0, counted from the two DEF files with fill left out.
+
+==================================  ===========
+Change                              Count
+==================================  ===========
+Instances added                     15
+Instances resized                   33
+Instances removed                   0
+Start instances moved to legalize   24
+A0 instances without fill           144,694
+A0 logic cells                      132,917
+Added or resized, all instances     0.033%
+Added or resized, logic cells       0.036%
+==================================  ===========
+
+The added cells are 14 repeaters on long wires and one hold buffer on a
+scan link. The resized cells are drivers of nets that were over 81 ps, 10%
+under the limit. Every move is a resized cell that legalization moved to
+fit, and sign-off's frozen check lists each by name. The record of the ECO
+(the runs record, run b0) gives the violations before and after by class.
+

@@ -134,7 +134,8 @@ marks taken off in a working copy, and the faults check caught all eight
 in 262 s on two cores and in 252 s on four. Without the release faults it
 caught the other six in 36 s on four cores. The scan and clock-slew checks
 print a FAIL line of their own, so that the expected text does not depend
-on the layout. The lane-count test and the four-state reset check have no
+on the layout. In the sign-off of run r16 the faults check caught the six
+faults that are not marked for release, on that layout. The lane-count test and the four-state reset check have no
 planted fault.
 
 5 Known gaps
