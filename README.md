@@ -5,48 +5,61 @@ matrix of 4-bit level indices by an FP16 vector, with a table of 16 FP16
 levels for every row. Eight lanes each take four columns per cycle, so the
 slice performs 32 FP16 multiply-accumulates per cycle and computes an
 8-row group of an 8,192-column matrix in 2,048 cycles. It is hardened flat
-in ASAP7 at 1.41 GHz with 44 SRAM macros. The specification is
-`doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and
-the integration notes are in `doc/integration.rst`.
+in ASAP7 at 1.41 GHz with 44 SRAM macros, as revision A0 and as revision
+B0, which an ECO re-closes to tighter hold and transition limits. The
+specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, the integration notes are in `doc/integration.rst` and
+the release notes in `doc/release_notes.rst`.
 
-![Routed layout](runs/r10_routed.png)
+![Routed layout of run r16](runs/r16_routed.png)
 
 ## Targets and results
 
-The table below compares revision A0's targets with the whole sign-off of
-run r10 (`runs/r10_signoff.rst`) and the project's own checks on the same
-layout. Setup is read at SS (0.63 V, 100 C) and hold at FF, with extracted
-parasitics and 5% on-chip variation.
+The table below compares the targets of A0 and B0 with the whole sign-off
+of run r16 (`runs/r16_signoff.rst`), made by `make signoff` from a clean
+checkout of commit c319db2, and with the project's own checks on the same
+layouts. Setup is read at SS (0.63 V, 100 C) and hold at FF, with
+extracted parasitics and 5% on-chip variation.
 
-| Target | Limit (A0) | Measured | Source |
-|---|---|---|---|
-| Setup WNS, func and shift, all corners | at least 0 | +14.8 ps (func, SS) | sign-off, slack |
-| Hold with 5 ps uncertainty | met | +6.0 ps (FF) | sign-off, slack |
-| Max transition on data nets | 120 ps | met (3 nets between 90 and 104 ps) | sign-off, electrical |
-| SLVT share of cells | at most 28% | 5.5% | `make check-vt` |
-| Hold buffers, share of cell area | under 7% | 3.35% | `make check-hold-buffers` |
-| Latency, last index read to result beat | at most 16 cycles | 15 cycles | `make check-latency` |
-| Cycles between result beats, 8,192 columns | at most 2,048 | 2,048 | testbench workload |
-| Static IR drop per rail | 3% (block share 1.5%) | 1.36% (VDD) | sign-off, ir; `make check-ir-share` |
-| Clock-tree pin slew, every corner and mode | 60 ps | 50.0 ps (SS) | `make check-clock-slew` |
-| Synthesized cells | about 82,000 (estimate) | 97,834 | synthesis, run r05 |
-| Macros | 44 | 44 | synthesis |
+| Target | A0 limit | A0 measured | B0 limit | B0 measured | Source |
+|---|---|---|---|---|---|
+| Setup WNS, func and shift, all corners | at least 0 | +7.9 ps | at least 0 | +7.5 ps | sign-off, slack |
+| Hold, every corner and mode | met with 5 ps | +8.3 ps | met with 10 ps | +3.9 ps | sign-off, slack |
+| Max transition on data nets | 120 ps | met | 90 ps | met | sign-off, electrical |
+| SLVT share of cells | at most 28% | 6.7% | at most 28% | 6.7% | `make check-vt` |
+| Hold buffers, share of cell area | under 7% | 4.39% | under 7% | 4.39% | `make check-hold-buffers` |
+| Instances added or resized | n/a | n/a | at most 3% | 0.033% (48 of 144,694) | `make b0`, sign-off, frozen |
+| Latency, last index read to result beat | at most 16 cycles | 15 cycles | same RTL | 15 cycles | `make check-latency` |
+| Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | same RTL | 2,048 | testbench workload |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.38% | same | 1.38% | sign-off, ir; `make check-ir-share` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 49.4 ps (SS) | 60 ps | 49.4 ps (SS) | `make check-clock-slew` |
+| ctl_clk against core_clk's mean arrival | within 20 ps | +10.6 / -5.8 / -17.5 ps (SS / TT / FF) | same tree | same | sign-off, clocks |
+| Die area (locked goal) | at most 73,100 um2 | 73,044.6 um2 | same | 73,044.6 um2 | sign-off, goals |
+| Synthesized cells | about 82,000 (estimate) | 97,790 standard cells | same netlist | same | synthesis |
+| Macros | 44 | 44 | 44 | 44 | synthesis |
 
 The cell count misses the estimate by 19%. The lane count stays at eight,
 because fewer lanes would cut the chip's index bandwidth (see the
-specification, section 9.1). Figures that involve the SRAMs (their timing,
-power and the drop) rest on the macro's typical-only, abstract model and
-are estimates.
+specification, section 9.1). The locked limits' `cells` figure is the size
+check's bar, set at twice the planned count, and is not the estimate.
+Figures that involve the SRAMs (their timing, power and the drop) rest on
+the macro's typical-only, abstract model and are estimates.
 
 ## Status
 
-Revision A0 is signed off: the whole sign-off of run r10 gave SIGNOFF PASS
-in both modes at all three corners, and the project's own checks passed on
-the same layout. Two items stay open in `signoff/pending`: ctl_clk reaches
-its registers 22.1 ps ahead of core_clk's mean at FF, against the
-specification's 20 ps, and the locked planned cell count differs from the
-requirements' estimate. Revision B0 is made by an ECO on A0's routed
-layout (`make b0`), whose record is `runs/b0_eco.rst`.
+Both revisions are signed off. The whole sign-off of run r16 from a
+clean checkout of commit c319db2 gave SIGNOFF PASS for `gemv_slice` (A0,
+29 checks passed) and for `gemv_slice_b0` (B0, 29 checks passed) in both
+modes at SS, TT and FF, and the own checks passed on both (6 of 6 each).
+`signoff/pending` is empty. The run recorded `runs/signoff.csv`; the
+release bars (`--release`) need a run of their own, whose result is given
+in `runs/r16_signoff.rst` once it has run.
+
+Open points are recorded in the release notes: the cell count's miss of the
+estimate, the register tree's root delay, which two tap structures could
+not remove (`runs/r12_clock_structure.rst`), and two surviving mutants.
+B0 is made by `make b0` on A0's final database, whose record is
+`runs/b0_eco.rst`.
 
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
@@ -67,29 +80,33 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's
 tests, the testbench with coverage and mutants under sign-off, the
 lane-count and four-state tests, the latency check, the flow at full size
 through detailed routing, early sign-off on the placed layout, the
-floorplan, scan, SLVT, hold-buffer and clock-slew checks, and the
-equivalence of the synthesized and the routed netlists with the RTL.
+floorplan, scan, SLVT, hold-buffer and clock-slew checks, the equivalence
+of the synthesized and the routed netlists with the RTL, and B0's ECO with
+its gate, equivalence and own checks.
 
 | Command | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow's stages, under `build/flow/` |
-| `make signoff` | the whole sign-off run on the final layout and GDS |
-| `make own-checks` | the project's own checks on the final layout |
-| `make lec`, `make lec_final` | equivalence of the synthesized and routed netlists with the RTL |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | A0's flow stages, under `build/flow/` |
+| `make b0`, `make b0-gate` | B0 by its ECO on A0's final database, under `build/b0/`, and its gate |
+| `make signoff` | A0 to GDS and B0, the whole sign-off of both, and the own checks of both |
+| `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
+| `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
 | `make views` | hand-off views of A0 and B0 under `build/views/`, each read back |
 | `make pin-order` | writes the pin order table again and fails if it moved |
+| `make added-cells` | the cells that layout adds beyond synthesis, by cause |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
-A stage reruns only when the content of its inputs or settings changes.
-`build/` may be a link to a cache folder.
+A stage reruns only when the content of its inputs or settings changes,
+the thread count included, which is 8. `build/` may be a link to a cache
+folder.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` lists with their versions and the step that each runs.
-OpenROAD draws the layout pictures and writes netlists, KLayout merges the
-GDS, and Verilator runs the testbench.
+OpenROAD draws the layout pictures, writes netlists and reads back the
+views, KLayout merges the GDS, and Verilator runs the testbench.
 
 ## Repository
 
@@ -98,11 +115,12 @@ GDS, and Verilator runs the testbench.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and simulation models of the macro and clock gate |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | model tests, generated cases, lane-count, four-state, latency and scan tests |
-| `constraints/` | timing constraints by mode |
-| `flow/` | layout stages and floorplan scripts |
+| `tests/` | model tests, generated cases, lane-count, four-state, latency, scan tests and the planted faults of the own checks |
+| `constraints/` | timing constraints by mode, A0's and B0's |
+| `flow/` | layout stages, floorplan scripts and view writers |
+| `eco/` | B0's ECO, its violation classes and change counts |
 | `scripts/` | the project's own checks and CI |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `signoff/` | sign-off configurations of A0 and B0, locked limits and pending items |
+| `doc/` | specification, interface, design review, verification plan, integration notes, pin order, release notes |
 | `runs/` | the runs table, run records and layout pictures |
 | `tools/` | tool include, synthesis script, equivalence job and tool notes |
