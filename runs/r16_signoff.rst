@@ -98,6 +98,7 @@ Hold buffer share (%)             3.35        4.39
 SLVT share (%)                    5.5         6.7
 ================================  ==========  ==========
 
-Setup lost 6.9 ps, mostly on the activation port paths, in exchange for
-8,300 fewer cells and a ctl_clk within the specification's 20 ps. The
+Setup lost 6.9 ps; its worst paths are the activation port inputs
+(``s_act_tdata[66]`` at +7.9 ps). In exchange the layout has
+about 8,300 fewer cells and ctl_clk lies within the specification's 20 ps. The
 release bars (``--release``) were not applied in this run.
