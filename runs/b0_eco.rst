@@ -147,3 +147,25 @@ Router violations after fill      0           0
 
 After the ECO, ``make b0-violations VIOLATIONS=b0`` found no hold end
 under 3 ps and no net over 90 ps in either mode at any corner.
+
+5 Sign-off and Checks
+=====================
+
+The whole sign-off of B0 on run r16 passed (``runs/r16_signoff.rst``):
+setup +7.5 ps at SS and hold +3.9 ps at FF with 10 ps of uncertainty, the
+frozen check with the 24 listed moves, and equivalence with the
+synthesized netlist and the RTL. ``make own-checks-b0`` passed 6 of 6,
+among them the check that B0's supply shapes equal A0's (0 of 141,697
+segments changed). A CI run on a clean clone of commit c380363 ran the ECO,
+its gate, its equivalence with the RTL and its own checks after A0's flow,
+and passed all 20 steps in 1,080 s of step time, while a sign-off shared
+the machine. ``make b0`` took 71 s of that.
+
+6 Not Checked
+=============
+
+The violation classes after the ECO were read with
+``make b0-violations VIOLATIONS=b0`` on the flow's extraction only, and
+sign-off's electrical check stands for its own extraction. The ECO's
+equivalence to the RTL was proved by CI's ``make lec_b0`` and by
+sign-off's equiv and rtl checks, not by a separate run on this build.
