@@ -11,7 +11,8 @@ GEMV Slice Release Notes
 
 Release 1.0 delivers two revisions of the hardened ``gemv_slice`` in
 ASAP7 at 1.41 GHz, both built from the RTL frozen at commit 24f7d24 by
-``make signoff`` from a clean checkout.
+``make signoff`` from a clean checkout. Both passed the whole sign-off with
+the release bars at commit 1063abd (the runs record, run r16).
 
 ==========  ==========================================================
 Revision    Contents

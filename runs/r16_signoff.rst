@@ -102,3 +102,22 @@ Setup lost 6.9 ps; its worst paths are the activation port inputs
 (``s_act_tdata[66]`` at +7.9 ps). In exchange the layout has
 about 8,300 fewer cells and ctl_clk lies within the specification's 20 ps. The
 release bars (``--release``) were not applied in this run.
+
+6 Release run
+=============
+
+``make signoff SIGNOFF_ARGS=--release`` then ran in the same clean
+checkout, updated to commit 1063abd, whose flow inputs are those of
+c319db2, so that the build was reused and no stage ran again. With the
+release bars the faults check planted all eight faults, the two of the
+scan and clock-slew checks included, and the record check compared the
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 212 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS gemv_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own-checks: 6 passed, 0 failed
+   own-checks: 6 passed, 0 failed

@@ -47,13 +47,15 @@ the macro's typical-only, abstract model and are estimates.
 
 ## Status
 
-Both revisions are signed off. The whole sign-off of run r16 from a
-clean checkout of commit c319db2 gave SIGNOFF PASS for `gemv_slice` (A0,
-29 checks passed) and for `gemv_slice_b0` (B0, 29 checks passed) in both
-modes at SS, TT and FF, and the own checks passed on both (6 of 6 each).
-`signoff/pending` is empty. The run recorded `runs/signoff.csv`; the
-release bars (`--release`) need a run of their own, whose result is given
-in `runs/r16_signoff.rst` once it has run.
+Release 1.0. Both revisions are signed off. The whole sign-off of run r16
+from a clean checkout of commit c319db2 gave SIGNOFF PASS for `gemv_slice`
+(A0, 29 checks passed) and for `gemv_slice_b0` (B0, 29 checks passed) in
+both modes at SS, TT and FF, and the own checks passed on both (6 of 6
+each). That run recorded `runs/signoff.csv`. A second `make signoff` with
+`--release`, on the same build at commit 1063abd, gave SIGNOFF PASS for A0
+(30 checks, all eight planted faults caught, figures equal to the record)
+and for B0 (30 checks), and the own checks passed again on both.
+`signoff/pending` is empty.
 
 Open points are recorded in the release notes: the cell count's miss of the
 estimate, the register tree's root delay, which two tap structures could
