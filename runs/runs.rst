@@ -88,6 +88,8 @@ r11_planned_repeaters.rst  buffering left to repair after placement, and no
                            planned repeaters on the broadcast buses
 r12_clock_structure.rst    the SRAM clock branch and root delay kept after two
                            tap structures, and ctl_clk's chain kept of cells
+r16_signoff.rst            the recorded and the release sign-off of A0 and B0
+                           from a clean checkout, which passed
 b0_eco.rst                 revision B0 by an ECO on A0's routed layout
 =========================  ==================================================
 
