@@ -323,7 +323,7 @@ foreach inst [$block getInsts] {
         set class "clock tree: SRAM clock buffers"
     } elseif {[regexp {^(core_clk|sram_clock)_delay[0-9]+$} $name -> chain]} {
         set class "clock tree: $chain delay chain"
-    } elseif {[regexp {^ctl_clk_(delay_[0-9]+|delay_extra[0-9]*|loop_[0-9]+)$} $name]} {
+    } elseif {[regexp {^ctl_clk_(delay_?[0-9]+|delay_extra[0-9]*|loop_[0-9]+)$} $name]} {
         set class "clock tree: ctl_clk delay chain"
     } elseif {[regexp {^hold[0-9]+$} $name]} {
         set path [hold_path $inst]
