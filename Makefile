@@ -7,14 +7,38 @@
 DESIGN    ?= design.json
 THREADS   ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
-BUILD     := build/flow
 
-include flow/config.mk
+# Revision laid out: A0 by default, or C0 (REV=c0), which is laid out
+# from the same RTL on its own outline with its own settings, scripts and
+# constraints under build/c0. B0 is A0's layout after an ECO (eco/eco.mk).
+REV       ?= a0
+
+# Stage scripts and constraints of A0, which C0's settings replace where
+# its steps differ
+FLOORPLAN_TCL := flow/floorplan.tcl
+FLOORPLAN_PY  := flow/floorplan.py
+PDN_TCL       := flow/pdn.tcl
+PLACE_TCL     := flow/place.tcl
+CTS_TCL       := flow/cts.tcl
+ROUTE_TCL     := flow/route.tcl
+FINAL_TCL     := flow/final.tcl
+SDC_FUNC      := constraints/gemv_slice_func.sdc
+SDC_SHIFT     := constraints/gemv_slice_shift.sdc
+
+ifeq ($(REV),a0)
+BUILD       := build/flow
+FLOW_CONFIG := flow/config.mk
+else ifeq ($(REV),c0)
+BUILD       := build/c0
+FLOW_CONFIG := flow/c0/config.mk
+else
+$(error REV is a0 or c0, not $(REV))
+endif
+include $(FLOW_CONFIG)
+SYNTH_DIR := $(BUILD)/synth
 
 TOP       := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
-SDC_FUNC  := constraints/gemv_slice_func.sdc
-SDC_SHIFT := constraints/gemv_slice_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/gemv_slice_common.sdc
 
 # Slow corner Liberty of the synthesized netlist, LVT and RVT, macro last
@@ -32,6 +56,8 @@ include scripts/ci.mk
 include eco/eco.mk
 
 export FLOW_DIR := flow
+export FLOORPLAN_PY
+export PDN_TCL
 export SDC_FUNC
 export SDC_SHIFT
 
@@ -56,22 +82,22 @@ LAYOUT_COMMON := flow/load.tcl tools/tools.mk $(SDC_FILES)
 $(BUILD)/synth/inputs.sha256: $(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,SYNTH_LIBS)
 
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v $(LAYOUT_COMMON) flow/floorplan.tcl \
-                                  flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl FORCE
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_COMMON) $(FLOORPLAN_TCL) \
+                                  $(FLOORPLAN_PY) $(PDN_TCL) flow/scan_swap.tcl FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb $(LAYOUT_COMMON) flow/place.tcl \
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb $(LAYOUT_COMMON) $(PLACE_TCL) \
                               flow/scan_stitch.tcl flow/report.tcl FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb $(LAYOUT_COMMON) flow/cts.tcl flow/clocks.tcl \
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb $(LAYOUT_COMMON) $(CTS_TCL) flow/clocks.tcl \
                             flow/report.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb $(LAYOUT_COMMON) flow/route.tcl flow/clocks.tcl FORCE
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb $(LAYOUT_COMMON) $(ROUTE_TCL) flow/clocks.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb $(LAYOUT_COMMON) flow/final.tcl flow/clocks.tcl \
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb $(LAYOUT_COMMON) $(FINAL_TCL) flow/clocks.tcl \
                               flow/report.tcl FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 
@@ -79,7 +105,7 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb $(LAYOUT_COMMON) flow/fi
 # Stages
 # ----------------------------------------------------------------------
 
-synth: $(BUILD)/synth/$(TOP).v
+synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).png
 place: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).png
 cts: $(BUILD)/cts/$(TOP).odb
@@ -93,27 +119,27 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/synth.log
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
-	STAGE_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/$(TOP).v \
-	    $(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+	STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	    $(call run_layout,$(FLOORPLAN_TCL),$(BUILD)/floorplan/floorplan.log)
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	STAGE_DIR=$(BUILD)/place DATABASE=$(BUILD)/floorplan/$(TOP).odb \
-	    $(call run_layout,flow/place.tcl,$(BUILD)/place/place.log)
+	    $(call run_layout,$(PLACE_TCL),$(BUILD)/place/place.log)
 	cat $(BUILD)/place/summary.rpt
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	STAGE_DIR=$(BUILD)/cts DATABASE=$(BUILD)/place/$(TOP).odb \
-	    $(call run_layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
+	    $(call run_layout,$(CTS_TCL),$(BUILD)/cts/cts.log)
 	cat $(BUILD)/cts/summary.rpt
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	STAGE_DIR=$(BUILD)/route DATABASE=$(BUILD)/cts/$(TOP).odb \
-	    $(call run_layout,flow/route.tcl,$(BUILD)/route/route.log)
+	    $(call run_layout,$(ROUTE_TCL),$(BUILD)/route/route.log)
 	cat $(BUILD)/route/route.rpt
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	STAGE_DIR=$(BUILD)/final DATABASE=$(BUILD)/route/$(TOP).odb \
-	    $(call run_layout,flow/final.tcl,$(BUILD)/final/final.log)
+	    $(call run_layout,$(FINAL_TCL),$(BUILD)/final/final.log)
 	cat $(BUILD)/final/summary.rpt
 
 # ----------------------------------------------------------------------
@@ -144,15 +170,18 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-# A0 is built to GDS and B0 by its ECO. Both are signed off whole, one
-# after the other, and the own checks of each follow, since the IR share
-# reads the run's report. Every step runs, also after one has failed.
-signoff: $(BUILD)/final/$(TOP).gds b0
+# A0 is built to GDS, B0 by its ECO and C0 by a make of its own. Each is
+# signed off whole, one after the other, and the own checks of each follow,
+# since the IR share reads the run's report. Every step runs, also after
+# one has failed.
+signoff: $(BUILD)/final/$(TOP).gds b0 c0
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
+	$(MAKE) --no-print-directory own-checks-c0 || status=1; \
 	exit $$status
 
 signoff_quick: $(BUILD)/final/$(TOP).gds
@@ -170,10 +199,14 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/image.tcl
 
 check_floorplan: $(BUILD)/place/$(TOP).odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def \
-	    --floorplan $(BUILD)/floorplan/$(TOP).def --stitched
+	    --floorplan $(BUILD)/floorplan/$(TOP).def --stitched --config $(FLOW_CONFIG)
+
+SIGNOFF_CONFIG := signoff/$(TOP)$(if $(filter c0,$(REV)),_c0).toml
 
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early
+
+include flow/c0/c0.mk
 
 include scripts/views.mk
 

@@ -158,24 +158,37 @@ def check_macros(boxes, settings):
     check(not blocked, f"macro pins face a channel of {channel} um or more ({len(blocked)} do not)")
 
 
+def keepout(box, settings):
+    """A macro's box grown by its halos: MACRO_HALO on the pin side (west for
+    N, east for FN) and MACRO_BACK_HALO, where it is set, on the others."""
+    x0, y0, x1, y1, orient = box
+    halo = float(settings["MACRO_HALO"])
+    back = float(settings.get("MACRO_BACK_HALO", halo))
+    west, east = (halo, back) if orient == "N" else (back, halo)
+    return (x0 - west, y0 - back, x1 + east, y1 + back)
+
+
 def check_keepouts(layout, boxes, sizes, settings):
     halo = float(settings["MACRO_HALO"])
-    covered = sum(1 for x0, y0, x1, y1, _ in boxes.values()
-                  if any(bx0 <= x0 - halo + 1e-3 and by0 <= y0 - halo + 1e-3 and
-                         bx1 >= x1 + halo - 1e-3 and by1 >= y1 + halo - 1e-3
+    back = float(settings.get("MACRO_BACK_HALO", halo))
+    sides = f"{halo} um" if back == halo else f"{halo} um on the pin side and {back} um elsewhere"
+    zones = [keepout(box, settings) for box in boxes.values()]
+    covered = sum(1 for kx0, ky0, kx1, ky1 in zones
+                  if any(bx0 <= kx0 + 1e-3 and by0 <= ky0 + 1e-3 and
+                         bx1 >= kx1 - 1e-3 and by1 >= ky1 - 1e-3
                          for bx0, by0, bx1, by1 in layout.blockages))
-    check(covered == len(boxes), f"placement keep-out of {halo} um around {covered} of {len(boxes)} macros")
+    check(covered == len(boxes), f"placement keep-out of {sides} around {covered} of {len(boxes)} macros")
     intruders = []
     for name, (master, x, y, orient) in layout.components.items():
         if master == MACRO or master not in sizes or orient is None:
             continue
         width, height = sizes[master]
-        for x0, y0, x1, y1, _ in boxes.values():
-            if x < x1 + halo - 1e-3 and x + width > x0 - halo + 1e-3 and \
-               y < y1 + halo - 1e-3 and y + height > y0 - halo + 1e-3:
+        for kx0, ky0, kx1, ky1 in zones:
+            if x < kx1 - 1e-3 and x + width > kx0 + 1e-3 and \
+               y < ky1 - 1e-3 and y + height > ky0 + 1e-3:
                 intruders.append(name)
                 break
-    check(not intruders, f"no cell within {halo} um of a macro ({len(intruders)}, such as {intruders[:3]})")
+    check(not intruders, f"no cell within the keep-out of a macro ({len(intruders)}, such as {intruders[:3]})")
 
 
 def check_pins(layout, boxes):

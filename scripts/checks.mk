@@ -2,7 +2,11 @@
 # checks.mk    the project's own checks beside sign-off
 # ======================================================================
 
+ifeq ($(REV),c0)
+CHECKS        := build/c0/checks
+else
 CHECKS        := build/checks
+endif
 CHECK_THREADS ?= 4
 
 # Layout under check, final by default (CHECK_STAGE=place for the placed one)
@@ -11,7 +15,7 @@ CHECK_DEF     ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CHECK_SPEF    ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).spef
 CHECK_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(TOP)$(if $(filter c0,$(REV)),_c0)/report.json
 
 # Limits
 LATENCY_LIMIT       ?= 16
@@ -135,7 +139,7 @@ added-cells:
 	    DATABASE=$(BUILD)/$$stage/$(TOP).odb LIST=$(ADDED_CELLS)/$$stage.tsv \
 	        $(call run_layout,scripts/added_cells.tcl,$(ADDED_CELLS)/$$stage.log); \
 	done
-	@DATABASE=$(BUILD)/final/$(TOP).odb NETLIST=$(BUILD)/synth/$(TOP).v LISTS=$(ADDED_CELLS) \
+	@DATABASE=$(BUILD)/final/$(TOP).odb NETLIST=$(SYNTH_DIR)/$(TOP).v LISTS=$(ADDED_CELLS) \
 	REPORT=$(ADDED_CELLS)/added_cells.rpt \
 	    $(call run_layout,scripts/added_cells.tcl,$(ADDED_CELLS)/final.log)
 	@grep '^added_cells:' $(ADDED_CELLS)/final.log

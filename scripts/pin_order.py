@@ -147,12 +147,35 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--same-order-as", help="a table whose pins must have the same edge, layer and order")
     args = parser.parse_args()
     text, rows = table(args.def_file, args.run)
     with open(args.out, "w") as handle:
         handle.write(text)
     counts = ", ".join(f"{edge} {sum(row['edge'] == edge for row in rows)}" for edge in EDGES)
     print(f"pin_order: {len(rows)} pins ({counts}) to {args.out}")
+    if args.same_order_as:
+        compare(rows, args.same_order_as)
+
+
+def compare(rows, path):
+    """Fails unless every pin has the edge, layer and order that the table gives."""
+    with open(path) as handle:
+        reference = {row["pin"]: row for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+    if not reference:
+        raise PinError(f"{path} holds no pins")
+    here = {row["pin"]: row for row in rows}
+    differ = []
+    for name in sorted(set(reference) | set(here)):
+        want, have = reference.get(name), here.get(name)
+        if want is None or have is None:
+            differ.append(f"{name} {'only in the layout' if want is None else 'missing'}")
+        elif (want["edge"], want["layer"], int(want["order"])) != (have["edge"], have["layer"], have["order"]):
+            differ.append(f"{name} {have['edge']} {have['layer']} {have['order']}, "
+                          f"not {want['edge']} {want['layer']} {want['order']}")
+    if differ:
+        raise PinError(f"{len(differ)} pins differ from {path}: {'; '.join(differ[:5])}")
+    print(f"pin_order: all {len(here)} pins on the edge, layer and place in order of {path}")
 
 
 if __name__ == "__main__":
