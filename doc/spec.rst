@@ -602,3 +602,64 @@ which the block keeps its own share as the integration notes derive it.
 
 Synthesis maps to LVT and RVT. SLVT is used by repair on critical paths only
 and stays at or under 28% of cells. Hold buffers stay under 7% of cell area.
+
+9.4 Revision C0 floorplan
+-------------------------
+
+Revision C0 lays out the same RTL on a smaller outline, to B0's hold and
+transition limits from its first run. Its core holds the frozen 44,593 um2
+of synthesized cells and macros at 68% and 3:2 on the 2.16 um macro grid,
+which gives 313.20 x 209.52 um, and with the 2.16 um margin a die of
+317.52 x 213.84 um (67,898.5 um2, 7.0% under A0). North and south stay the
+long edges, and every interface keeps its edge and its pin order.
+
+The macro arrangement of section 9.2 is kept. The routed wires of run r16
+use no region's tracks beyond half: the spine's M4 at 41% and M6 at 30%,
+the center channel's M5 at 50%. Cells fill 74% of the spine's rows and
+81% of the center channel's, but only 36% to 62% of the lane channels and
+18% of the activation channel. So the plan keeps the columns and frees
+rows where the layout needs them. The table below gives C0's sizes against
+A0's.
+
+==============================  ===========  ===========  =======================================
+Item                            A0           C0           Reason
+==============================  ===========  ===========  =======================================
+Spine height                    45.8 um      37.2 um      four macro rows and two stack gaps
+                                                          in 209.52 um
+Halo on the pin edge            2.0 um       2.0 um       pin access and the SRAM paths'
+                                                          hold buffers
+Halo on the other edges         2.0 um       0.27 um      one row and five sites, which keep
+                                                          the rails clear of the macro
+Back-to-back and stacked gaps   1.0, 2.16    1.0, 2.16    kept clear whole
+West and east strips            6.0, 9.0     4.0, 7.0     A0's free widths, now without a halo
+Activation channel              14.4 um      14.4 um      SRAM address paths
+Center channel                  14.4 um      16.5 um      the densest region
+Lane channels                   22.2 um      20.4 um      shared by logic area
+Free rows                       32,113 um2   28,742 um2   rows outside macros and keep-outs
+==============================  ===========  ===========  =======================================
+
+The macros' pins lie on one long edge, so only that edge needs the halo
+for pin access and the hold buffers of the SRAM read paths. On the other
+edges, a halo of zero let the M1 and M2 rails run into the macros'
+obstructions (7,488 shorts in run r17), and 0.27 um keeps them clear. The
+smaller halos give back about 1,700 um2 of rows, so the free rows fall by
+3,371 um2 (10%) while the core shrinks by 5,061 um2 (7%).
+
+The channel widths follow the logic area of each region, as in A0, with
+14.4 um at least. The center channel holds the north port, the index
+unpacker, the table store's logic and the sequencer, and had cells on 89%
+of its rows in run r18, so it takes 16.4 um at least, from the lane
+channels. Taking the width from the activation channel instead (run r19)
+left its SRAM address paths 155 ps short before repair.
+
+The buses run as in A0. The activation broadcast (64 bits), the reload bus
+(256 bits) and the two index write channels (128 bits each) leave their
+channels into the spine and run east and west on M4 and M6, and the lane
+results run east through it to the packer. The spine's 37.2 um give 775 M4
+and 581 M6 tracks. In run r18 the routed wires took 44% of its M4 and 36%
+of its M6 tracks. The index beats come down the center channel from the
+north pins on M5 and M7.
+
+The grid keeps A0's straps and pitches, so the block's static drop grows
+with its power density, about 8% above A0's, which the sign-off of C0
+measures against the 1.5% share of the integration notes.

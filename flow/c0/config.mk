@@ -37,8 +37,13 @@ export MACRO_STACK_GAP  = 2.16
 export WEST_STRIP       = 4.0
 export EAST_STRIP       = 7.0
 
-# Least width of a logic channel between facing macro columns, in um
+# Least width of a logic channel between facing macro columns, and that of
+# the center channel, in um. In run r18, with 14.4 um for both, the center
+# channel held cells on 89% of its rows, the most of any region. Run r19
+# took 2.2 um from the activation channel, whose SRAM address paths then
+# missed by 155 ps before repair, so the lane channels give it instead.
 export CHANNEL_MIN      = 14.0
+export CENTER_CHANNEL   = 16.4
 
 export TAP_DISTANCE     = 25
 
@@ -47,7 +52,7 @@ export MAX_ROUTING_LAYER = M7
 
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_BACK_HALO MACRO_BACK_GAP \
                      MACRO_STACK_GAP \
-                     WEST_STRIP EAST_STRIP CHANNEL_MIN TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                     WEST_STRIP EAST_STRIP CHANNEL_MIN CENTER_CHANNEL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------
 # Scan
@@ -153,6 +158,7 @@ FINAL_SETTINGS = FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 # ----------------------------------------------------------------------
 
 FLOORPLAN_TCL := flow/c0/floorplan.tcl
+FLOORPLAN_PY  := flow/c0/floorplan.py
 PDN_TCL       := flow/c0/pdn.tcl
 CTS_TCL       := flow/c0/cts.tcl
 ROUTE_TCL     := flow/c0/route.tcl

@@ -81,6 +81,8 @@ foreach inst [$block getInsts] {
 }
 set back_gap  [ord::microns_to_dbu $::env(MACRO_BACK_GAP)]
 set stack_gap [ord::microns_to_dbu $::env(MACRO_STACK_GAP)]
+# a column may stand up to one step of the column grid east of its place
+set column_grid [ord::microns_to_dbu 0.432]
 set gaps 0
 foreach one $macros {
     set a [$one getBBox]
@@ -88,7 +90,7 @@ foreach one $macros {
         set b [$other getBBox]
         if {$one eq $other} continue
         # back to back: b stands east of a, overlapping in y
-        if {[$b xMin] > [$a xMax] && [$b xMin] - [$a xMax] <= $back_gap
+        if {[$b xMin] > [$a xMax] && [$b xMin] - [$a xMax] <= $back_gap + $column_grid
             && [$b yMin] < [$a yMax] && [$a yMin] < [$b yMax]} {
             lappend keepouts [list [$a xMax] [tcl::mathfunc::max [$a yMin] [$b yMin]] \
                 [$b xMin] [tcl::mathfunc::min [$a yMax] [$b yMax]]]
