@@ -94,6 +94,6 @@ b0_eco.rst                 revision B0 by an ECO on A0's routed layout
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
-layout of run r08 in ``r06_routed.png`` and that of run r10 in
+layout of run r08 in ``r08_routed.png`` and that of run r10 in
 ``r10_routed.png``. The figures of run r10's sign-off are recorded in
 ``signoff.csv`` by the sign-off command.
