@@ -626,20 +626,21 @@ Item                            A0           C0           Reason
 ==============================  ===========  ===========  =======================================
 Spine height                    45.8 um      37.2 um      four macro rows and two stack gaps
                                                           in 209.52 um
-Halo on the pin edge            2.0 um       2.0 um       pin access and the SRAM paths'
-                                                          hold buffers
+Halo on the pin edge            2.0 um       2.0 um       pin access
 Halo on the other edges         2.0 um       0.27 um      one row and five sites, which keep
                                                           the rails clear of the macro
 Back-to-back and stacked gaps   1.0, 2.16    1.0, 2.16    kept clear whole
-West and east strips            6.0, 9.0     4.0, 7.0     A0's free widths, now without a halo
-Activation channel              14.4 um      14.4 um      SRAM address paths
+West and east strips            6.0, 9.0     4.0, 7.0     about A0's free widths, with a
+                                                          smaller halo
+Activation channel              14.4 um      14.4 um      the pins of eight macros
 Center channel                  14.4 um      16.5 um      the densest region
-Lane channels                   22.2 um      20.4 um      shared by logic area
+Lane channels                   22.2 um      19.6-20.4    shared by logic area
 Free rows                       32,113 um2   28,742 um2   rows outside macros and keep-outs
 ==============================  ===========  ===========  =======================================
 
 The macros' pins lie on one long edge, so only that edge needs the halo
-for pin access and the hold buffers of the SRAM read paths. On the other
+for pin access. No SRAM input has a hold cell on its path, since the SRAM
+clock lead meets their hold. On the other
 edges, a halo of zero let the M1 and M2 rails run into the macros'
 obstructions (7,488 shorts in run r17), and 0.27 um keeps them clear. The
 smaller halos give back about 1,700 um2 of rows, so the free rows fall by
@@ -649,8 +650,12 @@ The channel widths follow the logic area of each region, as in A0, with
 14.4 um at least. The center channel holds the north port, the index
 unpacker, the table store's logic and the sequencer, and had cells on 89%
 of its rows in run r18, so it takes 16.4 um at least, from the lane
-channels. Taking the width from the activation channel instead (run r19)
-left its SRAM address paths 155 ps short before repair.
+channels, which keep 19.6 to 20.4 um. The activation channel keeps its
+14.4 um for the pins of its eight macros. Run r19 took the center's width
+from it instead and closed too. Its SRAM address paths missed by 155 ps
+before repair, and by 120 ps in run r20, which keeps the channel's width,
+because their registers stand 50 to 90 um east of the macros, drawn
+toward the sequencer.
 
 The buses run as in A0. The activation broadcast (64 bits), the reload bus
 (256 bits) and the two index write channels (128 bits each) leave their

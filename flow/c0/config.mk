@@ -32,16 +32,14 @@ export MACRO_BACK_GAP   = 1.0
 export MACRO_STACK_GAP  = 2.16
 
 # Strips for the port registers at the west and east edges, in um. They
-# lie on the back of a macro column, which keeps no halo in C0, so they
-# keep A0's free widths of 4 and 7 um.
+# lie on the back of a macro column, whose halo falls from 2.0 to 0.27 um,
+# so they are 2 um narrower than A0's.
 export WEST_STRIP       = 4.0
 export EAST_STRIP       = 7.0
 
 # Least width of a logic channel between facing macro columns, and that of
-# the center channel, in um. In run r18, with 14.4 um for both, the center
-# channel held cells on 89% of its rows, the most of any region. Run r19
-# took 2.2 um from the activation channel, whose SRAM address paths then
-# missed by 155 ps before repair, so the lane channels give it instead.
+# the center channel, which holds cells on 89% of its rows at 14.4 um (run
+# r18) and takes its extra width from the lane channels, in um
 export CHANNEL_MIN      = 14.0
 export CENTER_CHANNEL   = 16.4
 

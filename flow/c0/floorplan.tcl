@@ -56,8 +56,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $out_dir/plan_macros.tcl
 
 # A macro's pins lie on one edge, west for R0 and east for MY, and only
-# that edge keeps a halo of MACRO_HALO for the pin access and the hold
-# buffers of the SRAM paths. The other edges keep MACRO_BACK_HALO. The gap
+# that edge keeps a halo of MACRO_HALO for pin access. The other edges
+# keep MACRO_BACK_HALO. The gap
 # between macros that stand back to back, and that between stacked ones,
 # stay clear whole, since no cell there could reach the logic.
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
