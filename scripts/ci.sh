@@ -67,6 +67,17 @@ step b0_equivalence make lec_b0 THREADS="$THREADS"
 step b0_own_checks make own-checks-b0 \
     B0_OWN_CHECKS="check-scan check-vt check-hold-buffers check-clock-slew check-grid-b0"
 
+# C0's flow on its own outline, its gate, early sign-off, floorplan
+# targets, equivalence and the checks that need no sign-off report
+step c0 make c0
+step c0_gate python3 scripts/flow_gate.py --revision c0 build/c0/final/summary.rpt \
+    build/c0/route/route.rpt signoff/pending
+step c0_early make REV=c0 early
+step c0_floorplan_targets make REV=c0 check_floorplan
+step c0_equivalence make lec-c0
+step c0_own_checks make own-checks-c0 \
+    C0_OWN_CHECKS="check-pin-order check-feeds check-scan check-vt check-hold-buffers check-clock-slew"
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

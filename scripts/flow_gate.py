@@ -32,6 +32,17 @@ B0_RULES = [
     ("hold buffer share of area",    "max", 7,   "flow:hold_buffers"),
     ("router violations after fill", "max", 0,   "flow:router_violations"),
 ]
+# C0: its own layout to B0's limits, and its route report
+C0_RULES = [
+    ("setup WNS, slow",              "min", 0.0, "flow:setup_slow"),
+    ("setup WNS, fast",              "min", 0.0, "flow:setup_fast"),
+    ("hold WNS at 10 ps, slow",      "min", 0.0, "flow:hold_slow"),
+    ("hold WNS at 10 ps, fast",      "min", 0.0, "flow:hold_fast"),
+    ("nets over 90 ps",              "max", 0,   "flow:slew"),
+    ("SLVT share",                   "max", 28,  "flow:slvt"),
+    ("hold buffer share of area",    "max", 7,   "flow:hold_buffers"),
+    ("router violations after fill", "max", 0,   "flow:router_violations"),
+]
 B0_COUNT_RULES = [
     ("instances removed",            "max", 0,   "flow:removed"),
     ("changed share of A0 instances", "max", 3, "flow:changes"),
@@ -65,13 +76,15 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser(description="fails a layout run on misses that pending omits")
-    parser.add_argument("--revision", choices=["a0", "b0"], default="a0")
+    parser.add_argument("--revision", choices=["a0", "b0", "c0"], default="a0")
     parser.add_argument("summary", help="the final summary")
-    parser.add_argument("second", help="the route report (A0) or the counts against A0 (B0)")
+    parser.add_argument("second", help="the route report (A0, C0) or the counts against A0 (B0)")
     parser.add_argument("pending")
     options = parser.parse_args()
     if options.revision == "a0":
         design, checks = "gemv_slice", ((options.summary, RULES), (options.second, ROUTE_RULES))
+    elif options.revision == "c0":
+        design, checks = "gemv_slice_c0", ((options.summary, C0_RULES), (options.second, ROUTE_RULES))
     else:
         design, checks = "gemv_slice_b0", ((options.summary, B0_RULES), (options.second, B0_COUNT_RULES))
     listed = pending_keys(options.pending)
