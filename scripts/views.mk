@@ -1,5 +1,5 @@
 # ======================================================================
-# views.mk    hand-off views of revisions A0 and B0
+# views.mk    hand-off views of revisions A0, B0 and C0
 # ======================================================================
 
 VIEWS        := build/views
@@ -21,7 +21,7 @@ corner_ff := fast
 # are hashed instead of being prerequisites, because the final stage's
 # stamp holds THREADS and a call with another thread count would rebuild
 # the layout from synthesis.
-A0_DIR       := $(BUILD)/final
+A0_DIR       := build/flow/final
 A0_SDC_FUNC  := $(SDC_FUNC)
 A0_SDC_SHIFT := $(SDC_SHIFT)
 A0_INPUTS    :=
@@ -31,6 +31,12 @@ B0_DIR       := build/b0
 B0_SDC_FUNC  := constraints/gemv_slice_b0_func.sdc
 B0_SDC_SHIFT := constraints/gemv_slice_b0_shift.sdc
 B0_INPUTS    := $(B0_DIR)/$(TOP).odb $(B0_DIR)/$(TOP).gds
+
+# C0 is taken as it stands, as A0 is, from its own build folder
+C0_DIR       := build/c0/final
+C0_SDC_FUNC  := constraints/gemv_slice_b0_func.sdc
+C0_SDC_SHIFT := constraints/gemv_slice_b0_shift.sdc
+C0_INPUTS    :=
 
 # ----------------------------------------------------------------------
 # Constraints of the timing models
@@ -107,8 +113,9 @@ endef
 
 $(eval $(call view_rules,a0,A0))
 $(eval $(call view_rules,b0,B0))
+$(eval $(call view_rules,c0,C0))
 
-views: views-a0 views-b0
+views: views-a0 views-b0 views-c0
 
 # ----------------------------------------------------------------------
 # Pin order
@@ -122,4 +129,4 @@ pin-order:
 	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --out doc/pin_order.csv
 	git diff --exit-code -- doc/pin_order.csv
 
-.PHONY: views-a0 views-b0 pin-order
+.PHONY: views-a0 views-b0 views-c0 pin-order
