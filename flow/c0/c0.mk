@@ -34,13 +34,14 @@ own-checks-c0:
 	echo "own-checks-c0: $$( [ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
-# The pins of each edge stand in A0's order (doc/pin_order.csv)
-C0_RUN ?= r18
+# C0's pin table, generated from its final DEF over the committed one,
+# which it must equal, and whose pins must stand on each edge in A0's order
+C0_RUN ?= r20
 
 check-pin-order:
-	@mkdir -p $(CHECKS)
-	python3 scripts/pin_order.py $(C0_FINAL)/$(TOP).def --run $(C0_RUN) --out $(CHECKS)/pin_order_c0.csv \
+	python3 scripts/pin_order.py $(C0_FINAL)/$(TOP).def --run $(C0_RUN) --out doc/pin_order_c0.csv \
 	    --same-order-as doc/pin_order.csv
+	git diff --exit-code -- doc/pin_order_c0.csv
 
 # The feed points under the top level's M8 straps, which the sign-off
 # configuration lists, are those of C0's M7 straps
