@@ -20,6 +20,7 @@ FLOORPLAN_PY  := flow/floorplan.py
 PDN_TCL       := flow/pdn.tcl
 PLACE_TCL     := flow/place.tcl
 CTS_TCL       := flow/cts.tcl
+CTS_SOURCES   :=
 ROUTE_TCL     := flow/route.tcl
 FINAL_TCL     := flow/final.tcl
 SDC_FUNC      := constraints/gemv_slice_func.sdc
@@ -91,7 +92,7 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb $(LAYOUT_COMMON) $(P
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb $(LAYOUT_COMMON) $(CTS_TCL) flow/clocks.tcl \
-                            flow/report.tcl FORCE
+                            flow/report.tcl $(CTS_SOURCES) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb $(LAYOUT_COMMON) $(ROUTE_TCL) flow/clocks.tcl FORCE

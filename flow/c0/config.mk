@@ -159,6 +159,7 @@ FLOORPLAN_TCL := flow/c0/floorplan.tcl
 FLOORPLAN_PY  := flow/c0/floorplan.py
 PDN_TCL       := flow/c0/pdn.tcl
 CTS_TCL       := flow/c0/cts.tcl
+CTS_SOURCES   := flow/c0/scan_order.tcl
 ROUTE_TCL     := flow/c0/route.tcl
 SDC_FUNC      := constraints/gemv_slice_b0_func.sdc
 SDC_SHIFT     := constraints/gemv_slice_b0_shift.sdc

@@ -238,6 +238,17 @@ foreach corner $corners {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------
+
+# In run r20 all 2,404 scan links that took hold cells joined flops of two
+# leaves of the tree, and none joined flops of one leaf. Each chain keeps
+# its flops and its ends and is stitched again leaf by leaf.
+source $flow/c0/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
