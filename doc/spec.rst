@@ -665,6 +665,14 @@ and 581 M6 tracks. In run r18 the routed wires took 44% of its M4 and 36%
 of its M6 tracks. The index beats come down the center channel from the
 north pins on M5 and M7.
 
+Two steps of C0's flow recover area that A0's layout spent on hold. Its
+hold repair may take the delay cells HB1xp67 to HB4xp67, which give more
+delay per area than the buffers of A0's repair. Its scan chains, stitched
+by location at placement, are stitched again once the clock tree is built,
+so that the flops of each leaf of the tree follow each other in a chain.
+Each chain keeps its flops and its ends. A scan link within one leaf needs
+no hold cell, and in run r20 every link that had one joined two leaves.
+
 The grid keeps A0's straps and pitches, so the block's static drop grows
 with its power density, about 8% above A0's, which the sign-off of C0
 measures against the 1.5% share of the integration notes.
