@@ -143,6 +143,15 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	    $(call run_layout,$(FINAL_TCL),$(BUILD)/final/final.log)
 	cat $(BUILD)/final/summary.rpt
 
+# A0's stage stamps, written afresh, and a digest of each, by which A0's
+# rebuild is compared between commits
+A0_STAMPS := $(foreach stage,synth floorplan place cts route final,build/flow/$(stage)/inputs.sha256) \
+             build/b0/inputs.sha256
+
+a0-stamps:
+	@$(MAKE) --no-print-directory REV=a0 $(A0_STAMPS) > /dev/null
+	@for stamp in $(A0_STAMPS); do echo "$$(sha256sum < $$stamp | cut -c1-16)  $$stamp"; done
+
 # ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
@@ -216,4 +225,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route final gds signoff signoff_quick check_floorplan early views clean FORCE
+.PHONY: all a0-stamps synth floorplan place cts route final gds signoff signoff_quick check_floorplan early views clean FORCE
