@@ -63,6 +63,17 @@ not remove (`runs/r12_clock_structure.rst`), and two surviving mutants.
 B0 is made by `make b0` on A0's final database, whose record is
 `runs/b0_eco.rst`.
 
+Revision C0 is open. It lays out the same RTL on a die of
+317.52 x 213.84 um (67,898.5 um2, the locked goal of 67,900 um2) to B0's
+hold and transition limits, built by `make c0` under `build/c0/` from its
+own settings and scripts (`flow/c0/`). Its layout of run r22 at commit
+3184924 passed the flow's gate and a partial sign-off (slack, electrical)
+with setup at +20.4 ps and hold at +5.4 ps, and a whole sign-off of the
+earlier run r20 passed slack, power and a static drop of 1.23%. C0 is not
+yet signed off by `make signoff` (the runs record, C0 floorplan and cells
+added in C0). A0's stage stamps equal those of release 1.0 (`make
+a0-stamps`).
+
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
 
@@ -83,17 +94,21 @@ tests, the testbench with coverage and mutants under sign-off, the
 lane-count and four-state tests, the latency check, the flow at full size
 through detailed routing, early sign-off on the placed layout, the
 floorplan, scan, SLVT, hold-buffer and clock-slew checks, the equivalence
-of the synthesized and the routed netlists with the RTL, and B0's ECO with
-its gate, equivalence and own checks.
+of the synthesized and the routed netlists with the RTL, B0's ECO with
+its gate, equivalence and own checks, and C0's flow at full size with its
+gate, early sign-off, floorplan targets, equivalence and own checks.
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | A0's flow stages, under `build/flow/` |
 | `make b0`, `make b0-gate` | B0 by its ECO on A0's final database, under `build/b0/`, and its gate |
-| `make signoff` | A0 to GDS and B0, the whole sign-off of both, and the own checks of both |
+| `make c0`, `make REV=c0 STAGE` | C0's flow to GDS, or to one stage, under `build/c0/` |
+| `make own-checks-c0`, `make lec-c0` | the own checks of C0 and the equivalence of its netlists with the RTL |
+| `make a0-stamps` | A0's stage stamps written afresh, with a digest of each |
+| `make signoff` | A0 to GDS, B0 and C0, the whole sign-off of each, and the own checks of each |
 | `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
 | `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
-| `make views` | hand-off views of A0 and B0 under `build/views/`, each read back |
+| `make views` | hand-off views of A0, B0 and C0 under `build/views/`, each read back |
 | `make pin-order` | writes the pin order table again and fails if it moved |
 | `make added-cells` | the cells that layout adds beyond synthesis, by cause |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
@@ -118,11 +133,11 @@ views, KLayout merges the GDS, and Verilator runs the testbench.
 | `tb/` | the top-level testbench and simulation models of the macro and clock gate |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | model tests, generated cases, lane-count, four-state, latency, scan tests and the planted faults of the own checks |
-| `constraints/` | timing constraints by mode, A0's and B0's |
-| `flow/` | layout stages, floorplan scripts and view writers |
+| `constraints/` | timing constraints by mode, A0's and B0's (which C0 shares) |
+| `flow/` | layout stages, floorplan scripts and view writers; C0's own under `flow/c0/` |
 | `eco/` | B0's ECO, its violation classes and change counts |
 | `scripts/` | the project's own checks and CI |
-| `signoff/` | sign-off configurations of A0 and B0, locked limits and pending items |
+| `signoff/` | sign-off configurations of A0, B0 and C0, locked limits and pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes, pin order, release notes |
 | `runs/` | the runs table, run records and layout pictures |
 | `tools/` | tool include, synthesis script, equivalence job and tool notes |
