@@ -36,7 +36,7 @@ own-checks-c0:
 
 # C0's pin table, generated from its final DEF over the committed one,
 # which it must equal, and whose pins must stand on each edge in A0's order
-C0_RUN ?= r20
+C0_RUN ?= r22
 
 check-pin-order:
 	python3 scripts/pin_order.py $(C0_FINAL)/$(TOP).def --run $(C0_RUN) --out doc/pin_order_c0.csv \
