@@ -40,6 +40,12 @@ r12    final       +16.1    0         +6.8     0         0      18,868     141,2
 r13    final       +7.6     0         +5.1     0         0      18,532     133,870
 r14    final       +7.3     0         +5.7     0         0      18,468     133,348
 r16    final       +11.0    0         +5.8     0         0      18,483     132,917
+r17    routing     n/a      n/a       n/a      0         7,498  n/a        n/a
+r18    final       +5.9     0         +4.8     0         0      18,975     129,843
+r19    final       +21.1    0         +5.9     0         0      19,532     142,430
+r20    final       +17.8    0         +5.9     0         0      19,612     142,354
+r21    final       +5.9     0         +5.4     0         0      19,545     137,389
+r22    final       +11.3    0         +5.4     0         0      19,329     137,395
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -61,6 +67,13 @@ the clock stage. Runs r12 to r14 built ctl_clk's delay from a loop of wire,
 r13 and r14 on the placement of r11, and r15 repeated r14 with the chain's
 nets renamed. Run r16 returns ctl_clk to a chain of cells and is the layout
 of release 1.0.
+
+Runs r17 to r22 are revision C0 on its own outline of 313.20 x 209.52 um of
+core, from a synthesis with B0's constraints (99,103 standard cells), and
+their hold figure uses 10 ps of uncertainty. Run r17 stopped in routing,
+with the rails shorted to the macros. Runs r18 to r20 try the channel
+widths, r21 the placement's setup repair without buffering, and r22 the
+scan chains stitched again by clock leaf, which is C0's layout.
 
 2 Records
 =========
@@ -91,9 +104,15 @@ r12_clock_structure.rst    the SRAM clock branch and root delay kept after two
 r16_signoff.rst            the recorded and the release sign-off of A0 and B0
                            from a clean checkout, which passed
 b0_eco.rst                 revision B0 by an ECO on A0's routed layout
+c0_floorplan.rst           C0's halos and channel widths on the 68% outline,
+                           runs r17 to r21
+c0_added_cells.rst         the cells that C0 adds against run r16, with the
+                           delay cells for hold and the scan order by clock
+                           leaf (runs r20 and r22)
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
 layout of run r08 in ``r08_routed.png`` and that of run r10 in
-``r10_routed.png``. The figures of run r10's sign-off are recorded in
+``r10_routed.png``, and that of run r16, release 1.0's layout, in
+``r16_routed.png``. The figures of the recorded sign-offs are written to
 ``signoff.csv`` by the sign-off command.
