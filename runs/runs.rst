@@ -112,7 +112,7 @@ c0_added_cells.rst         the cells that C0 adds against run r16, with the
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
-layout of run r08 in ``r08_routed.png`` and that of run r10 in
-``r10_routed.png``, and that of run r16, release 1.0's layout, in
-``r16_routed.png``. The figures of the recorded sign-offs are written to
+layout of run r08 in ``r08_routed.png``, that of run r10 in
+``r10_routed.png``, that of run r16, release 1.0's layout, in
+``r16_routed.png`` and that of run r22, C0's layout, in ``r22_routed.png``. The figures of the recorded sign-offs are written to
 ``signoff.csv`` by the sign-off command.
