@@ -122,18 +122,68 @@ C2    medium    The route stage could only add   It adds or removes a buffer    
                 20 ps.                           20 ps.                            the flow
 C3    low       The clock stage printed the      The balance is printed after      clock-stage log of run
                 balance before legalization.     legalization.                     r16
-C4    low       The specification, integration  Updated for the structure that    this document set
+C4    low       The specification, integration   Updated for the structure that    this document set
                 notes and pending list still     was kept.
                 described the earlier chain.
 C5    low       The added-cell breakdown had no  The chain's names join the clock  ``make added-cells``
                 class for the new chain's        tree class.
                 cells.
 C6    low       Attempt 2's clock-pin slew came  Noted in the runs record. Its     runs record, runs r12
-                from its ctl_clk chain, not from SRAM lag alone rejects it.        to r16
-                the SRAM branches.
+                from its ctl_clk chain, not      SRAM lag alone rejects it.        to r16
+                from the SRAM branches.
 ====  ========  ===============================  ================================  =========================
 
 The reviewer found no fault in the typical corner (ctl_clk 4.6 ps early in
 run r12), the loop's slew (19 to 22 ps at SS), the crossings in func and
 shift, the AXI4-Lite port budget, scan shift, the loop's power (about
 40 uW) or routing congestion at the south edge.
+
+5 Review of the C0 floorplan
+============================
+
+The plan for revision C0 (the specification, section 9.4) was reviewed in
+the same way, by a reader who had no part in it, on the layouts of runs
+r18 to r20 and on run r16. The reader worked the channels' and the spine's
+tracks against the pins and buses that cross them, the port paths, the
+halos and the drop on the smaller grid. The table below lists the findings
+and what became of them.
+
+=====  ========  ===============================  ================================  =========================
+Item   Severity  Failing case                     Fix                               Covered by
+=====  ========  ===============================  ================================  =========================
+C0-1   high      A0's grid on a 7.7% smaller      The grid is kept, and the drop    sign-off's ir check and
+                 core: the drop scales to about   is measured on C0.                ``make check-ir-share``
+                 1.48 to 1.49% against the 1.5%                                     on C0 (1.23% in the
+                 share (estimate).                                                  whole sign-off of run
+                                                                                    r20)
+C0-2   medium    The spine gives 1,279 M4 and M6  None. Its use is recorded with    runs r18 to r22 routed
+                 tracks against 1,572 in A0, and  each run.                         with no overflow and no
+                 the routed wires take up to 74%                                    violations; the runs
+                 of them at one cut (A0 60%).                                       record of C0's floorplan
+C0-3   medium    The reason given for the lane    The reason is corrected: the      this document set
+                 channels' width is not borne     activation channel keeps 14.4 um
+                 out: the activation SRAM         for its pins, and its address
+                 address paths miss by 120 ps     registers stand 50 to 90 um
+                 before repair also at 14.4 um.   east of the macros.
+C0-4   low       Channel tracks hold with less    None.                             runs r18 to r22 routed
+                 margin: up to 63% use at the                                       clean
+                 spine's edges (A0 60%).
+C0-5   low       The SRAM grid's halo lets 28     Accepted: the router reaches      router violations, runs
+                 core M5 strap segments into the  every pin.                        r19 to r22
+                 pin-side halo.
+C0-6   low       The pin-side halo was said to    The reason is corrected to pin    this document set
+                 serve hold cells on SRAM paths,  access.
+                 but no SRAM input has one.
+C0-7   low       The west inputs carry an 81 ps   Checked first in C0's sign-off.   sign-off's slack check
+                 hold cell and had +2.4 ps at                                       on C0 (worst setup
+                 the clock stage.                                                   +25.7 ps in run r20,
+                                                                                    +20.4 ps in run r22)
+C0-8   low       The specification lacked C0's    Section 9.4 of the                the specification, the
+                 floorplan section, and the       specification, C0's pin table     integration notes,
+                 integration notes C0's pins and  and section 7 of the              ``make own-checks-c0``
+                 drop.                            integration notes.                (pin order)
+=====  ========  ===============================  ================================  =========================
+
+The reader found no fault in the port paths' pin-to-register distances,
+the taps and rails next to the macros, or the tracks of the center
+channel.

@@ -2,9 +2,9 @@
 .. c0_floorplan.rst    revision C0 on the 68% outline, runs r17 to r21
 .. ======================================================================
 
-=====================================
+======================================
 Runs r17 to r21: C0 on the 68% Outline
-=====================================
+======================================
 
 1 Cause
 =======
