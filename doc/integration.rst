@@ -123,9 +123,10 @@ exceeds 1.5%.
 =======
 
 The hand-off views of a revision are built by ``make views``, under
-``build/views/a0`` for A0 and ``build/views/b0`` for B0. A0's views come
-from the final database of run r16, and B0's from the database of its ECO
-on that layout.
+``build/views/a0`` for A0, ``build/views/b0`` for B0 and
+``build/views/c0`` for C0. A0's views come from the final database of run
+r16, B0's from the database of its ECO on that layout, and C0's from the
+final database of run r22.
 The table below lists the views of one revision.
 
 ================================  ============================================  =========
@@ -283,4 +284,59 @@ scan link. The resized cells are drivers of nets that were over 81 ps, 10%
 under the limit. Every move is a resized cell that legalization moved to
 fit, and sign-off's frozen check lists each by name. The record of the ECO
 (the runs record, run b0) gives the violations before and after by class.
+
+7 Revision C0
+=============
+
+C0 is the same RTL laid out on a smaller outline (the specification,
+section 9.4), to B0's hold and transition limits. Its die is
+317.52 x 213.84 um (67,898.5 um2), with north and south as the long edges.
+The ports, their edges and layers and their order along each edge are A0's,
+and the pins follow the smaller outline. Its pin table is
+``doc/pin_order_c0.csv``, which ``make own-checks-c0`` writes again from
+C0's final DEF and compares with A0's order. The table below gives the
+span of each interface on the routed layout of run r22.
+
+===============================  =======  =====  ============================
+Ports                            Edge     Layer  Span (um)
+===============================  =======  =====  ============================
+``s_act_*``                      West     M4     y = 94.428 to 119.388
+``m_res_*``                      East     M4     y = 94.428 to 119.388
+``s_idx_*``                      North    M5     x = 169.692 to 195.324
+``s_axil_*``                     South    M5     x = 175.692 to 185.772
+``ctl_rst_n``, ``ctl_clk``,      South    M5     x = 185.868 to 186.156
+``core_clk``, ``core_rst_n``
+``scan_*``                       South    M5     x = 186.252 to 189.324
+===============================  =======  =====  ============================
+
+The table below gives the arrival at the clock pins of C0's registers and
+SRAMs in the sessions that wrote its models, as section 3 does for A0.
+
+=========  ==========  ======  ================  ================  ================
+Clock      Sinks       Count   SS (ps)           TT (ps)           FF (ps)
+=========  ==========  ======  ================  ================  ================
+core_clk   registers   16,891  515 to 552 (37)   383 to 410 (27)   304 to 327 (23)
+ctl_clk    registers   83      548 to 549 (1)    396 to 397 (1)    306 to 307 (1)
+core_clk   SRAMs       44      317 to 360 (43)   239 to 267 (28)   194 to 214 (20)
+=========  ==========  ======  ================  ================  ================
+
+The mean register arrival of core_clk is 531 ps at SS, 394 ps at TT and
+314 ps at FF, about 20 ps earlier than A0's, and that of ctl_clk 548, 396
+and 306 ps. The top level must deliver both clock pins of C0 with the same
+insertion delay, as for A0.
+
+The supply pins are on M7 at A0's pitch of 10.8 um, and the sign-off drop
+analysis takes the same M8 straps every 21.6 um for each net, which gives
+290 VDD and 261 VSS feed points on C0's straps. The SRAMs are taken at
+3 mW each, as for A0. C0's power on the testbench's workload and its drop
+are given in the record of its sign-off. The power density rises with the
+smaller die, so the top level's grid over a C0 slice must hold its own
+1.5% at that density.
+
+C0's views are those of section 5. The read-back of the views of run r22
+timed func at +11.2 ps setup and +12.6 ps hold at SS, +87.4 and +11.0 ps
+at TT and +121.8 and +5.4 ps at FF, with 10 ps of hold uncertainty. Its
+GDS is 197.3 MB, its logic netlist 16.5 MB, its physical netlist 43.1 MB,
+each timing model 2.0 MB and the one SPEF 191.3 MB. ``make views-c0``
+took 5 minutes while a sign-off shared the machine.
 
