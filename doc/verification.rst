@@ -80,7 +80,15 @@ Clock-tree slew            every clock-tree pin under 60 ps at each corner
 Block IR share             the block's own drop within its share of 3%
 Floorplan and scan         utilization, pin sides, macro orientation and
                            columns, chains, routing layers
+C0 pin order               C0's pins on A0's edges, layers and order, and
+                           its pin table equal to the committed one
+C0 feed points             the feed points of C0's sign-off configuration
+                           on C0's M7 straps
 =========================  ==================================================
+
+The checks run on A0 (``make own-checks``), on B0 (``make own-checks-b0``)
+and on C0 (``make own-checks-c0``), each on its own layout, constraints and
+sign-off report. The last two rows are C0's alone.
 
 4 Faults in the own checks
 ==========================
@@ -127,7 +135,21 @@ Flow gate           12 router violations in the  ``FAIL  router         sign-off
                     route report                 violations: 12``
 ==================  ===========================  =====================  ==========
 
-Sign-off plants all eight, the two marked release only in a release run,
+C0's configuration plants two more faults in C0's final DEF, for its own
+two checks. Sign-off's faults check caught both in 13 s on C0's layout of
+run r22. The table below lists them.
+
+==================  ===========================  =====================  ==========
+Check               Bad input                    Printed on failure     Planted by
+==================  ===========================  =====================  ==========
+C0 pin order        ``s_idx_tdata[0]`` and       ``pin_order: 2 pins    sign-off
+                    ``[1]`` swapped on the       differ``
+                    north edge
+C0 feed points      the first VDD strap on M7    ``check-feeds: the     sign-off
+                    moved 1.08 um east           feed points``
+==================  ===========================  =====================  ==========
+
+Sign-off plants all eight of A0's, the two marked release only in a release run,
 so no check needed a recorded demonstration. A release run cannot be
 limited to one check, so the eight were tried together with their release
 marks taken off in a working copy, and the faults check caught all eight

@@ -276,3 +276,23 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no writable register field lies above bit 15"
+
+# ----------------------------------------------------------------------
+# Faults of C0's own checks
+# ----------------------------------------------------------------------
+
+# A0's configuration plants the faults of the checks that C0 shares with
+# it. These damage C0's final DEF in the copy that sign-off makes.
+[[fault]]
+name    = "swapped_pins"
+build   = "python3 tests/faults/swap_pins_c0.py"
+command = "make REV=c0 check-pin-order"
+says    = "pin_order: 2 pins differ"
+needs   = ["build/c0/final/gemv_slice.def"]
+
+[[fault]]
+name    = "moved_strap"
+build   = "python3 tests/faults/move_strap_c0.py"
+command = "make REV=c0 check-feeds"
+says    = "check-feeds: the feed points"
+needs   = ["build/c0/final/gemv_slice.def"]

@@ -34,14 +34,16 @@ own-checks-c0:
 	echo "own-checks-c0: $$( [ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
-# C0's pin table, generated from its final DEF over the committed one,
-# which it must equal, and whose pins must stand on each edge in A0's order
+# C0's pin table, generated from its final DEF, must equal the committed
+# one, and its pins must stand on each edge in A0's order
 C0_RUN ?= r22
 
 check-pin-order:
-	python3 scripts/pin_order.py $(C0_FINAL)/$(TOP).def --run $(C0_RUN) --out doc/pin_order_c0.csv \
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_order.py $(C0_FINAL)/$(TOP).def --run $(C0_RUN) --out $(CHECKS)/pin_order_c0.csv \
 	    --same-order-as doc/pin_order.csv
-	git diff --exit-code -- doc/pin_order_c0.csv
+	@cmp -s $(CHECKS)/pin_order_c0.csv doc/pin_order_c0.csv \
+	    || { echo "check-pin-order: the table differs from doc/pin_order_c0.csv"; exit 1; }
 
 # The feed points under the top level's M8 straps, which the sign-off
 # configuration lists, are those of C0's M7 straps
