@@ -135,6 +135,17 @@ Flow gate           12 router violations in the  ``FAIL  router         sign-off
                     route report                 violations: 12``
 ==================  ===========================  =====================  ==========
 
+Sign-off plants all eight of A0's faults, the two marked release only in a release run,
+so no check needed a recorded demonstration. A release run cannot be
+limited to one check, so the eight were tried together with their release
+marks taken off in a working copy, and the faults check caught all eight
+in 262 s on two cores and in 252 s on four. Without the release faults it
+caught the other six in 36 s on four cores. The scan and clock-slew checks
+print a FAIL line of their own, so that the expected text does not depend
+on the layout. In the sign-off of run r16 the faults check caught the six
+faults that are not marked for release, on that layout. The lane-count
+test and the four-state reset check have no planted fault.
+
 C0's configuration plants two more faults in C0's final DEF, for its own
 two checks. Sign-off's faults check caught both in 13 s on C0's layout of
 run r22. The table below lists them.
@@ -148,17 +159,6 @@ C0 pin order        ``s_idx_tdata[0]`` and       ``pin_order: 2 pins    sign-off
 C0 feed points      the first VDD strap on M7    ``check-feeds: the     sign-off
                     moved 1.08 um east           feed points``
 ==================  ===========================  =====================  ==========
-
-Sign-off plants all eight of A0's, the two marked release only in a release run,
-so no check needed a recorded demonstration. A release run cannot be
-limited to one check, so the eight were tried together with their release
-marks taken off in a working copy, and the faults check caught all eight
-in 262 s on two cores and in 252 s on four. Without the release faults it
-caught the other six in 36 s on four cores. The scan and clock-slew checks
-print a FAIL line of their own, so that the expected text does not depend
-on the layout. In the sign-off of run r16 the faults check caught the six
-faults that are not marked for release, on that layout. The lane-count test and the four-state reset check have no
-planted fault.
 
 5 Known gaps
 ============
