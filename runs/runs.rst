@@ -109,6 +109,8 @@ c0_floorplan.rst           C0's halos and channel widths on the 68% outline,
 c0_added_cells.rst         the cells that C0 adds against run r16, with the
                            delay cells for hold and the scan order by clock
                            leaf (runs r20 and r22)
+c0_signoff.rst             the recorded sign-off of A0, B0 and C0 from a
+                           clean checkout, which passed, and C0 against A0
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed

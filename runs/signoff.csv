@@ -27,3 +27,17 @@ gemv_slice_b0,setup_slack_ns,0.007457
 gemv_slice_b0,synth_cells,97790
 gemv_slice_b0,timed_endpoints,74770
 gemv_slice_b0,wire_length_um,1.10451e+06
+gemv_slice_c0,bench_group_cycles,2048
+gemv_slice_c0,cell_area_um2,18993.7
+gemv_slice_c0,core_area_um2,65621.7
+gemv_slice_c0,die_area_um2,67898.5
+gemv_slice_c0,excepted_endpoints,8
+gemv_slice_c0,exceptions,4
+gemv_slice_c0,hold_slack_ns,0.005445
+gemv_slice_c0,max_delays_ns,0.709
+gemv_slice_c0,period_ns,0.709
+gemv_slice_c0,power_mw,290.973
+gemv_slice_c0,setup_slack_ns,0.020428
+gemv_slice_c0,synth_cells,99103
+gemv_slice_c0,timed_endpoints,74770
+gemv_slice_c0,wire_length_um,1.15941e+06
