@@ -328,10 +328,12 @@ insertion delay, as for A0.
 The supply pins are on M7 at A0's pitch of 10.8 um, and the sign-off drop
 analysis takes the same M8 straps every 21.6 um for each net, which gives
 290 VDD and 261 VSS feed points on C0's straps. The SRAMs are taken at
-3 mW each, as for A0. C0's power on the testbench's workload and its drop
-are given in the record of its sign-off. The power density rises with the
-smaller die, so the top level's grid over a C0 slice must hold its own
-1.5% at that density.
+3 mW each, as for A0. C0 drew 291.0 mW on the testbench's workload at
+the typical corner, of which 188.6 mW in the macros, over a die of
+0.0679 mm2, or 4.3 W/mm2 against A0's 3.9 W/mm2. Its own drop measured
+1.26% on VSS and 1.03% on VDD in the sign-off of run r22, within the
+block's share of 1.5%. The top level's grid over a C0 slice must hold its
+own 1.5% at 4.3 W/mm2, about 10% more current per area than over A0.
 
 C0's views are those of section 5. The read-back of the views of run r22
 timed func at +11.2 ps setup and +12.6 ps hold at SS, +87.4 and +11.0 ps

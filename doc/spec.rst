@@ -673,6 +673,7 @@ so that the flops of each leaf of the tree follow each other in a chain.
 Each chain keeps its flops and its ends. A scan link within one leaf needs
 no hold cell, and in run r20 every link that had one joined two leaves.
 
-The grid keeps A0's straps and pitches, so the block's static drop grows
-with its power density, about 8% above A0's, which the sign-off of C0
-measures against the 1.5% share of the integration notes.
+The grid keeps A0's straps and pitches. The power density is about 8%
+above A0's, and an estimate that scales the drop with it gave 1.49%
+against the block's 1.5% share of the integration notes. The sign-off of
+C0 measured 1.26% (run r22).
