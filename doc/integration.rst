@@ -322,8 +322,10 @@ core_clk   SRAMs       44      317 to 360 (43)   239 to 267 (28)   194 to 214 (2
 
 The mean register arrival of core_clk is 531 ps at SS, 394 ps at TT and
 314 ps at FF, about 20 ps earlier than A0's, and that of ctl_clk 548, 396
-and 306 ps. The top level must deliver both clock pins of C0 with the same
-insertion delay, as for A0.
+and 306 ps. Sign-off read the mean arrivals of core_clk at 546, 404 and
+322 ps, and ctl_clk 4.0 ps after it at SS and 6.8 and 14.8 ps ahead of it
+at TT and FF. The top level must deliver both clock pins of C0 with the
+same insertion delay, as for A0.
 
 The supply pins are on M7 at A0's pitch of 10.8 um, and the sign-off drop
 analysis takes the same M8 straps every 21.6 um for each net, which gives
