@@ -63,16 +63,16 @@ not remove (`runs/r12_clock_structure.rst`), and two surviving mutants.
 B0 is made by `make b0` on A0's final database, whose record is
 `runs/b0_eco.rst`.
 
-Revision C0 is open. It lays out the same RTL on a die of
-317.52 x 213.84 um (67,898.5 um2, the locked goal of 67,900 um2) to B0's
-hold and transition limits, built by `make c0` under `build/c0/` from its
-own settings and scripts (`flow/c0/`). Its layout of run r22 at commit
-3184924 passed the flow's gate and a partial sign-off (slack, electrical)
-with setup at +20.4 ps and hold at +5.4 ps, and a whole sign-off of the
-earlier run r20 passed slack, power and a static drop of 1.23%. C0 is not
-yet signed off by `make signoff` (the runs record, C0 floorplan and cells
-added in C0). A0's stage stamps equal those of release 1.0 (`make
-a0-stamps`).
+Revision C0 lays out the same RTL on a die of 317.52 x 213.84 um
+(67,898.5 um2, under the locked goal of 67,900 um2) to B0's hold and
+transition limits, built by `make c0` under `build/c0/` from its own
+settings and scripts (`flow/c0/`). Its layout is run r22. `make signoff`
+with `--record` from a clean checkout of commit ec9782d gave SIGNOFF PASS
+for A0, B0 and C0 (28 checks passed for C0), with C0's setup at +20.4 ps,
+hold at +5.4 ps with 10 ps of uncertainty and a static drop of 1.26%, and
+the own checks of all three passed (`runs/c0_signoff.rst`). The release
+run for C0 is not yet made, so release 1.0 stands for A0 and B0. A0's
+stage stamps equal those of release 1.0 (`make a0-stamps`).
 
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
