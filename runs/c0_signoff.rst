@@ -1,10 +1,10 @@
 .. ======================================================================
-.. c0_signoff.rst    recorded sign-off of A0, B0 and C0, run r22
+.. c0_signoff.rst    recorded and release sign-off of A0, B0 and C0
 .. ======================================================================
 
-==========================================
+==================================
 Run r22: Sign-off of A0, B0 and C0
-==========================================
+==================================
 
 1 Run
 =====
@@ -55,6 +55,26 @@ added C0's to ``runs/signoff.csv``. An earlier whole sign-off of run r20,
 C0 before the scan order by clock leaf, passed every check but the record,
 which it had no row for.
 
+The release run, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6``
+from a clean checkout of commit dabcf9d, which holds the record, passed
+too. ``make a0-stamps`` printed the digests above again, and make rebuilt
+only the GDS files:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 220 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  faults       2 of 2 items passed, 10 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice_c0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks passed again on all three, 6 of 6 on A0 and on B0, and on
+C0 its 6 with the floorplan targets, pin order and feed points. The whole
+release run took 121 minutes on six jobs.
+
 2 C0 against A0
 ===============
 
@@ -102,7 +122,6 @@ SS, and 6.8 and 14.8 ps ahead of it at TT and FF:
 3 Not Checked
 =============
 
-This was the recorded run, not the release run. It planted A0's six
-faults that are not marked for release, which the faults check caught,
-but not the two of release, and not C0's two, which came after its
-commit.
+The recorded run planted A0's six faults that are not marked for release,
+and the release run all eight of A0's and C0's two, which the faults
+check caught. B0 has no faults of its own, since its checks are A0's.
