@@ -1,12 +1,64 @@
 .. ======================================================================
-.. release_notes.rst    release 1.0 of the GEMV slice
+.. release_notes.rst    releases 1.0 and 1.1 of the GEMV slice
 .. ======================================================================
 
 ==============================
 GEMV Slice Release Notes
 ==============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 adds revision C0 to the two revisions of release 1.0, which
+are unchanged: A0 and B0 rebuild from the same stage inputs, and their
+stage stamps equal those at release 1.0's commit 82ff233 (``make
+a0-stamps``). All three were signed off by ``make signoff`` from a clean
+checkout, recorded at commit ec9782d and with the release bars at commit
+dabcf9d (the runs record, C0 sign-off).
+
+==========  ==========================================================
+Revision    Contents
+==========  ==========================================================
+A0          the routed layout of run r16, as in release 1.0
+B0          A0's layout after its ECO, as in release 1.0
+C0          the same RTL on a die of 317.52 x 213.84 um (67,898.5 um2,
+            7.0% under A0), laid out to B0's limits: the routed layout
+            of run r22
+==========  ==========================================================
+
+C0's views are built by ``make views`` beside A0's and B0's, and its pin
+table is ``doc/pin_order_c0.csv``. The integration notes give its
+outline, pin spans, clock arrivals and drop (section 7).
+
+2 Changes since release 1.0
+===========================
+
+- C0 is built by ``make c0`` from settings and scripts of its own
+  (``flow/c0/``), synthesized with B0's constraints, and checked by
+  ``make own-checks-c0`` and ``make lec-c0``.
+- C0's macros keep a halo of 2.0 um on their pin edge and 0.27 um on the
+  others, and its center channel is 2 um wider (the specification,
+  section 9.4).
+- C0's hold repair may take the delay cells, and its scan chains are
+  stitched again by clock-tree leaf after the tree is built. Its hold
+  cells take 1.52% of the cell area, against 4.39% in A0.
+- C0's route stage aims ctl_clk at a separate offset for each corner.
+- The design review adds the review of C0's floorplan (section 5).
+- The routed picture of run r08 is named after its run.
+
+3 Known limits of release 1.1
+=============================
+
+- C0's layout holds 4.7% more standard-cell area than A0's (18,994 um2),
+  at 76.5% utilization after layout. Its ``scan_en`` tree, the buffers on
+  the full-adder outputs and the repeaters of the index write bus were
+  not reduced (the runs record, cells added in C0).
+- C0's spine is 37.2 um high, and its routed wires take up to 74% of its
+  M4 and M6 tracks at one cut, against 60% in A0 (design review, C0-2).
+- The known limits of release 1.0 below hold for C0 as well.
+
+
+4 Release 1.0
 =============
 
 Release 1.0 delivers two revisions of the hardened ``gemv_slice`` in
@@ -31,7 +83,7 @@ order table is ``doc/pin_order.csv``. The integration notes describe
 them, with the SRAM power assumption, the IR-drop split and the clock
 arrivals.
 
-2 Changes since the first sign-off
+5 Changes since the first sign-off
 ==================================
 
 The first signed-off layout was run r10. Release 1.0 differs from it as
@@ -50,8 +102,8 @@ follows:
 - Every own check has a planted fault that sign-off's faults check
   catches.
 
-3 Known limits
-==============
+6 Known limits of release 1.0
+=============================
 
 - The SRAM model is abstract and typical only, so the SRAMs' timing, power
   and the IR drop are estimates.
