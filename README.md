@@ -5,74 +5,75 @@ matrix of 4-bit level indices by an FP16 vector, with a table of 16 FP16
 levels for every row. Eight lanes each take four columns per cycle, so the
 slice performs 32 FP16 multiply-accumulates per cycle and computes an
 8-row group of an 8,192-column matrix in 2,048 cycles. It is hardened flat
-in ASAP7 at 1.41 GHz with 44 SRAM macros, as revision A0 and as revision
-B0, which an ECO re-closes to tighter hold and transition limits. The
+in ASAP7 at 1.41 GHz with 44 SRAM macros, as revision A0, as revision
+B0, which an ECO re-closes to tighter hold and transition limits, and as
+revision C0, laid out to B0's limits on a 7% smaller outline. The
 specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst` and
 the release notes in `doc/release_notes.rst`.
 
-![Routed layout of run r16](runs/r16_routed.png)
+![Routed layout of run r16, A0](runs/r16_routed.png)
+
+![Routed layout of run r22, C0](runs/r22_routed.png)
 
 ## Targets and results
 
-The table below compares the targets of A0 and B0 with the whole sign-off
-of run r16 (`runs/r16_signoff.rst`), made by `make signoff` from a clean
-checkout of commit c319db2, and with the project's own checks on the same
-layouts. Setup is read at SS (0.63 V, 100 C) and hold at FF, with
-extracted parasitics and 5% on-chip variation.
+The table below compares the targets of the three revisions with the
+recorded sign-off made by `make signoff` from a clean checkout of commit
+ec9782d (`runs/c0_signoff.rst`), of the layouts of run r16 (A0 and B0)
+and run r22 (C0), and with the project's own checks on the same layouts.
+Setup is read at SS (0.63 V, 100 C) and hold at FF, with extracted
+parasitics and 5% on-chip variation.
 
-| Target | A0 limit | A0 measured | B0 limit | B0 measured | Source |
-|---|---|---|---|---|---|
-| Setup WNS, func and shift, all corners | at least 0 | +7.9 ps | at least 0 | +7.5 ps | sign-off, slack |
-| Hold, every corner and mode | met with 5 ps | +8.3 ps | met with 10 ps | +3.9 ps | sign-off, slack |
-| Max transition on data nets | 120 ps | met | 90 ps | met | sign-off, electrical |
-| SLVT share of cells | at most 28% | 6.7% | at most 28% | 6.7% | `make check-vt` |
-| Hold buffers, share of cell area | under 7% | 4.39% | under 7% | 4.39% | `make check-hold-buffers` |
-| Instances added or resized | n/a | n/a | at most 3% | 0.033% (48 of 144,694) | `make b0`, sign-off, frozen |
-| Latency, last index read to result beat | at most 16 cycles | 15 cycles | same RTL | 15 cycles | `make check-latency` |
-| Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | same RTL | 2,048 | testbench workload |
-| Static IR drop per rail | 3% (block share 1.5%) | 1.38% | same | 1.38% | sign-off, ir; `make check-ir-share` |
-| Clock-tree pin slew, every corner and mode | 60 ps | 49.4 ps (SS) | 60 ps | 49.4 ps (SS) | `make check-clock-slew` |
-| ctl_clk against core_clk's mean arrival | within 20 ps | +10.6 / -5.8 / -17.5 ps (SS / TT / FF) | same tree | same | sign-off, clocks |
-| Die area (locked goal) | at most 73,100 um2 | 73,044.6 um2 | same | 73,044.6 um2 | sign-off, goals |
-| Synthesized cells | about 82,000 (estimate) | 97,790 standard cells | same netlist | same | synthesis |
-| Macros | 44 | 44 | 44 | 44 | synthesis |
+| Target | A0 limit | A0 (r16) | B0 limit | B0 (r16, ECO) | C0 limit | C0 (r22) | Source |
+|---|---|---|---|---|---|---|---|
+| Setup WNS, func and shift, all corners | at least 0 | +7.9 ps | at least 0 | +7.5 ps | at least 0 | +20.4 ps | sign-off, slack |
+| Hold, every corner and mode | met with 5 ps | +8.3 ps | met with 10 ps | +3.9 ps | met with 10 ps | +5.4 ps | sign-off, slack |
+| Max transition on data nets | 120 ps | met | 90 ps | met | 90 ps | met | sign-off, electrical |
+| SLVT share of cells | at most 28% | 6.7% | at most 28% | 6.7% | at most 28% | 8.6% | `make check-vt` |
+| Hold buffers, share of cell area | under 7% | 4.39% | under 7% | 4.39% | under 7% | 1.52% | `make check-hold-buffers` |
+| Instances added or resized | n/a | n/a | at most 3% | 0.033% (48 of 144,694) | n/a | n/a | `make b0`, sign-off, frozen |
+| Latency, last index read to result beat | at most 16 cycles | 15 cycles | same RTL | 15 cycles | same RTL | 15 cycles | `make check-latency` |
+| Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | same RTL | 2,048 | 2,048 | 2,048 | testbench workload |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.38% | same | 1.38% | same | 1.26% | sign-off, ir; `make check-ir-share` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 49.4 ps (SS) | 60 ps | 49.4 ps (SS) | 60 ps | 49.1 ps (SS) | `make check-clock-slew` |
+| ctl_clk against core_clk's mean arrival | within 20 ps | +10.6 / -5.8 / -17.5 ps | same tree | same | within 20 ps | +4.0 / -6.8 / -14.8 ps | sign-off, clocks (SS / TT / FF) |
+| Die area (locked goal) | at most 73,100 um2 | 73,044.6 um2 | same | 73,044.6 um2 | at most 67,900 um2 | 67,898.5 um2 | sign-off, goals |
+| Synthesized cells | about 82,000 (estimate) | 97,790 standard cells | same netlist | same | about 82,000 | 99,103 standard cells | synthesis |
+| Macros | 44 | 44 | 44 | 44 | 44 | 44 | synthesis |
 
-The cell count misses the estimate by 19%. The lane count stays at eight,
-because fewer lanes would cut the chip's index bandwidth (see the
-specification, section 9.1). The locked limits' `cells` figure is the size
-check's bar, set at twice the planned count, and is not the estimate.
-Figures that involve the SRAMs (their timing, power and the drop) rest on
-the macro's typical-only, abstract model and are estimates.
+The cell count misses the estimate by 19% (21% for C0, whose synthesis
+takes B0's constraints). The lane count stays at eight, because fewer
+lanes would cut the chip's index bandwidth (see the specification, section
+9.1). The locked limits' `cells` figure is the size check's bar, set at
+twice the planned count, and is not the estimate. Figures that involve
+the SRAMs (their timing, power and the drop) rest on the macro's
+typical-only, abstract model and are estimates.
 
 ## Status
 
-Release 1.0. Both revisions are signed off. The whole sign-off of run r16
-from a clean checkout of commit c319db2 gave SIGNOFF PASS for `gemv_slice`
-(A0, 29 checks passed) and for `gemv_slice_b0` (B0, 29 checks passed) in
-both modes at SS, TT and FF, and the own checks passed on both (6 of 6
-each). That run recorded `runs/signoff.csv`. A second `make signoff` with
-`--release`, on the same build at commit 1063abd, gave SIGNOFF PASS for A0
-(30 checks, all eight planted faults caught, figures equal to the record)
-and for B0 (30 checks), and the own checks passed again on both.
-`signoff/pending` is empty.
+Release 1.1. The three revisions are signed off. The recorded `make
+signoff` from a clean checkout of commit ec9782d gave SIGNOFF PASS for
+`gemv_slice` (A0, 29 checks passed), `gemv_slice_b0` (B0, 29) and
+`gemv_slice_c0` (C0, 28), and the own checks passed on all three. It added
+C0's figures to `runs/signoff.csv`, and A0's and B0's stayed those of
+release 1.0. A second `make signoff` with `--release`, on the same build
+at commit dabcf9d, gave SIGNOFF PASS for A0 (30 checks, all eight planted
+faults caught, figures equal to the record), for B0 (30 checks) and for C0
+(30 checks, both of its planted faults caught, figures equal to the record), and the own checks passed again on all three.
+`signoff/pending` is empty. A0's stage stamps equal those of release 1.0
+(`make a0-stamps`), so A0 and B0 rebuild as released.
+
+C0 lays out the same RTL on a die of 317.52 x 213.84 um, 7.0% under A0's,
+to B0's hold and transition limits. It is built by `make c0` under
+`build/c0/` from its own settings and scripts (`flow/c0/`), and its
+floorplan is derived in the specification, section 9.4. B0 is made by
+`make b0` on A0's final database (`runs/b0_eco.rst`).
 
 Open points are recorded in the release notes: the cell count's miss of the
-estimate, the register tree's root delay, which two tap structures could
-not remove (`runs/r12_clock_structure.rst`), and two surviving mutants.
-B0 is made by `make b0` on A0's final database, whose record is
-`runs/b0_eco.rst`.
-
-Revision C0 lays out the same RTL on a die of 317.52 x 213.84 um
-(67,898.5 um2, under the locked goal of 67,900 um2) to B0's hold and
-transition limits, built by `make c0` under `build/c0/` from its own
-settings and scripts (`flow/c0/`). Its layout is run r22. `make signoff`
-with `--record` from a clean checkout of commit ec9782d gave SIGNOFF PASS
-for A0, B0 and C0 (28 checks passed for C0), with C0's setup at +20.4 ps,
-hold at +5.4 ps with 10 ps of uncertainty and a static drop of 1.26%, and
-the own checks of all three passed (`runs/c0_signoff.rst`). The release
-run for C0 is not yet made, so release 1.0 stands for A0 and B0. A0's
-stage stamps equal those of release 1.0 (`make a0-stamps`).
+estimate, C0's 4.7% more cell area than A0's, the register tree's root
+delay, which two tap structures could not remove
+(`runs/r12_clock_structure.rst`), and two surviving mutants.
 
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
