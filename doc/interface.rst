@@ -148,7 +148,22 @@ Bit    Name           Access  Meaning
 9      ERR_SHAPE      W1C     START with a shape out of range
 10     ERR_VEC_LEN    W1C     activation tlast at the wrong count
 11     ERR_IDX_LAST   W1C     index tlast misplaced
+12     SATURATED      W1C     a result beat holding a saturated result was
+                              taken at the east port (revision C1 only)
 =====  =============  ======  ==================================================
+
+Revisions A0, B0 and C0 read 0 in bit 12. In C1, ``SATURATED`` is set
+after a beat is taken at a core_clk edge k (``m_res_tvalid`` and
+``m_res_tready`` high) if any of its eight results was saturated, that is,
+rounded to 0x7BFF or 0xFBFF from a finite sum of magnitude 65,520 or more.
+Results of exactly 65,504, sums that round down to 65,504, infinities and
+NaN leave it clear. A STATUS read whose address is taken at core_clk edge
+k + 2 or later returns it set, and one taken at edge k + 1 or earlier
+returns its earlier value. A read taken at the second ctl_clk edge after
+edge k, or later, is therefore certain to see it. Like the error bits, it
+is cleared by writing 1, stays set when a set and a clear meet in one
+cycle, is cleared by a core reset and kept through a ctl reset. The
+specification, section 4.5, gives the rule in full.
 
 3 Transaction rules
 ===================
@@ -195,7 +210,11 @@ vector kept                                    VEC_READY.
 START while BUSY                               Ignored; ERR_START set.
 START while the core domain is in reset        Ignored.
 Write and read of one register in one cycle    The read returns the old value.
-Error bit set and cleared in one cycle         The bit stays set.
+Error bit or SATURATED set and cleared in one  The bit stays set.
+cycle
+Saturated beat taken and STATUS read (C1)      The read sees the bit from two
+                                               core_clk edges after the beat
+                                               is taken.
 Writes to ROWS, COLS, ROW_BASE or              Affect the next START only.
 KEEP_VECTOR while BUSY
 Core reset during a transfer on any stream     Beats inside the slice are lost;

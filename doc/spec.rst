@@ -258,6 +258,48 @@ ERR_IDX_LAST    an index beat has ``s_idx_tlast`` set and is not the last
 
 An error changes nothing else: the beat in question is processed as usual.
 
+4.5 Saturation status (revision C1)
+-----------------------------------
+
+Revision C1 adds one status bit, ``SATURATED`` (STATUS bit 12). Software
+reads it to find a layer whose outputs overflow FP16, since a saturated
+result (0x7BFF or 0xFBFF) cannot be told from a result of exactly 65,504
+by its value. Revisions A0, B0 and C0 do not have it, and their bit 12
+reads 0.
+
+The bit is set when a result beat is taken at the east port and one of its
+results was saturated. A result is saturated when its row falls in the row
+of the rounding table of 5.5 for a finite sum whose magnitude rounds above
+65,504. Infinite and NaN results, results of exactly 65,504 and sums that
+round down to 65,504 do not set it. At the boundary, an exact sum below
+65,520 in magnitude rounds to 65,504 and leaves the bit clear, and a sum of
+65,520 or more saturates and sets it. Slots of lanes that take no part in a
+group are zero and never set it.
+
+``SATURATED`` behaves as the error bits of 4.4. It is sticky and cleared by
+writing 1 to it, and a set and a clear in the same cycle leave it set. A
+core reset clears it, and a ctl reset keeps it. Setting it changes nothing
+else.
+
+The table below gives when a STATUS read sees the bit, counted in core_clk
+edges from edge k, at which the beat is taken (``m_res_tvalid`` and
+``m_res_tready`` both high). A read is counted from the ctl_clk edge at
+which its address is taken (``s_axil_arvalid`` and ``s_axil_arready`` both
+high), which is also an edge of core_clk.
+
+==================================  ==========================================
+Read address taken at core edge     Bit 12 of the read data
+==================================  ==========================================
+k + 1 or earlier                    the value before the beat, never the new
+                                    one
+k + 2 or later                      1, unless a clear has acted since
+==================================  ==========================================
+
+Since ctl_clk edges fall on every second core_clk edge, a read whose address
+is taken at the second ctl_clk edge after edge k, or later, is certain to
+see the bit. A read taken at the first ctl_clk edge after edge k sees it
+only when that edge is k + 2.
+
 5 Numerics
 ==========
 
