@@ -55,6 +55,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
+include eco/c1.mk
 
 export FLOW_DIR := flow
 export FLOORPLAN_PY
