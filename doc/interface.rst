@@ -162,8 +162,10 @@ k + 2 or later returns it set, and one taken at edge k + 1 or earlier
 returns its earlier value. A read taken at the second ctl_clk edge after
 edge k, or later, is therefore certain to see it. Like the error bits, it
 is cleared by writing 1, stays set when a set and a clear meet in one
-cycle, is cleared by a core reset and kept through a ctl reset. The
-specification, section 4.5, gives the rule in full.
+cycle, is cleared by a core reset and kept through a ctl reset. A write of
+1 to bit 12 taken at core_clk edge w clears the bit at edge w + 2, and a
+beat taken at edge w + 1 then leaves it set. The specification, section
+4.5, gives the rule in full.
 
 3 Transaction rules
 ===================

@@ -300,6 +300,12 @@ is taken at the second ctl_clk edge after edge k, or later, is certain to
 see the bit. A read taken at the first ctl_clk edge after edge k sees it
 only when that edge is k + 2.
 
+A write of 1 to bit 12 that is taken at core_clk edge w (``s_axil_awvalid``,
+``s_axil_wvalid`` and their readies high) clears the bit at edge w + 2, and
+a read taken at edge w + 3 or later sees the clear. A beat taken at edge
+w + 1 sets the bit at that same edge w + 2, so the bit stays set. The write
+clears a bit set by a beat taken at edge w or earlier.
+
 5 Numerics
 ==========
 
