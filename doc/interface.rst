@@ -155,11 +155,12 @@ Bit    Name           Access  Meaning
 Revisions A0, B0 and C0 read 0 in bit 12. In C1, ``SATURATED`` is set
 after a beat is taken at a core_clk edge k (``m_res_tvalid`` and
 ``m_res_tready`` high) if any of its eight results was saturated, that is,
-rounded to 0x7BFF or 0xFBFF from a finite sum of magnitude 65,520 or more.
+rounded to 0x7BFF or 0xFBFF because the exact sum of its row's two FP32
+partial sums is finite and of magnitude 65,520 or more.
 Results of exactly 65,504, sums that round down to 65,504, infinities and
 NaN leave it clear. A STATUS read whose address is taken at core_clk edge
-k + 2 or later returns it set, and one taken at edge k + 1 or earlier
-returns its earlier value. A read taken at the second ctl_clk edge after
+k + 2 or later returns it set, unless a clear has acted since, and one
+taken at edge k + 1 or earlier returns its earlier value. A read taken at the second ctl_clk edge after
 edge k, or later, is therefore certain to see it. Like the error bits, it
 is cleared by writing 1, stays set when a set and a clear meet in one
 cycle, is cleared by a core reset and kept through a ctl reset. A write of

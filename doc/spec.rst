@@ -268,12 +268,14 @@ by its value. Revisions A0, B0 and C0 do not have it, and their bit 12
 reads 0.
 
 The bit is set when a result beat is taken at the east port and one of its
-results was saturated. A result is saturated when its row falls in the row
-of the rounding table of 5.5 for a finite sum whose magnitude rounds above
-65,504. Infinite and NaN results, results of exactly 65,504 and sums that
-round down to 65,504 do not set it. At the boundary, an exact sum below
-65,520 in magnitude rounds to 65,504 and leaves the bit clear, and a sum of
-65,520 or more saturates and sets it. Slots of lanes that take no part in a
+results was saturated. A result is saturated when the table in 5.5 gives
+it by its fourth row, that is, the exact sum of the row's two FP32 partial
+sums is finite and its magnitude rounds above 65,504. Infinite and
+NaN results, results of exactly 65,504 and sums that round down to 65,504
+do not set it. At the boundary, a sum below 65,520 in magnitude rounds to
+65,504 and leaves the bit clear, and a sum of 65,520 or more saturates and
+sets it. The sum is that of the partial sums, which are already rounded to
+FP32 (5.4), so a dot product just below 65,520 can still saturate. Slots of lanes that take no part in a
 group are zero and never set it.
 
 ``SATURATED`` behaves as the error bits of 4.4. It is sticky and cleared by
@@ -302,7 +304,9 @@ only when that edge is k + 2.
 
 A write of 1 to bit 12 that is taken at core_clk edge w (``s_axil_awvalid``,
 ``s_axil_wvalid`` and their readies high) clears the bit at edge w + 2, and
-a read taken at edge w + 3 or later sees the clear. A beat taken at edge
+a read taken at edge w + 3 or later sees the clear. Edge w + 3 is not a
+ctl_clk edge, so the first read that can see the clear is taken at w + 4,
+and one taken at w + 2 still returns 1. A beat taken at edge
 w + 1 sets the bit at that same edge w + 2, so the bit stays set. The write
 clears a bit set by a beat taken at edge w or earlier.
 
@@ -476,7 +480,8 @@ Reset        Minimum low    Effect
 ===========  =============  ==================================================
 core_rst_n   4 core_clk     Clears the core domain: the matrix in progress,
              cycles         the stream port buffers, the result buffer,
-                            ``BUSY``, ``VEC_READY`` and the error bits.
+                            ``BUSY``, ``VEC_READY``, the error bits and, in
+                            C1, ``SATURATED``.
                             Beats inside the slice are lost. Macro contents
                             are undefined afterwards, so the vector and the
                             tables must be sent again. ctl_clk registers keep
