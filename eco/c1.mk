@@ -19,14 +19,103 @@ C1_SOURCES := $(RTL_FILES) $(wildcard model/*.py) tb/gemv_slice_tb.sv $(wildcard
 $(C1_SRC)/inputs.sha256: $(C1_SOURCES) $(C1_PATCHES) FORCE
 	$(call stamp,)
 
-$(C1_SRC)/design.json: $(C1_SRC)/inputs.sha256
+C1_RTL := $(addprefix $(C1_SRC)/,$(RTL_FILES))
+
+$(C1_SRC)/design.json $(C1_RTL) &: $(C1_SRC)/inputs.sha256
 	rm -rf $(C1_SRC)/rtl $(C1_SRC)/model $(C1_SRC)/tb $(C1_SRC)/tests
 	mkdir -p $(C1_SRC)/tests
 	cp -r rtl model tb $(C1_SRC)/
 	$(foreach patch,$(C1_PATCHES),patch -s -p1 -d $(C1_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	python3 $(C1_SRC)/model/gen_cases.py $(C1_SRC)/tests/cases
-	python3 eco/c1_design.py $(DESIGN) --src $(C1_SRC) --out $@
+	python3 eco/c1_design.py $(DESIGN) --src $(C1_SRC) --out $(C1_SRC)/design.json
 
 c1-src: $(C1_SRC)/design.json
 
-.PHONY: c1-src
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+C1_START      := build/c0/final/$(TOP)
+C1_SDC_FUNC   := constraints/gemv_slice_b0_func.sdc
+C1_SDC_SHIFT  := constraints/gemv_slice_b0_shift.sdc
+C1_SDC_FILES  := $(C1_SDC_FUNC) $(C1_SDC_SHIFT) constraints/gemv_slice_common.sdc
+
+# Share of the 90 ps limit kept in hand by transition repair, and hold
+# slack aimed for beyond the 10 ps uncertainty, as in C0's layout, in
+# percent and ps
+export C1_SLEW_MARGIN = 5
+export C1_HOLD_MARGIN = 3
+
+# Repair and route rounds after the patch's first route
+export C1_ROUNDS      = 4
+
+# Spare groups: one on each point of a square grid over the core, at the
+# free sites nearest it within the reach, with the cells below. Each tie
+# cell holds a few spare inputs low. Section 9.5 of the specification
+# derives them.
+export C1_SPARE_PITCH      = 36
+export C1_SPARE_REACH      = 12
+export C1_SPARE_TIE_INPUTS = 12
+export C1_SPARE_GROUP      = TIELOx1:4 DFFHQNx1:2 INVx1:4 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 \
+                             AOI21x1:1 OAI21x1:1 BUFx2:2 TIEHIx1:1
+
+# Share of C0's instances that the functional patch and its repair may add
+# or resize, in percent, spares counted apart
+C1_CHANGE_BUDGET_PCT ?= 0.5
+
+C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SPARE_PITCH C1_SPARE_REACH \
+              C1_SPARE_TIE_INPUTS C1_SPARE_GROUP FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+
+# C0's synthesis settings and constraints, on the patched copies
+$(C1_DIR)/synth/inputs.sha256: $(C1_RTL) $(C1_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,SYNTH_LIBS)
+
+$(C1_DIR)/synth/$(TOP).v: RTL_FILES := $(C1_RTL)
+$(C1_DIR)/synth/$(TOP).v: SDC_FUNC := $(C1_SDC_FUNC)
+$(C1_DIR)/synth/$(TOP).v: $(C1_DIR)/synth/inputs.sha256
+	rm -rf $(C1_DIR)/synth/stages
+	$(call run_synth,$(C1_DIR)/synth)
+	grep -E '^(cells|registers|area|worst slack)' $(C1_DIR)/synth/synth.log
+
+# ----------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------
+
+# C0's routed netlist, and the new gates and flops that the new synthesis
+# has beyond it, cut where one of C0's nets already carries the function
+$(C1_DIR)/patch/c0.v: $(C1_START).def flow/netlist.tcl
+	@mkdir -p $(dir $@)
+	DEF=$(C1_START).def NETLIST=$@.new openroad -exit -no_splash flow/netlist.tcl > $(C1_DIR)/patch/netlist.log 2>&1 \
+	    || { tail -5 $(C1_DIR)/patch/netlist.log; exit 1; }
+	mv $@.new $@
+
+$(C1_DIR)/patch/patch.tcl $(C1_DIR)/patch/patch.rpt &: $(C1_DIR)/synth/$(TOP).v $(C1_DIR)/patch/c0.v eco/c1_patch.py
+	python3 eco/c1_patch.py --new $(C1_DIR)/synth/$(TOP).v --old $(C1_DIR)/patch/c0.v --lib $(FINAL_LIBS) \
+	    --hold scan_en=0 --clock core_clk ctl_clk --tcl $(C1_DIR)/patch/patch.tcl --report $(C1_DIR)/patch/patch.rpt \
+	    > $(C1_DIR)/patch/patch.log 2>&1 || { tail -5 $(C1_DIR)/patch/patch.log; exit 1; }
+	grep -E '^(added|changed|removed) registers|^gates copied' $(C1_DIR)/patch/patch.rpt
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+C1_OUTPUTS := $(addprefix $(C1_DIR)/$(TOP).,odb def v spef) $(C1_DIR)/summary.rpt $(C1_DIR)/eco.rpt
+
+$(C1_DIR)/inputs.sha256: $(C1_START).odb $(C1_START).spef $(C1_DIR)/patch/patch.tcl eco/c1.tcl eco/c1_spares.tcl \
+                         flow/load.tcl flow/clocks.tcl flow/report.tcl tools/tools.mk $(C1_SDC_FILES) FORCE
+	$(call stamp,$(C1_SETTINGS))
+
+# The router reports through no link, so the stage folder is the real one
+$(C1_OUTPUTS) &: $(C1_DIR)/inputs.sha256
+	STAGE_DIR=$(realpath $(C1_DIR)) DATABASE=$(C1_START).odb SPEF=$(C1_START).spef \
+	SDC_C1_FUNC=$(C1_SDC_FUNC) PATCH_TCL=$(C1_DIR)/patch/patch.tcl SPARES_TCL=eco/c1_spares.tcl \
+	    $(call run_layout,eco/c1.tcl,$(C1_DIR)/c1.log)
+	cat $(C1_DIR)/summary.rpt
+
+c1-layout: $(C1_DIR)/$(TOP).odb
+
+.PHONY: c1-src c1-layout
