@@ -730,3 +730,73 @@ The grid keeps A0's straps and pitches. The power density is about 8%
 above A0's, and an estimate that scales the drop with it gave 1.49%
 against the block's 1.5% share of the integration notes. The sign-off of
 C0 measured 1.26% (run r22).
+
+9.5 Revision C1 ECO
+-------------------
+
+Revision C1 is C0's routed database after a functional ECO that adds the
+``SATURATED`` bit of 4.5 and a set of spare cells. C0's RTL, constraints
+and scripts stay as they are. The RTL change is a patch applied to a copy,
+and the ECO script takes its new logic from a synthesis of the patched RTL
+with C0's settings.
+
+The bit adds 16 flops. The table below lists them along the path from the
+lanes to the status register.
+
+===============================  =====  ======  =========================================
+Register                         Count  Clock   Loaded from
+===============================  =====  ======  =========================================
+``u_merge.saturated``, a lane    8      core    the merge stage's saturation select, at
+                                                edge 14 with the result
+``entry_sat``, packer            2      core    OR of the beat's valid lanes' flags, with
+                                                the buffer entry
+``port_sat``, packer             1      core    the entry or bypass flag, with
+                                                ``m_res_tdata``
+``sat_taken``, packer            1      core    ``m_res_tvalid``, ``m_res_tready`` and
+                                                ``port_sat``
+``errors[4]``, sequencer         1      core    ``sat_taken``, the clear and core reset
+``pulse_sync[5]``,               2      core    ``clear_pulse[4]``, as for the error bits
+``pulse_prev[5]``, sequencer
+``clear_pulse[4]``, registers    1      ctl     a write of 1 to STATUS bit 12
+===============================  =====  ======  =========================================
+
+The flag of a lane is taken from the same select that chooses 0x7BFF in
+the result register, so it adds no logic level to the merge stage. The
+packer's flag paths run beside ``m_res_tdata``'s, from the lanes' result
+registers through an OR of eight. ``sat_taken`` registers the handshake at
+the east strip, so that ``m_res_tready`` (285 ps of input delay) reaches
+only one gate and a flop there, and the sequencer takes the bit a cycle
+later, a full core_clk cycle across the die. STATUS bit 12 is read by
+ctl_clk as the error bits are, as a single-cycle path of 709 ps between
+the related clocks.
+
+The ECO copies into C0's database the gates that the new synthesis has in
+front of the new flops and of the one changed register
+(``s_axil_rdata[12]``), and cuts each cone where one of C0's nets already
+computes the same function. Equal functions are found by simulating both
+netlists on the same random values of every register, macro output and
+port. Each new cell starts at the mean of the pins that it connects to, and
+only new cells are legalized, around the locked cells of C0. A new flop is
+a scan flop, clocked from the nearest leaf of a register that shares its
+clock, and is stitched into its chain after the nearest flop on that leaf,
+so that the 16 chains keep their ends. The ECO's repair may add or resize
+0.5% of C0's instances (687), spares counted apart.
+
+Spare cells let a later fix be made in the metal layers alone. The fix to
+plan for has the size of this one in one place: a few flops and some tens
+of gates in one lane, at the packer or at the registers. This change needed
+one flop and about four gates in each lane, and five flops and about 30
+gates at the packer and sequencer. A group therefore holds two flops and
+19 gates: four inverters, three NAND2, three NOR2, two AOI22, two OAI22, an
+AOI21, an OAI21, two buffers and a TIEHI, with four TIELO cells that hold
+the group's inputs low, twelve to a cell. A fix of four flops and 30 to 40
+gates then draws on the two nearest groups. The cells are RVT of the x1 and
+x2 sizes, so that a fix can reach a few hundred um.
+
+The groups stand on a square grid of 36 um, each at the free sites nearest
+its point within 12 um. A point of the rows is at most 25.5 um from a grid
+point, and so at most 37.5 um from the group of a point that took one. A
+grid point whose rows within 12 um have no room for a whole group gets
+none. The table of the groups and the distance from every row to the
+nearest group are generated from C1's DEF (section 7 of the integration
+notes).

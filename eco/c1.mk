@@ -46,8 +46,12 @@ C1_SDC_FILES  := $(C1_SDC_FUNC) $(C1_SDC_SHIFT) constraints/gemv_slice_common.sd
 export C1_SLEW_MARGIN = 5
 export C1_HOLD_MARGIN = 3
 
-# Repair and route rounds after the patch's first route
-export C1_ROUNDS      = 4
+# Repair and route rounds after the patch's first route. Setup repair aims
+# a few ps above zero, since sign-off extracts afresh, and may trade more
+# area per ps than the default on the few paths that it touches.
+export C1_ROUNDS          = 4
+export C1_SETUP_MARGIN    = 5
+export C1_AREA_PER_PERIOD = 20
 
 # Spare groups: one on each point of a square grid over the core, at the
 # free sites nearest it within the reach, with the cells below. Each tie
@@ -63,7 +67,7 @@ export C1_SPARE_GROUP      = TIELOx1:4 DFFHQNx1:2 INVx1:4 NAND2x1:3 NOR2x1:3 AOI
 # or resize, in percent, spares counted apart
 C1_CHANGE_BUDGET_PCT ?= 0.5
 
-C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SPARE_PITCH C1_SPARE_REACH \
+C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SETUP_MARGIN C1_AREA_PER_PERIOD C1_SPARE_PITCH C1_SPARE_REACH \
               C1_SPARE_TIE_INPUTS C1_SPARE_GROUP FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------
@@ -119,3 +123,35 @@ $(C1_OUTPUTS) &: $(C1_DIR)/inputs.sha256
 c1-layout: $(C1_DIR)/$(TOP).odb
 
 .PHONY: c1-src c1-layout
+
+# ----------------------------------------------------------------------
+# GDS, changes and spares
+# ----------------------------------------------------------------------
+
+$(C1_DIR)/gds.sha256: $(C1_DIR)/$(TOP).def flow/gds.py FORCE
+	$(call stamp,LEF_FILES CELL_GDS)
+
+$(C1_DIR)/$(TOP).gds: $(C1_DIR)/gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(C1_DIR)/$(TOP).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
+	    --allow-empty 'fakeram.*' --out $@.new > $(C1_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(C1_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(C1_DIR)/gds.log
+
+# Added cells by class: the patch's gates and flops, the repair's buffers
+# and resized drivers, and the spares apart
+C1_CLASSES := "patch flops=^(g_lane|u_)" "patch gates=^c1_eco_g" "patch inverters=^c1_eco_inv" \
+              "hold buffers=^hold" "repair buffers=^(rebuffer|split|load_slew|max_length|wire)"
+
+$(C1_DIR)/counts.rpt: $(C1_DIR)/$(TOP).def eco/count.py
+	python3 eco/count.py $(C1_START).def $(C1_DIR)/$(TOP).def --lef $(CHECK_LEFS) --start-name C0 \
+	    --apart c1_spare_ --classes $(C1_CLASSES) --allow-removed \
+	    --budget $(C1_CHANGE_BUDGET_PCT) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+c1: c0
+	$(MAKE) --no-print-directory $(C1_DIR)/$(TOP).gds $(C1_DIR)/counts.rpt
+
+.PHONY: c1

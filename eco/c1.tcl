@@ -114,11 +114,8 @@ set start_masters [masters]
 
 global_route -start_incremental
 
-set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
 # ----------------------------------------------------------------------
@@ -134,9 +131,10 @@ note "patch: [llength $::eco_cells] cells, [llength $::eco_registers] of them fl
 # Old D cones that nothing reads any more
 proc sweep {net} {
     set removed {}
-    set nets [list $net]
+    set nets [list [$net getName]]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets name]
+        set net [$::block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
         set loads 0
         foreach iterm [$net getITerms] { incr loads [$iterm isInputSignal] }
@@ -151,7 +149,7 @@ proc sweep {net} {
         if {[$master isBlock] || [$inst isDoNotTouch] || [string match *DFF* [$master getName]]
             || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]} continue
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
         }
         lappend removed [$inst getName]
         odb::dbInst_destroy $inst
@@ -320,13 +318,18 @@ foreach inst $new_flops {
 # ----------------------------------------------------------------------
 
 source $::env(SPARES_TCL)
+check_placement
+if {[info exists ::env(C1_STOP)]} {
+    write_db $out_dir/before_route.odb
+    exit
+}
 
 # ----------------------------------------------------------------------
 # First route of the patch
 # ----------------------------------------------------------------------
 
 proc route_changed {cells label} {
-    foreach inst $::locked { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+    foreach inst [$::block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
     global_route -end_incremental
     set nets {}
     foreach name $cells {
@@ -363,25 +366,28 @@ set slew_target [expr {$slew_limit * (1 - $::env(C1_SLEW_MARGIN) / 100.0)}]
 for {set round 1} {$round <= $::env(C1_ROUNDS)} {incr round} {
     set misses [slew_misses $slew_target]
     set ends [hold_ends $::env(C1_HOLD_MARGIN)]
-    set setup [worst_slack -max]
-    if {![dict size $misses] && ![llength $ends] && $setup >= 0} break
+    set setup [worst_slack -max -scene slow]
+    if {![dict size $misses] && ![llength $ends] && $setup >= $::env(C1_SETUP_MARGIN)} break
     note [format "round %d: %d nets over %.1f ps, %d hold ends under %s ps, setup WNS %.1f ps" $round \
         [dict size $misses] $slew_target [llength $ends] $::env(C1_HOLD_MARGIN) $setup]
     foreach end $ends { note [format "hold: %-70s %6.2f ps" {*}$end] }
 
     set before [masters]
     global_route -start_incremental
-    set ::locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend ::locked $inst
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     if {[dict size $misses]} {
         repair_design -slew_margin $::env(C1_SLEW_MARGIN) -cap_margin 0
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 0 -skip_gate_cloning
+    # The saturation flags sit behind the merge stage's deepest logic. Their
+    # repair may take SLVT cells and more area than the default trade, as
+    # C0's own setup repair did on such paths.
+    if {$setup < $::env(C1_SETUP_MARGIN)} {
+        unset_dont_use *_ASAP7_75t_SL
+        set_opt_config -area_per_period $::env(C1_AREA_PER_PERIOD)
+        repair_timing -setup -setup_margin $::env(C1_SETUP_MARGIN) -skip_gate_cloning
+        set_dont_use *_ASAP7_75t_SL
     }
     if {[llength [hold_ends $::env(C1_HOLD_MARGIN)]]} {
         repair_timing -hold -hold_margin $::env(C1_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 0.2

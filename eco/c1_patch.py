@@ -304,6 +304,7 @@ def main():
         if name == "assign":
             return mapped(pin)
         if name not in copies:
+            number = len(copies)
             copies[name] = None
             master, pins = new.insts[name]
             connections = {}
@@ -312,8 +313,8 @@ def main():
                     connections[input_pin] = mapped(pins[input_pin])
             for output_pin in cells[master]["outputs"]:
                 if output_pin in pins:
-                    connections[output_pin] = f"{args.prefix}_n{len(copies)}_{output_pin}"
-            copies[name] = (f"{args.prefix}_g{len(copies)}", master, connections)
+                    connections[output_pin] = f"{args.prefix}_n{number}_{output_pin}"
+            copies[name] = (f"{args.prefix}_g{number}", master, connections)
         return copies[name][2][pin]
 
     targets = {}

@@ -11,15 +11,22 @@ set spare_inputs $::env(C1_SPARE_TIE_INPUTS)
 # ----------------------------------------------------------------------
 
 # Each row's free intervals, from every placed instance and hard blockage
-# over it, in site units
-set rows {}
+# over it. Rows are cut around the macros, so a level holds segments.
+set levels [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list $row [$box yMin] [$box yMax] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    dict lappend levels [$box yMin] [list $row [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box yMax]]
 }
-set rows [lsort -integer -index 1 $rows]
-set row_height [expr {[lindex $rows 0 2] - [lindex $rows 0 1]}]
-set row_bottom [lindex $rows 0 1]
+set row_bottom [tcl::mathfunc::min {*}[dict keys $levels]]
+set first [lindex [dict get $levels $row_bottom] 0]
+set row_height [expr {[lindex $first 4] - $row_bottom}]
+set rows {}
+dict for {y segments} [lsort -stride 2 -integer -index 0 $levels] {
+    if {($y - $row_bottom) % $row_height} { error "c1: row at $y is off the row pitch" }
+    set index [expr {($y - $row_bottom) / $row_height}]
+    while {[llength $rows] < $index} { lappend rows {} }
+    lappend rows [list $y [expr {$y + $row_height}] [lsort -integer -index 1 $segments]]
+}
 
 proc row_index {y} {
     expr {($y - $::row_bottom) / $::row_height}
@@ -55,30 +62,36 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Nearest site of a row free for a width, or {} where none is in reach
+# Nearest site of a row free for a width, as {distance x row}, or {}
 proc free_site {index x width} {
-    lassign [lindex $::rows $index] row y0 y1 row_x0 row_x1 site
+    set level [lindex $::rows $index]
+    if {$level eq ""} { return {} }
+    lassign $level y0 y1 segments
     set intervals {}
     if {[dict exists $::taken $index]} { set intervals [lsort -integer -index 0 [dict get $::taken $index]] }
-    set gaps {}
-    set start $row_x0
-    foreach interval $intervals {
-        lassign $interval a b
-        if {$a > $start} { lappend gaps [list $start $a] }
-        if {$b > $start} { set start $b }
-    }
-    if {$start < $row_x1} { lappend gaps [list $start $row_x1] }
     set best {}
-    foreach gap $gaps {
-        lassign $gap a b
-        set a [expr {$row_x0 + (($a - $row_x0 + $site - 1) / $site) * $site}]
-        if {$b - $a < $width} continue
-        set place [expr {min(max($x - $width / 2, $a), $b - $width)}]
-        set place [expr {$row_x0 + (($place - $row_x0) / $site) * $site}]
-        if {$place < $a} { set place [expr {$place + $site}] }
-        if {$place + $width > $b} continue
-        set distance [expr {abs($place + $width / 2 - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $place] }
+    foreach segment $segments {
+        lassign $segment row row_x0 row_x1 site
+        set gaps {}
+        set start $row_x0
+        foreach interval $intervals {
+            lassign $interval a b
+            if {$b <= $start || $a >= $row_x1} continue
+            if {$a > $start} { lappend gaps [list $start $a] }
+            if {$b > $start} { set start $b }
+        }
+        if {$start < $row_x1} { lappend gaps [list $start $row_x1] }
+        foreach gap $gaps {
+            lassign $gap a b
+            set a [expr {$row_x0 + (($a - $row_x0 + $site - 1) / $site) * $site}]
+            if {$b - $a < $width} continue
+            set place [expr {min(max($x - $width / 2, $a), $b - $width)}]
+            set place [expr {$row_x0 + (($place - $row_x0) / $site) * $site}]
+            if {$place < $a} { set place [expr {$place + $site}] }
+            if {$place + $width > $b} continue
+            set distance [expr {abs($place + $width / 2 - $x)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $place $row] }
+        }
     }
     return $best
 }
@@ -103,7 +116,8 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
         # Rows in reach of the point, nearest first
         set near {}
         for {set index 0} {$index < [llength $rows]} {incr index} {
-            set ry [expr {([lindex $rows $index 1] + [lindex $rows $index 2]) / 2}]
+            if {[lindex $rows $index] eq ""} continue
+            set ry [expr {([lindex $rows $index 0] + [lindex $rows $index 1]) / 2}]
             if {abs($ry - $ty) <= $spare_reach} { lappend near [list [expr {abs($ry - $ty)}] $index] }
         }
         set near [lsort -integer -index 0 $near]
@@ -121,10 +135,12 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
                 if {$site eq ""} continue
                 set distance [expr {[lindex $site 0] + $dy}]
                 if {$distance > $spare_reach} continue
-                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index [lindex $site 1]] }
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $index [lindex $site 1] [lindex $site 2]]
+                }
             }
             if {$best eq ""} break
-            lappend placed [list $master {*}[lrange $best 1 2]]
+            lappend placed [list $master {*}[lrange $best 1 3]]
             lassign [lrange $best 1 2] index x
             take $index $x [expr {$x + $width}]
         }
@@ -139,13 +155,11 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
         set members {}
         set number 0
         foreach cell $placed {
-            lassign $cell master index x
-            set row [lindex $rows $index 0]
+            lassign $cell master index x row
             set inst [odb::dbInst_create $block [$db findMaster $master] c1_spare_${group}_[incr number]]
             $inst setOrient [$row getOrient]
-            $inst setLocation $x [lindex $rows $index 1]
+            $inst setLocation $x [lindex $rows $index 0]
             $inst setPlacementStatus LOCKED
-            $inst setDoNotTouch 1
             lappend members $inst
             if {[string match TIELO* $master]} { lappend ties $inst }
         }
@@ -153,7 +167,6 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
         foreach tie $ties {
             set net [odb::dbNet_create $block [$tie getName]_low]
             [$tie findITerm L] connect $net
-            $net setDoNotTouch 1
             lappend tie_nets [list $net 0]
         }
         foreach inst $members {
@@ -166,6 +179,8 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
                 lset tie_nets 0 1 [incr count]
             }
         }
+        foreach inst $members { $inst setDoNotTouch 1 }
+        foreach entry $tie_nets { [lindex $entry 0] setDoNotTouch 1 }
         lappend spare_groups [list $group [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty] [llength $members]]
         incr group
     }

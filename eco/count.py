@@ -56,6 +56,10 @@ def main():
     parser.add_argument("final_def")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--budget", type=float, default=3.0, help="share of the start's instances, percent")
+    parser.add_argument("--start-name", default="A0")
+    parser.add_argument("--apart", default=None, help="prefix of added instances counted apart from the budget")
+    parser.add_argument("--classes", nargs="*", default=[], help="LABEL=REGEX of added instances, first match")
+    parser.add_argument("--allow-removed", action="store_true", help="removed instances do not fail the count")
     options = parser.parse_args()
 
     classes = lef_classes(options.lef)
@@ -78,21 +82,41 @@ def main():
         fail(f"no instances in {options.start_def}")
 
     added = [name for name in final if name not in start]
+    apart = [name for name in added if options.apart and name.startswith(options.apart)]
+    added = [name for name in added if name not in apart]
     removed = [name for name in start if name not in final]
     resized = [name for name in start if name in final and final[name][0] != start[name][0]]
     moved = [name for name in start if name in final and final[name][1] != start[name][1]]
     logic = sum(1 for master, place, kind in start.values() if kind == "CORE")
     changed = len(added) + len(resized)
+    start_name = options.start_name
 
     rows = [
-        ("A0 instances without fill", len(start), ""),
-        ("A0 logic cells", logic, ""),
+        (f"{start_name} instances without fill", len(start), ""),
+        (f"{start_name} logic cells", logic, ""),
         ("instances added", len(added), ""),
+    ]
+    if options.classes:
+        counted = {}
+        for name in added:
+            for entry in options.classes:
+                label, pattern = entry.split("=", 1)
+                if re.match(pattern, name):
+                    counted[label] = counted.get(label, 0) + 1
+                    break
+            else:
+                fail(f"added instance {name} is in no class")
+        for entry in options.classes:
+            label = entry.split("=", 1)[0]
+            rows.append((f"  added, {label}", counted.get(label, 0), ""))
+    if options.apart:
+        rows.append((f"instances added apart ({options.apart}*)", len(apart), ""))
+    rows += [
         ("instances removed", len(removed), ""),
         ("instances resized", len(resized), ""),
         ("start instances moved", len(moved), ""),
-        ("changed share of A0 instances", f"{100.0 * changed / len(start):.3f}", "%"),
-        ("changed share of A0 logic cells", f"{100.0 * changed / logic:.3f}", "%"),
+        (f"changed share of {start_name} instances", f"{100.0 * changed / len(start):.3f}", "%"),
+        (f"changed share of {start_name} logic cells", f"{100.0 * changed / logic:.3f}", "%"),
     ]
     for label, value, unit in rows:
         print(f"{label:<40} {value:>10} {unit}")
@@ -103,7 +127,7 @@ def main():
             print(f"# {kind:<8} {name} {before} -> {after}")
 
     share = 100.0 * changed / len(start)
-    if share > options.budget or removed:
+    if share > options.budget or (removed and not options.allow_removed):
         print(f"# over the budget of {options.budget:g} % or with removed instances")
         sys.exit(1)
 
