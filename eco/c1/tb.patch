@@ -217,14 +217,12 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
          for (int word = 0; word < words; word++) begin
            logic [63:0] indices;
            indices = original_indices[source * words + word];
-@@ -748,6 +821,45 @@
+@@ -748,6 +821,42 @@
        case_name = $sformatf("%s (rows shifted %0d, columns turned %0d)", case_name, shift, turn);
      endfunction
  
 +    // Group g holds source row g in lane g mod LANES. Every other lane
 +    // gets a table of zero levels, whose result is +0 and never saturated.
-+    int spread_sources [$];
-+
 +    function automatic void spread_rows(input int sources [$], input string name);
 +      int rows;
 +      int words;
@@ -246,9 +244,8 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +          case_indices[row * words + word] = (source >= 0) ? original_indices[source * words + word] : 64'h0;
 +        end
 +      end
-+      spread_sources = sources;
-+      case_rows      = rows;
-+      case_name      = name;
++      case_rows = rows;
++      case_name = name;
 +    endfunction
 +
 +    function automatic void rows_flagged(input bit saturated, output int rows [$]);
@@ -263,7 +260,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      // Rows whose results are powers of two, exact by the rules of the
      // numerics. In the first kind 32 x 32 - 32 x 32 + 2^-d meet in one
      // group, so the sum is normalized from each position of the window,
-@@ -864,6 +976,9 @@
+@@ -864,6 +973,9 @@
            row++;
          end
        end
@@ -273,7 +270,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        case_rows = row;
      endfunction
  
-@@ -997,34 +1112,49 @@
+@@ -997,34 +1109,49 @@
        axil_read_full(address, 0, data);
      endtask
  
@@ -329,7 +326,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      endtask
  
      // ====================================================================
-@@ -1134,12 +1264,14 @@
+@@ -1134,12 +1261,14 @@
        for (int group = 0; group < groups; group++) begin
          for (int beat = 0; beat < beats_per_group; beat++) begin
            result_beat_t result;
@@ -345,7 +342,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
              end
            end
            result.last   = (group == groups - 1 && beat == beats_per_group - 1);
-@@ -1148,6 +1280,7 @@
+@@ -1148,6 +1277,7 @@
            result.beat   = beat;
            expected_results.push_back(result);
            results_expected[matrix]++;
@@ -353,7 +350,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
          end
        end
      endfunction
-@@ -1383,7 +1516,8 @@
+@@ -1383,7 +1513,8 @@
            taken_edge = ctl_edge;
          end
          if (kind == "read" && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
@@ -363,7 +360,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
          end
        end
        if (taken_edge != ctl_reset_edge + ctl_reset_length + 4) begin
-@@ -2027,7 +2161,7 @@
+@@ -2027,7 +2158,7 @@
  
      task automatic test_specials();
        string names [$];
@@ -372,15 +369,15 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        foreach (names[position]) begin
          for (int shift = 0; shift < lanes; shift++) begin
            if (names[position] == "exact") begin
-@@ -2036,18 +2170,336 @@
+@@ -2036,18 +2167,342 @@
              load_case(names[position]);
            end
            derive_case(shift, shift % 4);
 +          clear_saturated();
            run_loaded_case((shift % 2 == 0) ? TABLES_PER_GROUP : TABLES_ALL_FIRST);
 +          expect_saturated(matrix_saturated[matrix_count - 1], {case_name, ", SATURATED after the matrix"});
-+        end
-+      end
+         end
+       end
 +
 +      progress("saturation rows one at a time");
 +      saturation_by_beat();
@@ -509,16 +506,9 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      start_stepped_matrix(matrix);
 +    endtask
 +
-+    // Every row of the saturation case alone in its group, in lane
-+    // g mod LANES, and bit 12 read after each beat
-+    task automatic saturation_by_beat();
++    // Stepped matrix with bit 12 read after each beat, and cleared where set
++    task automatic step_and_check();
 +      int matrix;
-+      int sources [$];
-+      load_case("saturation");
-+      for (int row = 0; row < case_rows; row++) begin
-+        sources.push_back(row);
-+      end
-+      spread_rows(sources, "saturation, one row a group");
 +      clear_saturated();
 +      start_stepped_matrix(matrix);
 +      while (results_received[matrix] < results_expected[matrix]) begin
@@ -529,8 +519,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +        group = expected_results[0].group;
 +        beat  = expected_results[0].beat;
 +        take_beat(saturated);
-+        what = $sformatf("%s, group %0d beat %0d (row %0d in lane %0d)", case_name, group, beat,
-+                         spread_sources[group], group % lanes);
++        what = $sformatf("%s, group %0d beat %0d", case_name, group, beat);
 +        expect_saturated(saturated, what);
 +        if (saturated) begin
 +          clear_saturated();
@@ -539,6 +528,20 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      end
 +      ready_mode = READY_ALWAYS;
 +      wait_matrix_done(matrix);
++    endtask
++
++    // The saturation case as it stands, whose last group is short and
++    // follows saturated rows, then every row alone in its group
++    task automatic saturation_by_beat();
++      int sources [$];
++      load_case("saturation");
++      step_and_check();
++      load_case("saturation");
++      for (int row = 0; row < case_rows; row++) begin
++        sources.push_back(row);
++      end
++      spread_rows(sources, "saturation, row g alone in lane g mod LANES");
++      step_and_check();
 +    endtask
 +
 +    // Writes of 1 to bit 12 with byte strobes, next to an error bit, and a
@@ -682,8 +685,8 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      foreach (covered[position]) begin
 +        if (!covered[position]) begin
 +          fail($sformatf("no beat taken at edge %s of a clear write", edge_name("w", position - 1)));
-         end
-       end
++        end
++      end
 +      progress("SATURATED cleared by a write at edge w for beats up to w, kept for beats from w+1");
      endtask
  
@@ -711,7 +714,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      task automatic read_core_reset_flag();
        int          target;
        logic [31:0] value;
-@@ -2056,16 +2508,13 @@
+@@ -2056,16 +2511,13 @@
        if (!is_ctl_edge(target)) begin
          target++;
        end
@@ -732,7 +735,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      endtask
  
      // Reset mid-traffic: the running matrix is dropped. The next matrix's
-@@ -2260,6 +2709,43 @@
+@@ -2260,6 +2712,43 @@
        join
        expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after an idle core reset");
        run_case("partial_9");
@@ -776,7 +779,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      endtask
  
      // ====================================================================
-@@ -2347,6 +2833,43 @@
+@@ -2347,6 +2836,43 @@
        queue_matrix_stream(matrix, TABLES_PER_GROUP);
        queue_expected(matrix);
        wait_matrix_done(matrix);
@@ -820,7 +823,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      endtask
  
      // ====================================================================
-@@ -2663,6 +3186,7 @@
+@@ -2663,6 +3189,7 @@
      endtask
  
      task automatic test_axil();
@@ -828,7 +831,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        logic [31:0] read_value;
        logic [31:0] id_value;
        logic [11:0] unmapped [11];
-@@ -2809,6 +3333,17 @@
+@@ -2809,6 +3336,17 @@
        error_meets_clear();
        expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the error and clear sweep");
  
@@ -846,7 +849,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        // a matrix after the register traffic
        axil_write(ADDR_CTRL, 32'h0);
        run_case("basic");
-@@ -2849,13 +3384,13 @@
+@@ -2849,13 +3387,13 @@
          watchdog_limit = 54000;
          test_reset_core();
        end else if (test_name == "reset_ctl") begin
@@ -862,7 +865,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
          test_axil();
        end else begin
          fail("unknown test");
-@@ -2868,7 +3403,7 @@
+@@ -2868,7 +3406,7 @@
        if (act_queue.size() != 0 || idx_queue.size() != 0 || s_act_tvalid || s_idx_tvalid) begin
          fail("beats left in the stream queues");
        end
