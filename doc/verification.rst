@@ -183,3 +183,127 @@ clear wins would pass.
 The 15-cycle latency is measured by the latency check and not by the
 testbench, which cannot see the index reads. The largest shape (65,535 rows
 of 8,192 columns) is started but not run to the end.
+
+6 Revision C1
+=============
+
+Revision C1 adds the ``SATURATED`` status bit. Its RTL, model and
+testbench are the frozen ones with C1's patches applied, in copies that
+``make c1-src`` writes under C1's build folder together with the cases of
+the patched model. The frozen testbench and cases keep serving A0, B0 and
+C0, and the patched testbench runs on C1's RTL alone.
+
+6.1 Model and cases
+-------------------
+
+The model gives every row a saturation flag. It is set where the exact sum
+of the row's partial sums is finite and rounds above 65,504 in magnitude,
+the saturated row of the rounding table (the specification, section 5.5).
+Beside its ``results.hex`` every case gets ``saturated.hex``, with one
+hex digit (0 or 1) a line, line r for row r. The other case files are
+byte-identical with the frozen ones. Among them only rows 7 and 8 of
+``specials`` saturate, and the generator asserts this.
+
+The new case ``saturation`` has 19 rows of 64 columns, built as
+``specials`` is. Columns 0 to 7 and 10 to 23 hold 1.0, columns 8 and 9
+hold 2^15, and the generator asserts each row's result and flag. The table
+below lists the rows.
+
+===  ======  ====  ===========================================================
+Row  Result  Flag  Exercises
+===  ======  ====  ===========================================================
+0    7BFF    0     65,504 exactly
+1    FBFF    0     -65,504 exactly
+2    7BFF    0     65,519.9375 in one group, rounded down to 65,504
+3    FBFF    0     -65,519.9375 over both partial sums
+4    7BFF    1     65,520 over both partial sums, a tie rounded up
+5    FBFF    1     -65,520 in one group
+6    7BFF    1     65,520.0625
+7    FBFF    1     -65,535 over both partial sums
+8    7BFF    1     2^15 x 2^15
+9    FBFF    1     -2^30 + 65,504
+10   7BFF    0     partial sums 131,008 and -65,504, merged to 65,504
+11   7BFF    1     65,519.99609375 + 2^-9 in one group, a tie that the FP32
+                   sum rounds up to 65,520
+12   7BFF    0     65,519.99609375 + 2^-10 in one group, which the FP32 sum
+                   rounds down
+13   7C00    0     +infinity
+14   FC00    0     -infinity
+15   7C00    0     +infinity beside a partial sum of 65,520
+16   7E00    0     NaN beside a partial sum of 65,520
+17   7E00    0     infinities of both signs
+18   0000    0     no levels
+===  ======  ====  ===========================================================
+
+6.2 Testbench
+-------------
+
+Every expected result beat carries the OR of its rows' flags. The
+testbench keeps its own value of ``SATURATED`` after each core_clk edge,
+from the beats it takes, the writes of 1 to bit 12 and the core resets, by
+the rules below. Every comparison of a whole STATUS read, in the old tests
+and the new, takes bit 12 from this record, and every run ends by comparing
+``BUSY`` and ``SATURATED``.
+
+==================================  ==========================================
+Event                               Effect on the bit
+==================================  ==========================================
+saturated beat taken at edge k      set at edge k+1
+write of 1 taken at edge w          cleared at edge w+2, unless a beat sets
+                                    it at that edge
+core reset low from edge R+1        clear at edges R+4 to R+L+3
+STATUS read taken at edge r         returns the value after edge r-1
+==================================  ==========================================
+
+A test holds the east port and lets one beat go at a chosen edge, so each
+beat's edge is known exactly. The table below lists the tests of
+``SATURATED`` by run.
+
+==========  ==================================================================
+Run         What it checks
+==========  ==================================================================
+specials    the bit cleared before every matrix of the run, including
+            ``saturation`` at every row shift, and read after it: set for
+            ``specials`` and ``saturation``, clear for ``nan_activation``,
+            ``inf_activation`` and the rest; then ``saturation`` beat by
+            beat, as it stands (its short last group follows saturated
+            rows) and with each row alone in its group, the bit read after
+            every beat and cleared where set
+axil        writes of 0, of 1 without byte 1's strobe, and of 1 beside
+            ``ERR_START``; reads at edges w, w+2 and w+4 of a clear; a beat
+            taken at edges w-1 to w+6 of a clear (cleared up to w, set from
+            w+1); reads at edges k-2 to k+5 of a beat, with k on and
+            between ctl_clk edges (clear up to k+1, set from k+2)
+reset_core  the bit set, then a core reset of 8 cycles while beats that do
+            not saturate flow; reads at edge R+5 and at the first ctl_clk
+            edge from R+12, where the ports open, return it clear
+reset_ctl   the bit set, then a ctl reset while the matrix runs; a STATUS
+            read waiting behind held read data is taken in the first cycle
+            after the reset and returns it set
+others      the bit at the end of the run; ``random`` and ``east_ready``
+            play ``specials``, so their bit ends set
+==========  ==================================================================
+
+The core reset test also reads the bit inside every core reset of its
+run. The new steps work at every lane count, and the watchdogs of
+reset_ctl and axil were raised for them.
+
+6.3 Open points
+---------------
+
+The specification gives w+3 as the first read edge that sees a clear, and
+no ctl_clk edge falls there. The testbench expects a read at w+2 to return
+the bit still set, as a read at k+1 returns the value before a beat, which
+is what a clear acting at edge w+2 gives.
+
+The edge at which a core reset clears the bit is taken from the reset
+rules (the specification, section 7.2), so a read at edge R+5 must see it
+clear. A saturated beat at edge R+3, the last one the east port takes,
+would set the bit at the edge where the reset clears it. The testbench
+expects the reset to win, but no test aims a beat at that edge. A write of
+1 taken just before a ctl reset is not tested either.
+
+Row 11 of ``saturation`` saturates although its products sum to less than
+65,520, because the flag follows the exact sum of the FP32 partial sums,
+which the fused sum has already rounded. The phrase "an exact sum below
+65,520" in the specification, section 4.5, means that sum.
