@@ -288,13 +288,18 @@ The core reset test also reads the bit inside every core reset of its
 run. The new steps work at every lane count, and the watchdogs of
 reset_ctl and axil were raised for them.
 
-6.3 Open points
----------------
+6.3 Results
+-----------
 
-The specification gives w+3 as the first read edge that sees a clear, and
-no ctl_clk edge falls there. The testbench expects a read at w+2 to return
-the bit still set, as a read at k+1 returns the value before a beat, which
-is what a clear acting at edge w+2 gives.
+On the frozen RTL, whose bit 12 reads 0, sign-off's bench check passed 9
+of its 16 items. Seven runs failed on bit 12 and no other way: specials,
+reset_core, reset_ctl and axil at their first read of a set bit, random
+(both seeds) and east_ready at the end of the run. On C1's RTL all twelve
+runs passed, with 2,048 cycles a group in the workload run, in 19 s for
+the whole check, of which 0.75 s is simulation.
+
+6.4 Open points
+---------------
 
 The edge at which a core reset clears the bit is taken from the reset
 rules (the specification, section 7.2), so a read at edge R+5 must see it
@@ -302,8 +307,3 @@ clear. A saturated beat at edge R+3, the last one the east port takes,
 would set the bit at the edge where the reset clears it. The testbench
 expects the reset to win, but no test aims a beat at that edge. A write of
 1 taken just before a ctl reset is not tested either.
-
-Row 11 of ``saturation`` saturates although its products sum to less than
-65,520, because the flag follows the exact sum of the FP32 partial sums,
-which the fused sum has already rounded. The phrase "an exact sum below
-65,520" in the specification, section 4.5, means that sum.
