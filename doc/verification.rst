@@ -296,7 +296,8 @@ of its 16 items. Seven runs failed on bit 12 and no other way: specials,
 reset_core, reset_ctl and axil at their first read of a set bit, random
 (both seeds) and east_ready at the end of the run. On C1's RTL all twelve
 runs passed, with 2,048 cycles a group in the workload run, in 19 s for
-the whole check, of which 0.75 s is simulation.
+the whole check, of which 0.75 s is simulation. They also passed in the
+four-state simulator, and in Verilator at LANES = 4, 5 and 9.
 
 6.4 Open points
 ---------------
