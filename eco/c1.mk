@@ -60,8 +60,8 @@ export C1_AREA_PER_PERIOD = 20
 export C1_SPARE_PITCH      = 36
 export C1_SPARE_REACH      = 12
 export C1_SPARE_TIE_INPUTS = 12
-export C1_SPARE_GROUP      = TIELOx1:4 DFFHQNx1:2 INVx1:4 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 \
-                             AOI21x1:1 OAI21x1:1 BUFx2:2 TIEHIx1:1
+export C1_SPARE_GROUP      = TIELOx1:5 SDFHx1:2 INVx1:6 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 \
+                             AOI21x1:2 OAI21x1:2 BUFx2:2 TIEHIx1:1
 
 # Share of C0's instances that the functional patch and its repair may add
 # or resize, in percent, spares counted apart
@@ -155,3 +155,57 @@ c1: c0
 	$(MAKE) --no-print-directory $(C1_DIR)/$(TOP).gds $(C1_DIR)/counts.rpt
 
 .PHONY: c1
+
+# ----------------------------------------------------------------------
+# Spare table
+# ----------------------------------------------------------------------
+
+C1_RUN          ?= r25
+C1_SPARE_REACH_LIMIT := 40
+
+# The committed table is written from the final DEF and must equal the
+# one that the check writes again
+c1-spare-table: $(C1_DIR)/$(TOP).def
+	python3 eco/spare_table.py $(C1_DIR)/$(TOP).def --max-distance $(C1_SPARE_REACH_LIMIT) --run $(C1_RUN) \
+	    --out runs/c1_spares.csv
+
+check-spares:
+	@$(call need_file,check-spares,$(C1_DIR)/$(TOP).def)
+	@mkdir -p $(CHECKS)
+	@python3 eco/spare_table.py $(C1_DIR)/$(TOP).def --max-distance $(C1_SPARE_REACH_LIMIT) --run $(C1_RUN) \
+	    --out $(CHECKS)/c1_spares.csv
+	@cmp -s $(CHECKS)/c1_spares.csv runs/c1_spares.csv \
+	    || { echo "check-spares: the table differs from runs/c1_spares.csv (make c1-spare-table)"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Own checks of C1
+# ----------------------------------------------------------------------
+
+# C0's pins, pin order and supply shapes stand unchanged in C1
+check-pin-order-c1:
+	@$(call need_file,check-pin-order-c1,$(C1_DIR)/$(TOP).def)
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_order.py $(C1_DIR)/$(TOP).def --run $(C1_RUN) --out $(CHECKS)/pin_order_c1.csv \
+	    --same-order-as doc/pin_order.csv
+	@tail -n +2 $(CHECKS)/pin_order_c1.csv > $(CHECKS)/pin_order_c1.body
+	@tail -n +2 doc/pin_order_c0.csv > $(CHECKS)/pin_order_c0.body
+	@cmp -s $(CHECKS)/pin_order_c1.body $(CHECKS)/pin_order_c0.body \
+	    && echo "check-pin-order-c1: $$(wc -l < $(CHECKS)/pin_order_c1.body) pins where C0 has them" \
+	    || { echo "check-pin-order-c1: C1's pins differ from doc/pin_order_c0.csv"; exit 1; }
+
+check-grid-c1:
+	@$(call need_file,check-grid-c1,$(C1_DIR)/$(TOP).def)
+	@python3 scripts/grid_equal.py $(C1_START).def $(C1_DIR)/$(TOP).def
+
+# The checks of C0 run on C1's layout, sign-off report and patched RTL,
+# and beside them the pins, grid and spares against C0's
+C1_SIGNOFF_REPORT ?= build/signoff/$(TOP)_c1/report.json
+C1_OWN_CHECKS     := check-latency check-scan check-vt check-hold-buffers check-clock-slew check-ir-share \
+                     check-pin-order-c1 check-grid-c1 check-spares
+
+own-checks-c1:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(C1_OWN_CHECKS)" CHECKS=$(C1_DIR)/checks \
+	    CHECK_DEF=$(C1_DIR)/$(TOP).def CHECK_SPEF=$(C1_DIR)/$(TOP).spef RTL_FILES="$(C1_RTL)" \
+	    SDC_FUNC=$(C1_SDC_FUNC) SDC_SHIFT=$(C1_SDC_SHIFT) SIGNOFF_REPORT=$(C1_SIGNOFF_REPORT)
+
+.PHONY: c1-spare-table check-spares check-pin-order-c1 check-grid-c1 own-checks-c1

@@ -166,8 +166,10 @@ foreach name $swept { note "swept: $name" }
 # Placement of the patch
 # ----------------------------------------------------------------------
 
-# Each new cell starts at the mean of the placed pins that it connects to,
-# in passes, since a gate between two new cells has none at first
+# Each new gate starts at the mean of the placed pins that it connects to,
+# in passes, since a gate between two new cells has none at first. A new
+# flop starts at its D input's driver, since its output has a whole cycle
+# to reach its loads, and the reset nets' far pins would pull it away.
 proc pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -181,6 +183,16 @@ for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
         set x 0
         set y 0
         set count 0
+        if {$name in $::eco_registers} {
+            set driver [[[$inst findITerm D] getNet] getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "NONE"} {
+                lappend left $name
+                continue
+            }
+            $inst setLocation {*}[pin_location $driver]
+            $inst setPlacementStatus PLACED
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
@@ -380,10 +392,26 @@ for {set round 1} {$round <= $::env(C1_ROUNDS)} {incr round} {
     if {[dict size $misses]} {
         repair_design -slew_margin $::env(C1_SLEW_MARGIN) -cap_margin 0
     }
-    # The saturation flags sit behind the merge stage's deepest logic. Their
-    # repair may take SLVT cells and more area than the default trade, as
-    # C0's own setup repair did on such paths.
+    # The saturation flags sit behind the merge stage's deepest logic, and
+    # the copied gates join it at its end. Those on a path short of the
+    # margin take their SLVT twins, as the merge stage's own cells do in
+    # C0, before the general repair, whose area trade refused them.
     if {$setup < $::env(C1_SETUP_MARGIN)} {
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $::env(C1_SETUP_MARGIN)] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [get_full_name [$pin instance]]
+                if {![string match c1_eco_* $inst]} continue
+                set master [get_property [get_cells $inst] ref_name]
+                if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} continue
+                replace_cell $inst $fast
+                note "setup: $inst from $master to $fast on the path to [get_full_name [get_property $path endpoint]]"
+            }
+        }
+    }
+    if {[worst_slack -max -scene slow] < $::env(C1_SETUP_MARGIN)} {
         unset_dont_use *_ASAP7_75t_SL
         set_opt_config -area_per_period $::env(C1_AREA_PER_PERIOD)
         repair_timing -setup -setup_margin $::env(C1_SETUP_MARGIN) -skip_gate_cloning

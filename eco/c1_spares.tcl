@@ -106,12 +106,27 @@ foreach entry $::env(C1_SPARE_GROUP) {
     for {set i 0} {$i < $count} {incr i} { lappend group_cells ${cell}_ASAP7_75t_R }
 }
 
+# A grid point whose rows have no room for a whole group tries points
+# around it, up to half the pitch away, nearest first
+set offsets {{0 0}}
+set quarter [expr {$spare_pitch / 4}]
+foreach step {1 2} {
+    foreach direction {{0 1} {0 -1} {1 0} {-1 0} {1 1} {-1 1} {1 -1} {-1 -1}} {
+        lassign $direction dx dy
+        lappend offsets [list [expr {$dx * $step * $quarter}] [expr {$dy * $step * $quarter}]]
+    }
+}
+
 set core [$block getCoreArea]
 set spare_groups {}
 set spare_missed {}
 set group 0
-for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr ty $spare_pitch} {
-    for {set tx [expr {[$core xMin] + $spare_pitch / 2}]} {$tx < [$core xMax]} {incr tx $spare_pitch} {
+for {set grid_y [expr {[$core yMin] + $spare_pitch / 2}]} {$grid_y < [$core yMax]} {incr grid_y $spare_pitch} {
+    for {set grid_x [expr {[$core xMin] + $spare_pitch / 2}]} {$grid_x < [$core xMax]} {incr grid_x $spare_pitch} {
+      set best_fit 0
+      foreach offset $offsets {
+        set tx [expr {$grid_x + [lindex $offset 0]}]
+        set ty [expr {$grid_y + [lindex $offset 1]}]
 
         # Rows in reach of the point, nearest first
         set near {}
@@ -145,7 +160,7 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
             take $index $x [expr {$x + $width}]
         }
         if {[llength $placed] < [llength $group_cells]} {
-            lappend spare_missed [list [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty] [llength $placed]]
+            set best_fit [expr {max($best_fit, [llength $placed])}]
             set taken $saved
             continue
         }
@@ -183,6 +198,12 @@ for {set ty [expr {[$core yMin] + $spare_pitch / 2}]} {$ty < [$core yMax]} {incr
         foreach entry $tie_nets { [lindex $entry 0] setDoNotTouch 1 }
         lappend spare_groups [list $group [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty] [llength $members]]
         incr group
+        set best_fit -1
+        break
+      }
+      if {$best_fit >= 0} {
+          lappend spare_missed [list [ord::dbu_to_microns $grid_x] [ord::dbu_to_microns $grid_y] $best_fit]
+      }
     }
 }
 global_connect
@@ -191,5 +212,6 @@ set spare_count 0
 foreach entry $spare_groups { incr spare_count [lindex $entry 3] }
 note "spares: $group groups of [llength $group_cells] cells, $spare_count cells, pitch $::env(C1_SPARE_PITCH) um"
 foreach entry $spare_missed {
-    note [format "spares: no room for a group at %.1f %.1f um (%d of %d cells fitted)" {*}$entry [llength $group_cells]]
+    note [format "spares: no room for a group at %.1f %.1f um or around it (%d of %d cells fitted at best)" \
+        {*}$entry [llength $group_cells]]
 }

@@ -18,6 +18,20 @@ def   = "build/c1/gemv_slice.def"
 gds   = "build/c1/gemv_slice.gds"
 
 # ----------------------------------------------------------------------
+# Frozen against C0
+# ----------------------------------------------------------------------
+
+# The ECO adds the patch's cells, the repair's buffers and the spares, and
+# removes the old D cone of the one changed register and the scan buffers
+# that a new flop replaced in its chain. No start cell moves. The list is
+# the one that the frozen check prints for run r24.
+[frozen]
+start  = "build/c0/final/gemv_slice.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "cells that the functional ECO adds to the clock tree or removes"
+
+# ----------------------------------------------------------------------
 # Port budgets outside the locked modes, drivers and loads
 # ----------------------------------------------------------------------
 
