@@ -760,43 +760,54 @@ Register                         Count  Clock   Loaded from
 ``clear_pulse[4]``, registers    1      ctl     a write of 1 to STATUS bit 12
 ===============================  =====  ======  =========================================
 
-The flag of a lane is taken from the same select that chooses 0x7BFF in
-the result register, so it adds no logic level to the merge stage. The
-packer's flag paths run beside ``m_res_tdata``'s, from the lanes' result
-registers through an OR of eight. ``sat_taken`` registers the handshake at
-the east strip, so that ``m_res_tready`` (285 ps of input delay) reaches
-only one gate and a flop there, and the sequencer takes the bit a cycle
-later, a full core_clk cycle across the die. STATUS bit 12 is read by
-ctl_clk as the error bits are, as a single-cycle path of 709 ps between
-the related clocks.
+A lane's flag is computed from nets of C0's merge stage that already
+carry the saturation test, and the gates that combine them follow the
+stage's deepest logic, the far-path adder. They add about 140 ps in SLVT to
+a path that had 11 ps of slack in C0, so the ECO gives them SLVT cells and
+places each lane's flag register at its D driver, where its output has a
+whole cycle to reach the packer. The packer's flag paths run beside
+``m_res_tdata``'s, from the lanes' flag registers through an OR of eight.
+``sat_taken`` registers the handshake at the east strip, so that
+``m_res_tready`` (285 ps of input delay) reaches only a few gates and a
+flop there, and the sequencer takes the bit a cycle later, a full core_clk
+cycle across the die. STATUS bit 12 is read by ctl_clk as the error bits
+are, as a single-cycle path of 709 ps between the related clocks.
 
 The ECO copies into C0's database the gates that the new synthesis has in
 front of the new flops and of the one changed register
 (``s_axil_rdata[12]``), and cuts each cone where one of C0's nets already
 computes the same function. Equal functions are found by simulating both
-netlists on the same random values of every register, macro output and
-port. Each new cell starts at the mean of the pins that it connects to, and
-only new cells are legalized, around the locked cells of C0. A new flop is
-a scan flop, clocked from the nearest leaf of a register that shares its
-clock, and is stitched into its chain after the nearest flop on that leaf,
-so that the 16 chains keep their ends. The ECO's repair may add or resize
-0.5% of C0's instances (687), spares counted apart.
+netlists on the same 3,072 random values of every register, macro output
+and port, drawn at densities from 10% to 90%. A net that is 0 or 1 in
+fewer than 32 of them, such as a register address decode, is never
+matched, since it cannot be told from a constant. Each new gate starts at
+the mean of the pins that it connects to, each new flop at its D driver,
+and only new cells are legalized, around the locked cells of C0. A new
+flop is a scan flop, clocked from the nearest leaf of a register that
+shares its clock, and is stitched into its chain after the nearest flop on
+that leaf, so that the 16 chains keep their ends. The equivalence checker
+then proves the routed netlist equal to the patched RTL. The ECO's repair
+may add or resize 0.5% of C0's instances, counted from its 137,395 logic
+cells (687), spares apart.
 
 Spare cells let a later fix be made in the metal layers alone. The fix to
 plan for has the size of this one in one place: a few flops and some tens
-of gates in one lane, at the packer or at the registers. This change needed
-one flop and about four gates in each lane, and five flops and about 30
-gates at the packer and sequencer. A group therefore holds two flops and
-19 gates: four inverters, three NAND2, three NOR2, two AOI22, two OAI22, an
-AOI21, an OAI21, two buffers and a TIEHI, with four TIELO cells that hold
-the group's inputs low, twelve to a cell. A fix of four flops and 30 to 40
-gates then draws on the two nearest groups. The cells are RVT of the x1 and
-x2 sizes, so that a fix can reach a few hundred um.
+of gates in one lane, at the packer or at the registers. This change took
+14 gates and 8 inverters with one flop in a lane, four flops and about 15
+gates at the packer, and four flops and about 15 gates at the sequencer and
+registers. A group therefore holds two flops and 19 gates: four inverters,
+three NAND2, three NOR2, two AOI22, two OAI22, an AOI21, an OAI21, two
+buffers and a TIEHI, with four TIELO cells that hold the group's 48 inputs
+low, twelve to a cell. Two groups give four flops and 38 gates, which
+covers the lane's part of this change. The flops are scan flops, so that a fix
+keeps every functional flop on scan, with SE and SI tied low until a fix
+stitches them. A fix of a lane's size, or of four flops, draws on the two
+nearest groups. The cells are RVT of the x1 and x2 sizes.
 
 The groups stand on a square grid of 36 um, each at the free sites nearest
-its point within 12 um. A point of the rows is at most 25.5 um from a grid
-point, and so at most 37.5 um from the group of a point that took one. A
-grid point whose rows within 12 um have no room for a whole group gets
-none. The table of the groups and the distance from every row to the
-nearest group are generated from C1's DEF (section 7 of the integration
-notes).
+its point within 12 um. A grid point whose rows have no room for a whole
+group tries points a quarter and a half of the pitch away, nearest first,
+and gets none if all fail. A point of the rows is at most 25.5 um from a
+grid point. The committed table of the groups, generated from C1's DEF,
+gives the farthest row point from its nearest group, which must stay
+within 40 um (section 7 of the integration notes).

@@ -60,11 +60,12 @@ export C1_AREA_PER_PERIOD = 20
 export C1_SPARE_PITCH      = 36
 export C1_SPARE_REACH      = 12
 export C1_SPARE_TIE_INPUTS = 12
-export C1_SPARE_GROUP      = TIELOx1:5 SDFHx1:2 INVx1:6 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 \
-                             AOI21x1:2 OAI21x1:2 BUFx2:2 TIEHIx1:1
+export C1_SPARE_GROUP      = TIELOx1:4 SDFHx1:2 INVx1:4 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 \
+                             AOI21x1:1 OAI21x1:1 BUFx2:2 TIEHIx1:1
 
 # Share of C0's instances that the functional patch and its repair may add
-# or resize, in percent, spares counted apart
+# or resize, in percent of its logic cells, the smaller base, spares
+# counted apart
 C1_CHANGE_BUDGET_PCT ?= 0.5
 
 C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SETUP_MARGIN C1_AREA_PER_PERIOD C1_SPARE_PITCH C1_SPARE_REACH \
@@ -146,7 +147,7 @@ C1_CLASSES := "patch flops=^(g_lane|u_)" "patch gates=^c1_eco_g" "patch inverter
 
 $(C1_DIR)/counts.rpt: $(C1_DIR)/$(TOP).def eco/count.py
 	python3 eco/count.py $(C1_START).def $(C1_DIR)/$(TOP).def --lef $(CHECK_LEFS) --start-name C0 \
-	    --apart c1_spare_ --classes $(C1_CLASSES) --allow-removed \
+	    --apart c1_spare_ --classes $(C1_CLASSES) --allow-removed --budget-of-logic \
 	    --budget $(C1_CHANGE_BUDGET_PCT) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -160,7 +161,7 @@ c1: c0
 # Spare table
 # ----------------------------------------------------------------------
 
-C1_RUN          ?= r25
+C1_RUN          ?= r26
 C1_SPARE_REACH_LIMIT := 40
 
 # The committed table is written from the final DEF and must equal the

@@ -193,10 +193,12 @@ for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
             $inst setPlacementStatus PLACED
             continue
         }
+        # Wide nets count only where a gate has no other placed neighbour
+        set wide [expr {$pass >= 2}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            if {[llength [$net getITerms]] > 40} continue
+            if {[llength [$net getITerms]] > 40 && !$wide} continue
             foreach other [$net getITerms] {
                 set peer [$other getInst]
                 if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue

@@ -14,6 +14,9 @@ from collections import defaultdict
 WORDS     = 48
 DENSITIES = (0.5, 0.5, 0.5, 0.5, 0.25, 0.75, 0.1, 0.9)
 
+# Fewest ones, or zeros, that a signature needs to be matched
+MIN_EVENTS = 32
+
 
 # ----------------------------------------------------------------------
 # Liberty
@@ -233,10 +236,18 @@ def main():
 
     # Existing nets by signature. Nets from register outputs and ports come
     # first, then gates, so that a match takes the plainest source.
+    # A net that is rarely 0 or rarely 1 under random values (an address
+    # decode, a held port) cannot be told apart from a constant or from
+    # another rare net, so it is never matched: its gates are copied.
+    total = 64 * WORDS
+    def weak(signature):
+        ones = bin(signature).count("1")
+        return ones < MIN_EVENTS or total - ones < MIN_EVENTS
+
     by_signature = {}
     ranked = sorted(old_value, key=lambda net: (net in old_drivers, net))
     for net in ranked:
-        if net in old_clocks or net.startswith("1'b"):
+        if net in old_clocks or net.startswith("1'b") or net in held or weak(old_value[net]):
             continue
         by_signature.setdefault(old_value[net], net)
 
@@ -292,9 +303,11 @@ def main():
         signature = new_value[net]
         if net not in new_drivers and net in new.inputs:
             return net
-        if signature in by_signature:
+        if weak(signature):
+            pass
+        elif signature in by_signature:
             return by_signature[signature]
-        if (mask ^ signature) in by_signature:
+        elif (mask ^ signature) in by_signature:
             source = by_signature[mask ^ signature]
             inverted.setdefault(source, f"{args.prefix}_inv_{len(inverted)}")
             return inverted[source] + "_out"

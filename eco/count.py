@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--apart", default=None, help="prefix of added instances counted apart from the budget")
     parser.add_argument("--classes", nargs="*", default=[], help="LABEL=REGEX of added instances, first match")
     parser.add_argument("--allow-removed", action="store_true", help="removed instances do not fail the count")
+    parser.add_argument("--budget-of-logic", action="store_true", help="the budget counts from the logic cells")
     options = parser.parse_args()
 
     classes = lef_classes(options.lef)
@@ -126,7 +127,7 @@ def main():
             after = final.get(name, ("-", None))[0]
             print(f"# {kind:<8} {name} {before} -> {after}")
 
-    share = 100.0 * changed / len(start)
+    share = 100.0 * changed / (logic if options.budget_of_logic else len(start))
     if share > options.budget or (removed and not options.allow_removed):
         print(f"# over the budget of {options.budget:g} % or with removed instances")
         sys.exit(1)

@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# strip_spares.py    a netlist copy without its spare cells
+# ----------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("out")
+parser.add_argument("--prefix", default="c1_spare_")
+args = parser.parse_args()
+
+text = open(args.netlist).read()
+
+# Each spare is one instance statement; its tie nets are left declared
+pattern = re.compile(rf"^\s*\w+\s+\\?{re.escape(args.prefix)}\S*\s*\(.*?\);\n", re.M | re.S)
+stripped, count = pattern.subn("", text)
+if count == 0:
+    sys.exit(f"strip_spares: no instance named {args.prefix}* in {args.netlist}")
+
+# A spare output is open, so no other instance may name a spare's net
+for net in re.findall(rf"\b({re.escape(args.prefix)}\d+_\d+_low)\b", stripped):
+    if re.search(rf"\.\w+\(\s*{net}\s*\)", stripped):
+        sys.exit(f"strip_spares: {net} still reaches a cell that is no spare")
+open(args.out, "w").write(stripped)
+print(f"strip_spares: {count} spare instances left out of {args.out}")
