@@ -187,3 +187,51 @@ C0-8   low       The specification lacked C0's    Section 9.4 of the            
 The reader found no fault in the port paths' pin-to-register distances,
 the taps and rails next to the macros, or the tracks of the center
 channel.
+
+6 Review of the C1 change
+=========================
+
+The plan for revision C1 (the specification, sections 4.5 and 9.5, the RTL
+patch and the ECO's scripts) was reviewed by a reader who had no part in
+it, on the layouts of runs r23 and r24 and on C0's final DEF. The reader
+worked the paths from the lanes' rounding to the status register and its
+read by ctl_clk, each reset and the W1C write cycle by cycle, the change
+budget and the spare spacing against the channels. The table below lists
+the findings and what became of them.
+
+=====  ========  ===============================  ================================  =========================
+Item   Severity  Failing case                     Fix                               Covered by
+=====  ========  ===============================  ================================  =========================
+C1-1   high      A west strip row at (2.2, 54.3)  A grid point with no room tries   ``make check-spares``:
+                 um was 41.5 um from the nearest  points a quarter and a half of    54 of 54 grid points
+                 group: 11 of 54 grid points got  the pitch around it.              took a group in run
+                 no group (run r24).                                                r26, farthest row point
+                                                                                    30.6 um
+C1-2   high      Lane 2's flag register missed    The copied gates on a short path  run r26: +9.6 ps in the
+                 setup by 36.0 ps at SS: seven    take SLVT twins, and each new     flow; sign-off's slack
+                 copied gates (174 ps in LVT)     flop starts at its D driver. The  check on C1
+                 follow the merge stage's adder,  specification's claim of no
+                 and the flop stood 22 um from    added logic level is corrected.
+                 its driver (run r23).
+C1-3   medium    ``sat_taken`` stood 64 um west   New flops start at their D        run r26 (placement of
+                 of ``m_res_tvalid``, pulled by   drivers, so the reset's far pins ``sat_taken`` in the
+                 the reset's pins, and its clock  no longer pull them.              east strip); ``make
+                 pin had 54.3 ps of slew                                            check-clock-slew`` on C1
+                 (run r24).
+C1-4   medium    The spare flops were plain       The spare flops are SDFHx1 with   ``make check-spares``
+                 DFFHQNx1, so a fix that used     every input tied low.             (spare masters)
+                 one would add a flop off scan.
+C1-5   low       The group's contents rested on   The figures are corrected (14     this document set
+                 wrong figures: a lane took 14    gates and 8 inverters in a lane),
+                 gates and 8 inverters, not       and a fix of a lane's size draws
+                 about four.                      on two groups (four flops, 38
+                                                  gates).
+=====  ========  ===============================  ================================  =========================
+
+The reader found the RTL's set, clear and reset behaviour as the
+specification states it: the read at edge k + 2 sees a beat taken at edge
+k, a write of 1 at edge w clears the bit at w + 2 and loses to a set at the
+same edge, a write with byte 1's strobe low does not clear, a core reset
+clears the bit and a ctl reset keeps it. The change of run r24 was 442
+instances, 0.32% of C0's logic cells, most of them 376 repair buffers for
+one 36 ps miss, which run r26 no longer needs (88 instances).

@@ -299,6 +299,21 @@ runs passed, with 2,048 cycles a group in the workload run, in 19 s for
 the whole check, of which 0.75 s is simulation. They also passed in the
 four-state simulator, and in Verilator at LANES = 4, 5 and 9.
 
+Sign-off's coverage and mutant checks on C1's patched RTL and bench
+(``signoff run signoff/gemv_slice_c1.toml --only design,bench,coverage,mutants``)
+passed: lines 100%, branches 98.97%, 30 of 30 mutants caught over all
+modules and 19 of 20 in control logic. The survivor, number 102, holds
+lane 0's reset low as the condition that clears ``last_pipe`` (in the
+logic of lane 6). A stale bit then leaves the pipeline at most 5 edges
+after a 4-cycle core reset, as a lone ``res_valid`` of lane 6, which
+starts no beat, since a beat starts on lane 0's valid. It changes
+``m_res_tdata`` for one cycle while ``m_res_tvalid`` is 0, which the
+interface leaves undefined, like A0's two survivors. A trace of the
+mutated netlist through all twelve runs differed from the design only in
+five such cycles of the reset_core run. The run whose reset sweep places
+4-cycle resets 22 to 2 cycles before a result edge already plays the case
+and cannot tell it apart, so the survivor stands.
+
 6.4 Open points
 ---------------
 

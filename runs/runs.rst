@@ -46,6 +46,10 @@ r19    final       +21.1    0         +5.9     0         0      19,532     142,4
 r20    final       +17.8    0         +5.9     0         0      19,612     142,354
 r21    final       +5.9     0         +5.4     0         0      19,545     137,389
 r22    final       +11.3    0         +5.4     0         0      19,329     137,395
+r23    ECO         -36.0    -47.2     +5.4     n/a       0      n/a        n/a
+r24    ECO         +0.1     0         +5.4     n/a       0      n/a        n/a
+r25    ECO         +9.0     0         +5.4     n/a       0      n/a        n/a
+r26    ECO         +9.6     0         +5.4     n/a       0      19,481     138,556
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -74,6 +78,11 @@ their hold figure uses 10 ps of uncertainty. Run r17 stopped in routing,
 with the rails shorted to the macros. Runs r18 to r20 try the channel
 widths, r21 the placement's setup repair without buffering, and r22 the
 scan chains stitched again by clock leaf, which is C0's layout.
+
+Runs r23 to r26 are revision C1, a functional ECO on run r22's routed
+database, and their figures are the ECO's own at the end of each run, with
+10 ps of hold uncertainty. Their area and cell count include the spare
+cells. Run r26 is C1's layout.
 
 2 Records
 =========
@@ -111,6 +120,9 @@ c0_added_cells.rst         the cells that C0 adds against run r16, with the
                            leaf (runs r20 and r22)
 c0_signoff.rst             the recorded sign-off of A0, B0 and C0 from a
                            clean checkout, which passed, and C0 against A0
+c1_eco.rst                 revision C1 by a functional ECO on C0, the
+                           paths that its logic made and the spare groups
+                           (runs r23 to r26)
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed

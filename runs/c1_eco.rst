@@ -1,0 +1,121 @@
+.. ======================================================================
+.. c1_eco.rst    revision C1 by a functional ECO on C0 (r23 to r26)
+.. ======================================================================
+
+==========================================
+Runs r23 to r26: Revision C1 by ECO on C0
+==========================================
+
+1 Cause
+=======
+
+Revision C1 adds the sticky ``SATURATED`` bit (STATUS bit 12, the
+specification's section 4.5) to C0's routed database by an ECO, with spare
+cell groups for later metal fixes. ``make c1`` synthesizes the patched RTL
+with C0's settings, compares it with C0's routed netlist
+(``eco/c1_patch.py``), and runs ``eco/c1.tcl`` on C0's final database. The
+patch of every run below had 16 new flops and one changed register
+(``u_axil_regs.s_axil_rdata[12]``).
+
+2 Runs
+======
+
+The table below gives the ECO's own figures at the end of each run, setup
+at SS and hold at FF with 10 ps of uncertainty.
+
+=====  =======  ======  ==========  ===========  ===================  ============================
+Run    Setup    Hold    Added       Spares       Farthest row from a  Change
+       (ps)     (ps)    instances                group (um)
+=====  =======  ======  ==========  ===========  ===================  ============================
+r23    -36.0    +5.4    n/a         43 x 25      41.5                 first run
+r24    +0.1     +5.4    439         43 x 25      41.5                 SLVT twins, area trade 20
+r25    +9.0     +5.4    89          54 x 30      n/a                  flops at their D drivers,
+                                                                      spares around grid points,
+                                                                      rare nets never matched
+r26    +9.6     +5.4    88          54 x 25      30.6                 group of 25 cells
+=====  =======  ======  ==========  ===========  ===================  ============================
+
+Run r23's worst path ran from lane 2's far-path adder through seven copied
+gates to the lane's new flag register, which stood 22 um from the last of
+them:
+
+.. code-block:: text
+
+   _181823_/Y (INVx1_ASAP7_75t_R)          1096.5 ^
+   c1_eco_g10/Y (OR2x2_ASAP7_75t_L)        1125.9 ^
+   ...
+   c1_eco_g0/Y (AO32x1_ASAP7_75t_L)        1270.4 v   3.6 fF, 41.2 ps slew
+   g_lane[2].u_lane.u_merge.saturated/D    1271.5 v
+   slack (VIOLATED)                          -36.0
+
+The net ``_181823_`` is C0's, matched as the saturation test, and the gates
+after it are the new synthesis's. The setup repair made no change in four
+rounds, since its area trade refused every step. Run r24 gave the copied
+gates on the short paths their SLVT twins and set the trade to 20, which
+reached +0.1 ps but added 376 repair buffers, most of them HB1xp67 cells.
+
+Run r25 started each new flop at its D driver instead of the mean of all
+its pins, which had pulled the flag registers toward the packer and
+``sat_taken`` 64 um west toward the core reset's stage 3. It also changed
+the netlist comparison after a run of the ECO script had shown
+``u_axil_regs.clear_pulse[4]``'s D input on ``scan_en``: its function, a
+write of STATUS with bit 12 set, was 0 in all 3,072 random values, as is
+the held ``scan_en``. A net that is 0 or 1 fewer than 32 times is no
+longer matched, and its gates are copied (43 gates in place of 34). Run
+r23's and r24's layouts carried that fault and were not signed off. Run
+r26 shrank the spare group from 30 to 25 cells, which brings the spares
+from 1.18% to 0.98% of C0's logic cells.
+
+Run r26 closed lane 2's path as below:
+
+.. code-block:: text
+
+   _181823_/Y (INVx1_ASAP7_75t_R)          1096.7 ^
+   c1_eco_g10/Y (OR2x2_ASAP7_75t_SL)       1120.5 ^
+   ...
+   c1_eco_g0/Y (AO32x1_ASAP7_75t_SL)       1227.4 v   0.8 fF, 16.4 ps slew
+   slack (MET)                                +9.6
+
+Scripts that stopped before routing: the spare placement first read the
+rows as one per level, though C0's rows are cut around the macros, and
+placed 101 cells outside them with 865 overlaps (``check_placement``).
+Before that, spare cells whose ``dont_touch`` was set ahead of their tie
+connections could not be connected.
+
+3 Changes
+=========
+
+The table below gives run r26's changes against C0 by class
+(``make build/c1/counts.rpt``). The budget is 0.5% of C0's 137,395 logic
+cells (687).
+
+==========================  =====
+Class                       Count
+==========================  =====
+Patch flops                 16
+Patch gates                 43
+Patch inverters             11
+Hold buffers                4
+Repair buffers              14
+Added, in all               88
+Resized                     0
+Removed                     7
+Start cells moved           0
+Spares, apart               1,350
+==========================  =====
+
+The 88 added cells are 0.064% of C0's logic cells. The removed cells are
+the two gates of ``s_axil_rdata[12]``'s old D cone, three hold buffers
+and two repair buffers of the scan links that new flops now split. The
+table of the spare groups is ``c1_spares.csv``, written by
+``eco/spare_table.py`` from run r26's DEF. Every one of the 54 grid points
+took a group, and the farthest row point, in the west strip at
+(2.2, 66.7) um, lies 30.6 um from one.
+
+4 Not run or open
+=================
+
+The equivalence checker did not decide run r26's netlist against the
+patched RTL: it ended INCONCLUSIVE after 12 minutes, with "no relation
+between the registers was found". The candidate holds 100 more register
+outputs than the RTL, most of them the spare flops.
