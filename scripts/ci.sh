@@ -46,6 +46,11 @@ step lanes python3 tests/lanes/run.py
 step xcheck sh tests/xcheck/run.sh
 step latency make check-latency
 
+# C1's patched RTL, model and bench. Its ECO runs in make signoff, since
+# with it CI would take about 45 minutes.
+step c1_sources make c1-src
+step c1_function signoff run signoff/gemv_slice_c1.toml --only lock,design,bench --out build/ci/c1_function
+
 # Flow at full size, through detailed routing
 step flow make "$LAST_STAGE" THREADS="$THREADS"
 step flow_gate python3 scripts/flow_gate.py build/flow/final/summary.rpt \
