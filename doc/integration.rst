@@ -344,3 +344,32 @@ GDS is 197.3 MB, its logic netlist 16.5 MB, its physical netlist 43.1 MB,
 each timing model 2.0 MB and the one SPEF 191.3 MB. ``make views-c0``
 took 5 minutes while a sign-off shared the machine.
 
+
+8 Revision C1
+=============
+
+C1 is C0's routed database after a functional ECO (the specification,
+section 9.5). It adds the sticky ``SATURATED`` bit, STATUS bit 12, which
+software reads to find a layer whose outputs overflowed FP16 (the GEMV
+Slice Interface, section 2.2). The ports, the register map, the other
+bits, the latency and the throughput are C0's. The die, the macros, the
+grid and the pins are C0's: ``make own-checks-c1`` writes C1's pin table
+from its final DEF and compares it with ``doc/pin_order_c0.csv``, and
+compares C1's supply shapes with C0's.
+
+C1 carries 54 groups of 25 spare cells, 1,350 in all, for a later fix in
+the metal layers alone. Each group holds two SDFHx1 scan flops, four
+INVx1, three NAND2x1, three NOR2x1, two AOI22x1, two OAI22x1, an AOI21x1,
+an OAI21x1, two BUFx2 and a TIEHIx1, all RVT, with four TIELOx1 cells that
+hold every input low. Their outputs are open, they are in no scan chain,
+and the router and repair leave them alone. ``runs/c1_spares.csv`` gives
+each group's position and cells, written from run r26's DEF. No point of
+the rows is more than 30.6 um from a group.
+
+The new flops hang on existing leaves of C0's trees, and the clock
+arrivals moved by less than 1 ps: the flow read the mean core_clk latency
+at 544.9 ps at SS against C0's 544.8, and ctl_clk's at 555.3 against
+554.6 ps. The worst slew at a clock-tree pin rose from 48.5 to 53.8 ps at
+SS, within the 60 ps limit.
+
+C1's views (``make views``) were not built in this release's work so far.
