@@ -120,26 +120,27 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	$(call run_synth,$(BUILD)/synth)
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/synth.log
 
-$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
+$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorplan/inputs.sha256
 	STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_DIR)/$(TOP).v \
 	    $(call run_layout,$(FLOORPLAN_TCL),$(BUILD)/floorplan/floorplan.log)
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
+$(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/summary.rpt &: $(BUILD)/place/inputs.sha256
 	STAGE_DIR=$(BUILD)/place DATABASE=$(BUILD)/floorplan/$(TOP).odb \
 	    $(call run_layout,$(PLACE_TCL),$(BUILD)/place/place.log)
 	cat $(BUILD)/place/summary.rpt
 
-$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+$(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def $(BUILD)/cts/summary.rpt &: $(BUILD)/cts/inputs.sha256
 	STAGE_DIR=$(BUILD)/cts DATABASE=$(BUILD)/place/$(TOP).odb \
 	    $(call run_layout,$(CTS_TCL),$(BUILD)/cts/cts.log)
 	cat $(BUILD)/cts/summary.rpt
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/route.rpt &: $(BUILD)/route/inputs.sha256
 	STAGE_DIR=$(BUILD)/route DATABASE=$(BUILD)/cts/$(TOP).odb \
 	    $(call run_layout,$(ROUTE_TCL),$(BUILD)/route/route.log)
 	cat $(BUILD)/route/route.rpt
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef \
+$(BUILD)/final/summary.rpt &: $(BUILD)/final/inputs.sha256
 	STAGE_DIR=$(BUILD)/final DATABASE=$(BUILD)/route/$(TOP).odb \
 	    $(call run_layout,$(FINAL_TCL),$(BUILD)/final/final.log)
 	cat $(BUILD)/final/summary.rpt
@@ -164,7 +165,7 @@ LEF_FILES  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
 	    --allow-empty 'fakeram.*' --out $@.new > $(BUILD)/final/gds.log 2>&1 \
@@ -199,7 +200,7 @@ signoff_quick: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick
 
 # Layout picture, drawn by OpenROAD from the DEF and cut to 64 colours
-$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/image.tcl
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/image.tcl
 	DEF=$(BUILD)/$*/$(TOP).def IMAGE=$(BUILD)/$*/full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/image.tcl > $(BUILD)/$*/image.log 2>&1
 	convert $(BUILD)/$*/full.png -colors 64 $@

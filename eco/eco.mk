@@ -43,13 +43,14 @@ $(B0_DIR)/inputs.sha256: $(A0_FINAL).odb $(A0_FINAL).spef eco/b0.tcl flow/load.t
 	$(call stamp,$(B0_SETTINGS))
 
 # The router reports through no link, so the stage folder is the real one
-$(B0_DIR)/$(TOP).odb: $(B0_DIR)/inputs.sha256
+$(B0_DIR)/$(TOP).odb $(B0_DIR)/$(TOP).def $(B0_DIR)/$(TOP).v $(B0_DIR)/$(TOP).spef \
+$(B0_DIR)/summary.rpt &: $(B0_DIR)/inputs.sha256
 	STAGE_DIR=$(realpath $(B0_DIR)) DATABASE=$(A0_FINAL).odb SPEF=$(A0_FINAL).spef \
 	SDC_B0_FUNC=$(B0_SDC_FUNC) \
 	    $(call run_layout,eco/b0.tcl,$(B0_DIR)/b0.log)
 	cat $(B0_DIR)/summary.rpt
 
-$(B0_DIR)/$(TOP).gds: $(B0_DIR)/$(TOP).odb flow/gds.py
+$(B0_DIR)/$(TOP).gds: $(B0_DIR)/$(TOP).def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(B0_DIR)/$(TOP).def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
 	    --allow-empty 'fakeram.*' --out $@.new > $(B0_DIR)/gds.log 2>&1 \
@@ -61,7 +62,7 @@ $(B0_DIR)/$(TOP).gds: $(B0_DIR)/$(TOP).odb flow/gds.py
 # Changes against A0
 # ----------------------------------------------------------------------
 
-$(B0_DIR)/counts.rpt: $(B0_DIR)/$(TOP).odb eco/count.py
+$(B0_DIR)/counts.rpt: $(A0_FINAL).def $(B0_DIR)/$(TOP).def eco/count.py
 	python3 eco/count.py $(A0_FINAL).def $(B0_DIR)/$(TOP).def --lef $(CHECK_LEFS) \
 	    --budget $(B0_CHANGE_BUDGET_PCT) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@

@@ -89,16 +89,19 @@ $(VIEWS)/$(1)/model_sdc/$(notdir $($(2)_SDC_FUNC)): $(VIEWS)/$(1)/inputs.sha256
 	! grep -n set_driving_cell $(VIEWS)/$(1)/model_sdc/*.sdc
 
 # Each corner's model in a session of its own, with the clock arrivals
-# at that corner beside it
-$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEWS)/$(1)/$(TOP)_%.spef $(VIEWS)/$(1)/model_sdc/$(notdir $($(2)_SDC_FUNC))
+# at that corner beside it. The rule has both as targets, so the model's
+# file is named in full rather than taken from the target asked for.
+$(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/clocks_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.spef $(VIEWS)/$(1)/model_sdc/$(notdir $($(2)_SDC_FUNC))
 	CORNER=$$(corner_$$*) SPEF=$$< MODEL_SDC=$$(word 2,$$^) DATABASE=$($(2)_DIR)/$(TOP).odb \
-	    LIBRARY_NAME=$(TOP)_$$* LIBERTY_OUT=$$@ CLOCK_REPORT=$(VIEWS)/$(1)/clocks_$$*.rpt \
+	    LIBRARY_NAME=$(TOP)_$$* LIBERTY_OUT=$(VIEWS)/$(1)/$(TOP)_$$*.lib \
+	    CLOCK_REPORT=$(VIEWS)/$(1)/clocks_$$*.rpt \
 	    $$(call run_layout,flow/views_liberty.tcl,$(VIEWS)/$(1)/liberty_$$*.log)
 
 # Every view read back: abstract and models, both netlists, and each mode
 # at the three corners on the logic netlist and its parasitics
 $(VIEWS)/$(1)/check.rpt: $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP)_func.sdc $(VIEWS)/$(1)/$(TOP)_shift.sdc \
-                         $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib) $(VIEW_CHECKS)
+                         $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib $(VIEWS)/$(1)/clocks_$(corner).rpt) \
+                         $(VIEW_CHECKS)
 	$(foreach check,abstract physical func shift,\
 	    CHECK=$(check) VIEW_DIR=$(VIEWS)/$(1) openroad -exit -no_splash -threads $(THREADS) flow/views_check.tcl \
 	        > $(VIEWS)/$(1)/check_$(check).log 2>&1 || { tail -5 $(VIEWS)/$(1)/check_$(check).log; exit 1; }; \
