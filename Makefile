@@ -51,6 +51,15 @@ SYNTH_LIBS := $(foreach vt,L R,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
               $(LIB_DIR)/fakeram_256x64.lib
 
+# Inputs of the GDS merge of A0 and B0. The SRAM is a black box with no
+# layout of its own.
+PYTHON_EXE ?= python3
+LEF_FILES  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) $(CELL_GDS)
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/ci.mk
@@ -71,13 +80,16 @@ all: gds
 
 # A stage reruns when the sha256 of its input files or the values of its
 # settings change, not their dates. The stamp is written anew only when
-# its contents differ.
-define stamp
+# its contents differ. A stage's stamp holds THREADS beside its settings,
+# since the layout's result depends on the thread count.
+define stamp_of
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); \
-	   $(foreach name,THREADS $(1),echo "$(name) = $($(name))";) } > $@.new
+	   $(foreach name,$(1),echo "$(name) = $($(name))";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+stamp = $(call stamp_of,THREADS $(1))
 
 LAYOUT_COMMON := flow/load.tcl tools/tools.mk $(SDC_FILES)
 
@@ -158,14 +170,13 @@ a0-stamps:
 # GDS
 # ----------------------------------------------------------------------
 
-# The SRAM is a black box with no layout of its own
-PYTHON_EXE ?= python3
-LEF_FILES  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The GDS is written again only when the DEF or another input of the
+# merge changes in content. Each write dates the file anew, which would
+# rebuild the views that hash it. The merge does not depend on THREADS.
+$(BUILD)/final/gds_inputs.sha256: $(BUILD)/final/$(TOP).def $(GDS_INPUTS) FORCE
+	$(call stamp_of,)
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds_inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
 	    --allow-empty 'fakeram.*' --out $@.new > $(BUILD)/final/gds.log 2>&1 \

@@ -50,7 +50,10 @@ $(B0_DIR)/summary.rpt &: $(B0_DIR)/inputs.sha256
 	    $(call run_layout,eco/b0.tcl,$(B0_DIR)/b0.log)
 	cat $(B0_DIR)/summary.rpt
 
-$(B0_DIR)/$(TOP).gds: $(B0_DIR)/$(TOP).def flow/gds.py
+$(B0_DIR)/gds_inputs.sha256: $(B0_DIR)/$(TOP).def $(GDS_INPUTS) FORCE
+	$(call stamp_of,)
+
+$(B0_DIR)/$(TOP).gds: $(B0_DIR)/gds_inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def $(B0_DIR)/$(TOP).def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
 	    --allow-empty 'fakeram.*' --out $@.new > $(B0_DIR)/gds.log 2>&1 \
