@@ -184,6 +184,16 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds_inputs.sha256
 	mv $@.new $@
 	cat $(BUILD)/final/gds.log
 
+# Each GDS's digest with its dates zeroed, which two writes of one DEF
+# share. C1's GDS is read where it exists.
+GDS_DIGESTS   := build/flow/final/$(TOP).gds build/b0/$(TOP).gds build/c0/final/$(TOP).gds
+GDS_DIGEST_C1 := build/c1/$(TOP).gds
+
+gds-digests:
+	@python3 scripts/gds_digest.py $(GDS_DIGESTS)
+	@if [ -f $(GDS_DIGEST_C1) ]; then python3 scripts/gds_digest.py $(GDS_DIGEST_C1); \
+	else echo "gds-digests: no $(GDS_DIGEST_C1), C1 skipped"; fi
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
@@ -238,4 +248,4 @@ clean:
 
 FORCE:
 
-.PHONY: all a0-stamps synth floorplan place cts route final gds signoff signoff_quick check_floorplan early views clean FORCE
+.PHONY: all a0-stamps synth floorplan place cts route final gds gds-digests signoff signoff_quick check_floorplan early views clean FORCE
