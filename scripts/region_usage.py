@@ -77,6 +77,10 @@ def split_box(box, spine):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
+
+    # A DEF cut short in its nets would pass as a placed one, with no wires
+    if not re.search(r"^END DESIGN\b", text, re.M):
+        fail(f"{path}: no END DESIGN, so the file is cut short")
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = [(float(x) / units, float(y) / units, int(count), float(step) / units)
             for x, y, count, step in re.findall(
