@@ -110,6 +110,44 @@ buffer of the north port, on VDD in A0 (9.66 mV) and on VSS in C0
 (8.80 mV), where C0's VDD drops 7.23 mV at most. Why C0's VDD drop is
 lower was not analyzed.
 
+C0's worst paths are taken from the report of the release run at commit
+dabcf9d, whose ``report.json`` is marked as a release run and holds the
+sha256 of run r22's final DEF (ba858241f6d1771d...). The worst setup path,
+at +20.4 ps (func, SS), runs within lane 4 from its read-valid register to
+a word register. It passes three hold buffers, which add 177 ps to its
+arrival:
+
+.. code-block:: text
+
+   Startpoint: g_lane[4].u_lane.read_valid_1$_DFF_P_
+   Endpoint: g_lane[4].u_lane.word[55]$_DFF_P_
+   Path Group: core_clk
+        1    1.0536    0.0284    0.0622    1.0791 v hold221243/Y (HB2xp67_ASAP7_75t_R)
+        1    0.5920    0.0213    0.0585    1.1376 v hold229451/Y (HB2xp67_ASAP7_75t_R)
+        1    0.6376    0.0220    0.0563    1.1939 v hold228246/Y (HB2xp67_ASAP7_75t_R)
+                                           1.2144   data required time
+                                          -1.1939   data arrival time
+                                           0.0204   slack (MET)
+
+The next four are activation port inputs (``s_act_tdata[87]``, ``[62]``,
+``[107]`` and ``[122]``) at +22.8 to +24.4 ps, the paths that were A0's
+worst (``s_act_tdata[66]`` at +7.9 ps in run r16).
+
+The worst hold path, at +5.4 ps (FF, with 10 ps of uncertainty), is a scan
+hop in lane 4's accumulator, below lane 4's clock gate. It is the worst in
+shift mode too, and the next four in func mode are scan hops within the
+lanes as well, at +5.9 to +6.2 ps:
+
+.. code-block:: text
+
+   Startpoint: g_lane[4].u_lane.u_accumulate.sum[24]$_DFF_P_
+   Endpoint: g_lane[4].u_lane.u_accumulate.lead_exp_1[0]$_DFF_P_
+   Path Type: min
+                       0.0108    0.0002    0.3196 v g_lane[4].u_lane.u_accumulate.lead_exp_1[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+                                 0.0100    0.3479   clock uncertainty
+                                -0.0420    0.3059   clock reconvergence pessimism
+                                           0.0054   slack (MET)
+
 Sign-off read ctl_clk's mean register arrival 4.0 ps after core_clk's at
 SS, and 6.8 and 14.8 ps ahead of it at TT and FF:
 
