@@ -51,6 +51,15 @@ SYNTH_LIBS := $(foreach vt,L R,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
               $(LIB_DIR)/fakeram_256x64.lib
 
+# Inputs of the GDS merge of A0 and B0. The SRAM is a black box with no
+# layout of its own.
+PYTHON_EXE ?= python3
+LEF_FILES  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) $(CELL_GDS)
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/ci.mk
@@ -71,13 +80,16 @@ all: gds
 
 # A stage reruns when the sha256 of its input files or the values of its
 # settings change, not their dates. The stamp is written anew only when
-# its contents differ.
-define stamp
+# its contents differ. A stage's stamp holds THREADS beside its settings,
+# since the layout's result depends on the thread count.
+define stamp_of
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); \
-	   $(foreach name,THREADS $(1),echo "$(name) = $($(name))";) } > $@.new
+	   $(foreach name,$(1),echo "$(name) = $($(name))";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+stamp = $(call stamp_of,THREADS $(1))
 
 LAYOUT_COMMON := flow/load.tcl tools/tools.mk $(SDC_FILES)
 
@@ -120,26 +132,27 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	$(call run_synth,$(BUILD)/synth)
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/synth.log
 
-$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
+$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorplan/inputs.sha256
 	STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_DIR)/$(TOP).v \
 	    $(call run_layout,$(FLOORPLAN_TCL),$(BUILD)/floorplan/floorplan.log)
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
+$(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/summary.rpt &: $(BUILD)/place/inputs.sha256
 	STAGE_DIR=$(BUILD)/place DATABASE=$(BUILD)/floorplan/$(TOP).odb \
 	    $(call run_layout,$(PLACE_TCL),$(BUILD)/place/place.log)
 	cat $(BUILD)/place/summary.rpt
 
-$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+$(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def $(BUILD)/cts/summary.rpt &: $(BUILD)/cts/inputs.sha256
 	STAGE_DIR=$(BUILD)/cts DATABASE=$(BUILD)/place/$(TOP).odb \
 	    $(call run_layout,$(CTS_TCL),$(BUILD)/cts/cts.log)
 	cat $(BUILD)/cts/summary.rpt
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/route.rpt &: $(BUILD)/route/inputs.sha256
 	STAGE_DIR=$(BUILD)/route DATABASE=$(BUILD)/cts/$(TOP).odb \
 	    $(call run_layout,$(ROUTE_TCL),$(BUILD)/route/route.log)
 	cat $(BUILD)/route/route.rpt
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef \
+$(BUILD)/final/summary.rpt &: $(BUILD)/final/inputs.sha256
 	STAGE_DIR=$(BUILD)/final DATABASE=$(BUILD)/route/$(TOP).odb \
 	    $(call run_layout,$(FINAL_TCL),$(BUILD)/final/final.log)
 	cat $(BUILD)/final/summary.rpt
@@ -157,20 +170,29 @@ a0-stamps:
 # GDS
 # ----------------------------------------------------------------------
 
-# The SRAM is a black box with no layout of its own
-PYTHON_EXE ?= python3
-LEF_FILES  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The GDS is written again only when the DEF or another input of the
+# merge changes in content. Each write dates the file anew, which would
+# rebuild the views that hash it. The merge does not depend on THREADS.
+$(BUILD)/final/gds_inputs.sha256: $(BUILD)/final/$(TOP).def $(GDS_INPUTS) FORCE
+	$(call stamp_of,)
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds_inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
 	    --allow-empty 'fakeram.*' --out $@.new > $(BUILD)/final/gds.log 2>&1 \
 	    || { tail -5 $(BUILD)/final/gds.log; exit 1; }
 	mv $@.new $@
 	cat $(BUILD)/final/gds.log
+
+# Each GDS's digest with its dates zeroed, which two writes of one DEF
+# share. C1's GDS is read where it exists.
+GDS_DIGESTS   := build/flow/final/$(TOP).gds build/b0/$(TOP).gds build/c0/final/$(TOP).gds
+GDS_DIGEST_C1 := build/c1/$(TOP).gds
+
+gds-digests:
+	@python3 scripts/gds_digest.py $(GDS_DIGESTS)
+	@if [ -f $(GDS_DIGEST_C1) ]; then python3 scripts/gds_digest.py $(GDS_DIGEST_C1); \
+	else echo "gds-digests: no $(GDS_DIGEST_C1), C1 skipped"; fi
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -199,7 +221,7 @@ signoff_quick: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick
 
 # Layout picture, drawn by OpenROAD from the DEF and cut to 64 colours
-$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/image.tcl
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/image.tcl
 	DEF=$(BUILD)/$*/$(TOP).def IMAGE=$(BUILD)/$*/full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/image.tcl > $(BUILD)/$*/image.log 2>&1
 	convert $(BUILD)/$*/full.png -colors 64 $@
@@ -226,4 +248,4 @@ clean:
 
 FORCE:
 
-.PHONY: all a0-stamps synth floorplan place cts route final gds signoff signoff_quick check_floorplan early views clean FORCE
+.PHONY: all a0-stamps synth floorplan place cts route final gds gds-digests signoff signoff_quick check_floorplan early views clean FORCE
