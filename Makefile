@@ -204,19 +204,21 @@ gds-digests:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-# A0 is built to GDS, B0 by its ECO and C0 by a make of its own. Each is
-# signed off whole, one after the other, and the own checks of each follow,
-# since the IR share reads the run's report. Every step runs, also after
-# one has failed.
-signoff: $(BUILD)/final/$(TOP).gds b0 c0
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
-	$(MAKE) --no-print-directory own-checks-c0 || status=1; \
-	exit $$status
+# A0 is built to GDS, B0 by its ECO, C0 by a make of its own and C1 by its
+# ECO on C0. Each is signed off whole, one after the other, and the own
+# checks of each follow, since the IR share reads the run's report. Every
+# step runs, also after one has failed. The sign-off runs stand on a line
+# of their own, so that make -n lists them without running them.
+signoff: $(BUILD)/final/$(TOP).gds b0 c0 c1
+	@mkdir -p build && rm -f build/signoff_failed
+	@for config in $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_c1; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo $$config >> build/signoff_failed; \
+	done
+	@$(MAKE) --no-print-directory own-checks || echo own-checks >> build/signoff_failed
+	@$(MAKE) --no-print-directory own-checks-b0 || echo own-checks-b0 >> build/signoff_failed
+	@$(MAKE) --no-print-directory own-checks-c0 || echo own-checks-c0 >> build/signoff_failed
+	@$(MAKE) --no-print-directory own-checks-c1 || echo own-checks-c1 >> build/signoff_failed
+	@if [ -s build/signoff_failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; exit 1; fi
 
 signoff_quick: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick
