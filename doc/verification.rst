@@ -84,11 +84,14 @@ C0 pin order               C0's pins on A0's edges, layers and order, and
                            its pin table equal to the committed one
 C0 feed points             the feed points of C0's sign-off configuration
                            on C0's M7 straps
+GDS digest                 one sha256 for every GDS written from one DEF,
+                           with the dates of BGNLIB and BGNSTR zeroed
 =========================  ==================================================
 
 The checks run on A0 (``make own-checks``), on B0 (``make own-checks-b0``)
 and on C0 (``make own-checks-c0``), each on its own layout, constraints and
-sign-off report. The last two rows are C0's alone.
+sign-off report. The two C0 rows are C0's alone. ``make gds-digests``
+prints the GDS digest of A0, B0 and C0, and of C1 where its GDS exists.
 
 4 Faults in the own checks
 ==========================
@@ -159,6 +162,44 @@ C0 pin order        ``s_idx_tdata[0]`` and       ``pin_order: 2 pins    sign-off
 C0 feed points      the first VDD strap on M7    ``check-feeds: the     sign-off
                     moved 1.08 um east           feed points``
 ==================  ===========================  =====================  ==========
+
+Three scripts have no planted fault and were seen to fail by hand, on C0's
+inputs of run r22. Each exited with status 1 on the bad input below and
+with 0 on the good one. The flow gate ran with ``--revision c0``. The
+region usage script passed a DEF cut inside its nets at first, with no
+track use in any region, so it now requires the DEF's ``END DESIGN``. The
+table below lists the runs.
+
+==================  ===========================  ==========================
+Script              Bad input                    Printed on failure
+==================  ===========================  ==========================
+C0 flow gate        C0's final summary with      ``FAIL  setup WNS, slow:
+                    setup WNS, slow at -1.0 ps   -1 (min 0)``
+Region usage        C0's final DEF cut at        ``no END DESIGN, so the
+                    100,000,000 of 179,407,730   file is cut short``
+                    bytes, inside its nets
+GDS digest          C0's GDS cut at 100,000,003  ``cut short at byte
+                    bytes                        100000000 of 100000003,
+                                                 before ENDLIB``
+GDS digest          C0's final DEF given as the  ``first record is 0x5253,
+                    GDS                          not HEADER``
+==================  ===========================  ==========================
+
+The GDS digest must also ignore the dates and still tell layouts apart.
+A0's GDS from a parallel build and the one in release 1.1's build folder
+were written seven hours apart from the same DEF (sha256
+93f868531fbe0d51...). They differ in 1,764 bytes, every one of them in
+the dates of BGNLIB and BGNSTR, and give the same digest. A third write
+of that DEF four minutes after the first gave it again. Moving one vertex
+of one boundary in C0's GDS by one database unit changed its digest:
+
+.. code-block:: text
+
+   94bb0628f3a3ea0a4b2e30e756cb84f52ccbe9f2ae81e1f5cd586c8ca6b83e68  A0, written at 03:14
+   94bb0628f3a3ea0a4b2e30e756cb84f52ccbe9f2ae81e1f5cd586c8ca6b83e68  A0, written at 10:00
+   94bb0628f3a3ea0a4b2e30e756cb84f52ccbe9f2ae81e1f5cd586c8ca6b83e68  A0, written at 10:04
+   b9f822dd3ac3d1f899078de0c8a9a6e13752790b1c68700d41e525b31670ce4d  C0
+   42830bdbc571629f82a60b4c8a7ae421e322ec5cb7467a2d2a7a393faaa35fd1  C0, one vertex moved
 
 5 Known gaps
 ============
