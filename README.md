@@ -106,6 +106,7 @@ gate, early sign-off, floorplan targets, equivalence and own checks.
 | `make c0`, `make REV=c0 STAGE` | C0's flow to GDS, or to one stage, under `build/c0/` |
 | `make own-checks-c0`, `make lec-c0` | the own checks of C0 and the equivalence of its netlists with the RTL |
 | `make a0-stamps` | A0's stage stamps written afresh, with a digest of each |
+| `make gds-digests` | the sha256 of each revision's GDS with its dates zeroed |
 | `make signoff` | A0 to GDS, B0 and C0, the whole sign-off of each, and the own checks of each |
 | `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
 | `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
@@ -115,8 +116,16 @@ gate, early sign-off, floorplan targets, equivalence and own checks.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 A stage reruns only when the content of its inputs or settings changes,
-the thread count included, which is 8. `build/` may be a link to a cache
+the thread count included, which is 8. The GDS is merged again only when
+its DEF, `flow/gds.py` or a kit file that the merge reads changes in
+content. Every file that a stage writes and a later step reads is a target
+of that stage, so make may run A0, B0 and C0 side by side. From an empty
+build folder, `make -j 4 gds b0 c0` took 6 minutes and wrote the released
+DEF of each, as did `-j 2` and `-j 8`. `build/` may be a link to a cache
 folder.
+
+Note that `make -n signoff` does run the three sign-offs, because they
+share a recipe line with calls of make, which make runs also under `-n`.
 
 ## Tools
 
