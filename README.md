@@ -107,7 +107,8 @@ gate, early sign-off, floorplan targets, equivalence and own checks.
 | `make own-checks-c0`, `make lec-c0` | the own checks of C0 and the equivalence of its netlists with the RTL |
 | `make a0-stamps` | A0's stage stamps written afresh, with a digest of each |
 | `make gds-digests` | the sha256 of each revision's GDS with its dates zeroed |
-| `make signoff` | A0 to GDS, B0 and C0, the whole sign-off of each, and the own checks of each |
+| `make signoff` | A0 to GDS, B0, C0 and C1, the whole sign-off of each, and the own checks of each |
+| `make c1`, `make own-checks-c1`, `make lec_c1` | C1 by its ECO on C0's final database, under `build/c1/`, its own checks and the equivalence of its netlist with the patched RTL |
 | `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
 | `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
 | `make views` | hand-off views of A0, B0 and C0 under `build/views/`, each read back |
@@ -121,11 +122,11 @@ its DEF, `flow/gds.py` or a kit file that the merge reads changes in
 content. Every file that a stage writes and a later step reads is a target
 of that stage, so make may run A0, B0 and C0 side by side. From an empty
 build folder, `make -j 4 gds b0 c0` took 6 minutes and wrote the released
-DEF of each, as did `-j 2` and `-j 8`. `build/` may be a link to a cache
-folder.
-
-Note that `make -n signoff` does run the three sign-offs, because they
-share a recipe line with calls of make, which make runs also under `-n`.
+DEF of each, as did `-j 2` and `-j 8`. `-j 2` to `-j 8` are supported, and
+`-j 4` is enough, since at most three layouts can run at once. The
+sign-offs themselves run one after the other. `build/` may be a link to a
+cache folder. The sign-off runs of `make signoff` stand on a recipe line
+of their own, so `make -n signoff` lists them without running them.
 
 ## Tools
 
