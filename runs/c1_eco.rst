@@ -112,10 +112,32 @@ table of the spare groups is ``c1_spares.csv``, written by
 took a group, and the farthest row point, in the west strip at
 (2.2, 66.7) um, lies 30.6 um from one.
 
-4 Not run or open
-=================
+4 Sign-off and open faults
+==========================
 
-The equivalence checker did not decide run r26's netlist against the
-patched RTL: it ended INCONCLUSIVE after 12 minutes, with "no relation
-between the registers was found". The candidate holds 100 more register
-outputs than the RTL, most of them the spare flops.
+A whole sign-off of run r26 (``signoff run signoff/gemv_slice_c1.toml``,
+not a recorded run) failed its equivalence check:
+
+.. code-block:: text
+
+   fail registers: 4 of 17008 registers' next states differ from the
+   synthesised netlist: g_lane[0].u_lane.u_merge.saturated,
+   g_lane[1].u_lane.u_merge.saturated, g_lane[6].u_lane.u_merge.saturated,
+   g_lane[7].u_lane.u_merge.saturated
+
+So four lanes' flag registers take a function that differs from the
+patched RTL's. The cause is the matching of ``eco/c1_patch.py``: in those
+lanes one or more of C0's nets had the same values as a net of the new
+synthesis in all 3,072 random patterns, and differ in patterns that the
+random values never reached, as the saturation test of a wide sum can.
+Lanes 2 to 5 proved equal. The rare-net rule of run r25 does not catch
+such a pair, whose values are not rare. A match must therefore be proved,
+not only simulated, before the cone is cut there: each candidate pair is a
+combinational comparison over registers and ports that both netlists
+share. That is the next step, and C1 is not signed off until it is done.
+
+The equivalence checker's own proof of run r26's netlist against the
+patched RTL (``make lec_c1``) ended INCONCLUSIVE after 12 minutes, with
+"no relation between the registers was found", with and without the
+spare cells in the compared copy. The proof against the frozen RTL,
+which must fail, was not run.

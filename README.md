@@ -52,6 +52,19 @@ typical-only, abstract model and are estimates.
 
 ## Status
 
+Release 1.1 is the current release. Revision C1, for release 1.2, is in
+work: C0's routed database after a functional ECO that adds the sticky
+`SATURATED` bit (STATUS bit 12) and 1,350 spare cells in 54 groups
+(`runs/c1_eco.rst`). It is not signed off. Its layout, run r26, meets
+setup with +9.6 ps and hold with +5.4 ps (10 ps uncertainty) in the flow,
+with 88 instances added (0.064% of C0's logic cells), but sign-off's
+equivalence check finds that four lanes' flag registers differ from the
+patched RTL's synthesis. The miss stands in `signoff/pending`. C1's ECO
+runs in `make signoff` and not in CI, which runs its patched RTL, model
+and bench; with the ECO, CI would take about 45 minutes.
+
+### Release 1.1
+
 Release 1.1. The three revisions are signed off. The recorded `make
 signoff` from a clean checkout of commit ec9782d gave SIGNOFF PASS for
 `gemv_slice` (A0, 29 checks passed), `gemv_slice_b0` (B0, 29) and
