@@ -33,7 +33,7 @@ step() {
 # Packages
 install_packages() {
     apt-get update -qq
-    DEBIAN_FRONTEND=noninteractive apt-get install -y -qq imagemagick
+    DEBIAN_FRONTEND=noninteractive apt-get install -y -qq imagemagick patch
     python3 -m pip install --quiet --disable-pip-version-check pytest
 }
 step install install_packages
