@@ -762,10 +762,11 @@ Register                         Count  Clock   Loaded from
 
 A lane's flag is computed from nets of C0's merge stage that already
 carry the saturation test, and the gates that combine them follow the
-stage's deepest logic, the far-path adder. They add about 140 ps in SLVT to
-a path that had 11 ps of slack in C0, so the ECO gives them SLVT cells and
-places each lane's flag register at its D driver, where its output has a
-whole cycle to reach the packer. The packer's flag paths run beside
+stage's deepest logic, the far-path adder, on a path that had 11 ps of
+slack in C0. The ECO therefore takes the shallowest proved form of each
+flag, gives the copied gates on a short path SLVT cells, and places each
+lane's flag register at its D driver, where its output has a whole cycle
+to reach the packer. The packer's flag paths run beside
 ``m_res_tdata``'s, from the lanes' flag registers through an OR of eight.
 ``sat_taken`` registers the handshake at the east strip, so that
 ``m_res_tready`` (285 ps of input delay) reaches only a few gates and a
@@ -776,19 +777,25 @@ are, as a single-cycle path of 709 ps between the related clocks.
 The ECO copies into C0's database the gates that the new synthesis has in
 front of the new flops and of the one changed register
 (``s_axil_rdata[12]``), and cuts each cone where one of C0's nets already
-computes the same function. Equal functions are found by simulating both
+computes the same function. Candidates are found by simulating both
 netlists on the same 3,072 random values of every register, macro output
 and port, drawn at densities from 10% to 90%. A net that is 0 or 1 in
-fewer than 32 of them, such as a register address decode, is never
-matched, since it cannot be told from a constant. Each new gate starts at
-the mean of the pins that it connects to, each new flop at its D driver,
-and only new cells are legalized, around the locked cells of C0. A new
-flop is a scan flop, clocked from the nearest leaf of a register that
-shares its clock, and is stitched into its chain after the nearest flop on
-that leaf, so that the 16 chains keep their ends. The equivalence checker
-then proves the routed netlist equal to the patched RTL. The ECO's repair
-may add or resize 0.5% of C0's instances, counted from its 137,395 logic
-cells (687), spares apart.
+fewer than 32 of them, such as a register address decode, is never taken,
+since it cannot be told from a constant, and a port is taken through its
+input buffer. Every candidate that the patch uses is then proved equal
+over the registers and ports that both netlists share. One that fails is
+barred and the patch made again, until all that it uses are proved. A
+register whose D input no single net of C0 computes may take one gate on
+two of C0's nets, found and proved the same way, which keeps a lane's flag
+one gate behind the merge stage's saturation test.
+
+Each new gate starts at the mean of the pins that it connects to, each new
+flop at its D driver, and only new cells are legalized, around the locked
+cells of C0. A new flop is a scan flop, clocked from the nearest leaf of a
+register that shares its clock, or the latest such leaf within 30 um, and
+is stitched into its chain after the nearest flop on that leaf, so that
+the 16 chains keep their ends. The ECO's repair may add or resize 0.5% of
+C0's instances, counted from its 137,395 logic cells (687), spares apart.
 
 Spare cells let a later fix be made in the metal layers alone. The fix to
 plan for has the size of this one in one place: a few flops and some tens

@@ -53,6 +53,10 @@ export C1_ROUNDS          = 4
 export C1_SETUP_MARGIN    = 5
 export C1_AREA_PER_PERIOD = 20
 
+# Distance within which a new flop may take a later clock leaf than the
+# nearest one, in um
+export C1_LEAF_REACH      = 30
+
 # Spare groups: one on each point of a square grid over the core, at the
 # free sites nearest it within the reach, with the cells below. Each tie
 # cell holds a few spare inputs low. Section 9.5 of the specification
@@ -68,7 +72,7 @@ export C1_SPARE_GROUP      = TIELOx1:4 SDFHx1:2 INVx1:4 NAND2x1:3 NOR2x1:3 AOI22
 # counted apart
 C1_CHANGE_BUDGET_PCT ?= 0.5
 
-C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SETUP_MARGIN C1_AREA_PER_PERIOD C1_SPARE_PITCH C1_SPARE_REACH \
+C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SETUP_MARGIN C1_AREA_PER_PERIOD C1_LEAF_REACH C1_SPARE_PITCH C1_SPARE_REACH \
               C1_SPARE_TIE_INPUTS C1_SPARE_GROUP FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------
@@ -91,7 +95,7 @@ $(C1_DIR)/synth/$(TOP).v: $(C1_DIR)/synth/inputs.sha256
 # ----------------------------------------------------------------------
 
 # C0's routed netlist, and the new gates and flops that the new synthesis
-# has beyond it, cut where one of C0's nets already carries the function
+# has beyond it, cut where one of C0's nets is proved to carry the function
 $(C1_DIR)/patch/c0.v: $(C1_START).def flow/netlist.tcl
 	@mkdir -p $(dir $@)
 	DEF=$(C1_START).def NETLIST=$@.new openroad -exit -no_splash flow/netlist.tcl > $(C1_DIR)/patch/netlist.log 2>&1 \
@@ -101,8 +105,9 @@ $(C1_DIR)/patch/c0.v: $(C1_START).def flow/netlist.tcl
 $(C1_DIR)/patch/patch.tcl $(C1_DIR)/patch/patch.rpt &: $(C1_DIR)/synth/$(TOP).v $(C1_DIR)/patch/c0.v eco/c1_patch.py
 	python3 eco/c1_patch.py --new $(C1_DIR)/synth/$(TOP).v --old $(C1_DIR)/patch/c0.v --lib $(FINAL_LIBS) \
 	    --hold scan_en=0 --clock core_clk ctl_clk --tcl $(C1_DIR)/patch/patch.tcl --report $(C1_DIR)/patch/patch.rpt \
+	    --work $(C1_DIR)/patch/proof \
 	    > $(C1_DIR)/patch/patch.log 2>&1 || { tail -5 $(C1_DIR)/patch/patch.log; exit 1; }
-	grep -E '^(added|changed|removed) registers|^gates copied' $(C1_DIR)/patch/patch.rpt
+	grep -E '^(added|changed|removed) registers|^resub|^proof round|^gates copied' $(C1_DIR)/patch/patch.rpt
 
 # ----------------------------------------------------------------------
 # ECO
@@ -142,7 +147,7 @@ $(C1_DIR)/$(TOP).gds: $(C1_DIR)/gds.sha256
 
 # Added cells by class: the patch's gates and flops, the repair's buffers
 # and resized drivers, and the spares apart
-C1_CLASSES := "patch flops=^(g_lane|u_)" "patch gates=^c1_eco_g" "patch inverters=^c1_eco_inv" \
+C1_CLASSES := "patch flops=^(g_lane|u_)" "patch gates=^c1_eco_(g|r)" "patch inverters=^c1_eco_inv" \
               "hold buffers=^hold" "repair buffers=^(rebuffer|split|load_slew|max_length|wire)"
 
 $(C1_DIR)/counts.rpt: $(C1_DIR)/$(TOP).def eco/count.py
@@ -161,7 +166,7 @@ c1: c0
 # Spare table
 # ----------------------------------------------------------------------
 
-C1_RUN          ?= r26
+C1_RUN          ?= r31
 C1_SPARE_REACH_LIMIT := 40
 
 # The committed table is written from the final DEF and must equal the

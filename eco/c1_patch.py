@@ -5,8 +5,10 @@
 
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -194,6 +196,183 @@ def simulate(netlist, cells, held, seed):
 
 
 # ----------------------------------------------------------------------
+# Proof of matches
+# ----------------------------------------------------------------------
+
+def cone(netlist, drivers, net, cells):
+    insts, sources, stack, seen = [], [], [net], set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net in ("1'b0", "1'b1"):
+            continue
+        seen.add(net)
+        if net not in drivers:
+            sources.append(net)
+            continue
+        name, pin = drivers[net]
+        if name == "assign":
+            stack.append(pin)
+            continue
+        if name in insts:
+            continue
+        insts.append(name)
+        master, pins = netlist.insts[name]
+        stack.extend(pins[input_pin] for input_pin in cells[master]["inputs"] if input_pin in pins)
+    return insts, sources
+
+
+def source_keys(netlist, cells):
+    keys = {}
+    for name, (master, pins) in netlist.insts.items():
+        cell = cells[master]
+        if not cell["sequential"]:
+            continue
+        for pin in output_pins(cell, pins):
+            keys[pins[pin]] = (("reg", base_name(name), pin), cell["outputs"].get(pin) == "IQ")
+    for port in netlist.inputs:
+        keys[port] = (("port", port), False)
+    return keys
+
+
+def prove(pairs, new, old, new_drivers, old_drivers, cells, held, libs, work):
+    """Pairs (new net, old net, inverted) that are not equal over the shared sources."""
+    if not pairs:
+        return []
+    new_keys = source_keys(new, cells)
+    old_keys = source_keys(old, cells)
+    lines = []
+    for number, (new_net, old_net, polarity) in enumerate(pairs):
+        wires, body, inputs, assigned = {}, [], {}, set()
+
+        def wire(side, net):
+            if net == "1'b0" or net == "1'b1":
+                return net
+            if (side, net) not in wires:
+                wires[(side, net)] = f"{side}{len(wires)}"
+            return wires[(side, net)]
+
+        old_nets = [old_net] if isinstance(old_net, str) else [old_net[1], old_net[3]]
+        sides = [("n", new, new_drivers, new_keys, new_net)]
+        sides += [("o", old, old_drivers, old_keys, net) for net in old_nets]
+        old_insts = set()
+        for side, netlist, drivers, keys, net in sides:
+            insts, sources = cone(netlist, drivers, net, cells)
+            if side == "o":
+                insts = [name for name in insts if name not in old_insts]
+                old_insts.update(insts)
+            for name in insts:
+                master, pins = netlist.insts[name]
+                cell = cells[master]
+                ports = [f".{pin}({wire(side, pins[pin])})" for pin in list(cell["inputs"]) + list(cell["outputs"])
+                         if pin in pins]
+                body.append(f"  {master} {side}g{len(body)} ({', '.join(ports)});")
+            for source in sources:
+                if (side, source) in wires and side == "o" and source in assigned:
+                    continue
+                assigned.add(source) if side == "o" else None
+                if source in held:
+                    body.append(f"  assign {wire(side, source)} = 1'b{held[source]};")
+                    continue
+                key, flip = keys.get(source, (("floating", side, source), False))
+                if key not in inputs:
+                    inputs[key] = f"s{len(inputs)}"
+                body.append(f"  assign {wire(side, source)} = {'~' if flip else ''}{inputs[key]};")
+        ports = ", ".join([f"input {name}" for name in inputs.values()] + ["output d"])
+        declared = [f"  wire {name};" for name in wires.values()]
+        lines.append(f"module m{number} ({ports});")
+        lines.extend(declared)
+        lines.extend(body)
+        if isinstance(old_net, str):
+            old_value = wire("o", old_net)
+        else:
+            op, first, first_flip, second, second_flip = old_net
+            symbol = "&" if op == "and" else "|"
+            old_value = (f"(({wire('o', first)} ^ 1'b{first_flip}) {symbol} "
+                         f"({wire('o', second)} ^ 1'b{second_flip}))")
+        lines.append(f"  assign d = {wire('n', new_net)} ^ {old_value} ^ 1'b{polarity};")
+        lines.append("endmodule")
+    os.makedirs(work, exist_ok=True)
+    miter = os.path.join(work, "miter.v")
+    with open(miter, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    script = [f"read_liberty -ignore_miss_func {lib}" for lib in libs if "fakeram" not in lib]
+    script += [f"read_verilog {miter}", "hierarchy", "flatten", "opt_clean"]
+    for number in range(len(pairs)):
+        script += [f"log PROOF m{number}", f"sat -prove d 0 m{number}"]
+    with open(os.path.join(work, "prove.ys"), "w") as out:
+        out.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-s", os.path.join(work, "prove.ys")], capture_output=True, text=True)
+    log = result.stdout
+    with open(os.path.join(work, "prove.log"), "w") as out:
+        out.write(log + result.stderr)
+    if result.returncode:
+        sys.exit(f"c1_patch: the proof run failed, see {work}/prove.log")
+    verdicts = {}
+    current = None
+    for line in log.splitlines():
+        if line.startswith("PROOF m"):
+            current = int(line.split("m")[1])
+        elif "SAT proof finished" in line and current is not None:
+            verdicts[current] = "SUCCESS" in line
+    if len(verdicts) != len(pairs):
+        sys.exit(f"c1_patch: {len(pairs) - len(verdicts)} proofs gave no verdict, see {work}/prove.log")
+    return [pair for number, pair in enumerate(pairs) if not verdicts[number]]
+
+
+# ----------------------------------------------------------------------
+# Logic depth
+# ----------------------------------------------------------------------
+
+def depths(netlist, drivers, cells):
+    """Gate levels from the registers and ports to every driven net."""
+    depth = {}
+    for start in drivers:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in depth:
+                stack.pop()
+                continue
+            name, pin = drivers[net]
+            if name == "assign":
+                inputs = [pin]
+            else:
+                master, pins = netlist.insts[name]
+                inputs = [pins[p] for p in cells[master]["inputs"] if p in pins]
+            inputs = [i for i in inputs if i in drivers]
+            missing = [i for i in inputs if i not in depth]
+            if missing:
+                stack.extend(missing)
+                continue
+            depth[net] = 1 + max((depth[i] for i in inputs), default=0)
+            stack.pop()
+    return depth
+
+
+# ----------------------------------------------------------------------
+# Resubstitution
+# ----------------------------------------------------------------------
+
+def two_net_functions(target, pool, values, depth, mask, limit=5):
+    """AND or OR of two existing nets, either polarity, equal to target."""
+    found = []
+    for goal, flip in ((target, 0), (mask ^ target, 1)):
+        covers = [(net, pol, sig) for net in pool for pol, sig in ((0, values[net]), (1, mask ^ values[net]))
+                  if sig & goal == goal]
+        inside = [(net, pol, sig) for net in pool for pol, sig in ((0, values[net]), (1, mask ^ values[net]))
+                  if sig | goal == goal]
+        for op, terms, combine in (("and", covers, lambda a, b: a & b), ("or", inside, lambda a, b: a | b)):
+            for index, (first, first_flip, first_sig) in enumerate(terms):
+                for second, second_flip, second_sig in terms[index + 1:]:
+                    if first == second or combine(first_sig, second_sig) != goal:
+                        continue
+                    cost = (max(depth.get(first, 0), depth.get(second, 0)), depth.get(first, 0) + depth.get(second, 0))
+                    found.append((cost, (op, first, first_flip, second, second_flip), flip))
+    found.sort()
+    return found[:limit]
+
+
+# ----------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------
 
@@ -208,6 +387,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True, help="folder of the proofs")
+    parser.add_argument("--resub-pool", type=int, default=4000, help="most nets searched for a two-net function")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -247,9 +428,13 @@ def main():
     by_signature = {}
     ranked = sorted(old_value, key=lambda net: (net in old_drivers, net))
     for net in ranked:
+        # Ports feed the logic through their input buffers, so a new load
+        # takes the buffer's net, never the port's own
         if net in old_clocks or net.startswith("1'b") or net in held or weak(old_value[net]):
             continue
-        by_signature.setdefault(old_value[net], net)
+        if net in old.inputs:
+            continue
+        by_signature.setdefault(old_value[net], []).append(net)
 
     # Registers of both netlists by base name
     def registers(netlist):
@@ -283,57 +468,158 @@ def main():
     if removed:
         sys.exit("c1_patch: the layout has registers that the new netlist lacks")
 
-    # New register outputs get nets of their own
-    created_nets = {}
+    # New register outputs get nets of their own, named in plain characters.
+    # The layout writes bus brackets in instance names escaped, so the new
+    # flops' names are written the same way.
+    def layout_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     register_out = {}
     for key in added:
         name, master, pins = new_registers[key]
         for pin, net in pins.items():
             if pin in cells[master]["outputs"]:
-                register_out[net] = f"{args.prefix}_{key}_{pin}"
+                register_out[net] = re.sub(r"[^A-Za-z0-9_]", "_", f"{args.prefix}_{key}_{pin}")
 
-    # Fan-in cones, cut where an existing net carries the same function
-    copies = {}
-    inverted = {}
-    def mapped(net):
-        if net in register_out:
-            return register_out[net]
-        if net in ("1'b0", "1'b1"):
-            return net
-        signature = new_value[net]
-        if net not in new_drivers and net in new.inputs:
-            return net
-        if weak(signature):
-            pass
-        elif signature in by_signature:
-            return by_signature[signature]
-        elif (mask ^ signature) in by_signature:
-            source = by_signature[mask ^ signature]
-            inverted.setdefault(source, f"{args.prefix}_inv_{len(inverted)}")
-            return inverted[source] + "_out"
-        if net not in new_drivers:
-            sys.exit(f"c1_patch: {net} has no driver and no match")
-        name, pin = new_drivers[net]
-        if name == "assign":
-            return mapped(pin)
-        if name not in copies:
-            number = len(copies)
-            copies[name] = None
-            master, pins = new.insts[name]
-            connections = {}
-            for input_pin in cells[master]["inputs"]:
-                if input_pin in pins:
-                    connections[input_pin] = mapped(pins[input_pin])
-            for output_pin in cells[master]["outputs"]:
-                if output_pin in pins:
-                    connections[output_pin] = f"{args.prefix}_n{number}_{output_pin}"
-            copies[name] = (f"{args.prefix}_g{number}", master, connections)
-        return copies[name][2][pin]
+    # Fan-in cones, cut where an existing net carries the same function.
+    # A match found by simulation is only a candidate: each one that the
+    # patch uses is proved over the registers and ports that both netlists
+    # share, and one that fails is barred and the patch is made again.
+    def make_patch(barred):
+        copies = {}
+        inverted = {}
+        used = {}
 
-    targets = {}
+        # Of several equal nets in C0, the one fewest levels deep is taken
+        def candidate(net, signature, polarity):
+            choices = [source for source in by_signature.get(signature, []) if (net, source, polarity) not in barred]
+            if not choices:
+                return None
+            source = min(choices, key=lambda other: (old_depth.get(other, 0), other))
+            used[(net, source, polarity)] = True
+            return source
+
+        def mapped(net):
+            if net in register_out:
+                return register_out[net]
+            if net in ("1'b0", "1'b1"):
+                return net
+            signature = new_value[net]
+            if not weak(signature):
+                source = candidate(net, signature, 0)
+                if source is not None:
+                    return source
+                source = candidate(net, mask ^ signature, 1)
+                if source is not None:
+                    inverted.setdefault(source, f"{args.prefix}_inv_{len(inverted)}")
+                    return inverted[source] + "_out"
+            if net not in new_drivers and net in new.inputs:
+                sys.exit(f"c1_patch: port {net} has no buffered net in the layout")
+            if net not in new_drivers:
+                sys.exit(f"c1_patch: {net} has no driver and no match")
+            name, pin = new_drivers[net]
+            if name == "assign":
+                return mapped(pin)
+            if name not in copies:
+                number = len(copies)
+                copies[name] = None
+                master, pins = new.insts[name]
+                connections = {}
+                for input_pin in cells[master]["inputs"]:
+                    if input_pin in pins:
+                        connections[input_pin] = mapped(pins[input_pin])
+                for output_pin in cells[master]["outputs"]:
+                    if output_pin in pins:
+                        connections[output_pin] = f"{args.prefix}_n{number}_{output_pin}"
+                copies[name] = (f"{args.prefix}_g{number}", master, connections)
+            return copies[name][2][pin]
+
+        targets = {}
+        for key in added + changed:
+            name, master, pins = new_registers[key]
+            if key in resubs:
+                targets[key] = build_resub(key, resubs[key], copies)
+            else:
+                targets[key] = mapped(pins["D"])
+        return copies, inverted, targets, list(used)
+
+    # A gate on two of C0's nets, one of them the late end of a deep cone,
+    # inverting the earlier input where one polarity differs
+    def build_resub(key, solution, copies):
+        (op, first, first_flip, second, second_flip), flip = solution
+        gates = {("and", 0, 0): "AND2x2", ("and", 1, 1): "NOR2x1", ("or", 0, 0): "OR2x2", ("or", 1, 1): "NAND2x1"}
+        flipped = {"AND2x2": "NAND2x1", "NOR2x1": "OR2x2", "OR2x2": "NOR2x1", "NAND2x1": "AND2x2"}
+        number = len([entry for entry in copies if str(entry).startswith("resub:")])
+        inputs = [first, second]
+        if first_flip != second_flip:
+            # the input of the other polarity takes an inverter
+            plain = 0 if first_flip == 0 else 1
+            inverter = f"{args.prefix}_r{number}_inv"
+            copies[f"resub:{number}:inv"] = (inverter, "INVx1_ASAP7_75t_R",
+                                              {"A": inputs[plain], "Y": f"{inverter}_Y"})
+            inputs[plain] = f"{inverter}_Y"
+            kind = (op, 1, 1)
+        else:
+            kind = (op, first_flip, first_flip)
+        master = gates[kind]
+        if flip:
+            master = flipped[master]
+        gate = f"{args.prefix}_r{number}"
+        copies[f"resub:{number}:gate"] = (gate, f"{master}_ASAP7_75t_R",
+                                           {"A": inputs[0], "B": inputs[1], "Y": f"{gate}_Y"})
+        return f"{gate}_Y"
+
+    old_depth = depths(old, old_drivers, cells)
+
+    # Targets that no single net of C0 computes may be one gate on two of
+    # them, found by simulation among the D cones of C0's registers of the
+    # same module, and kept only once proved
+    resubs = {}
     for key in added + changed:
         name, master, pins = new_registers[key]
-        targets[key] = mapped(pins["D"])
+        target = new_value[pins["D"]]
+        if weak(target):
+            continue
+        direct = [(pins["D"], net, 0) for net in by_signature.get(target, [])][:3]
+        direct += [(pins["D"], net, 1) for net in by_signature.get(mask ^ target, [])][:3]
+        if direct and len(prove(direct, new, old, new_drivers, old_drivers, cells, held, args.lib, args.work)) < len(direct):
+            continue
+        module = key.rsplit(".", 1)[0] + "."
+        pool = set()
+        for other, (other_name, other_master, other_pins) in old_registers.items():
+            if not other.startswith(module) or "D" not in other_pins:
+                continue
+            insts, _ = cone(old, old_drivers, other_pins["D"], cells)
+            for inst in insts:
+                inst_master, inst_pins = old.insts[inst]
+                pool.update(inst_pins[pin] for pin in cells[inst_master]["outputs"] if pin in inst_pins)
+            if len(pool) > args.resub_pool:
+                break
+        pool = [net for net in pool if net in old_value and net not in old_clocks and not weak(old_value[net])]
+        for cost, expression, flip in two_net_functions(target, pool, old_value, old_depth, mask):
+            if not prove([(pins["D"], expression, flip)], new, old, new_drivers, old_drivers, cells, held,
+                         args.lib, args.work):
+                resubs[key] = (expression, flip)
+                note(f"resub: {new_registers[key][0]} as {expression[0]} of {expression[1]} and {expression[3]}"
+                     f"{' inverted' if flip else ''}, {cost[0]} levels deep in C0, proved")
+                break
+            note(f"resub: {new_registers[key][0]} as {expression[0]} of {expression[1]} and {expression[3]} failed its proof")
+
+    barred = set()
+    proved = set()
+    for attempt in range(20):
+        copies, inverted, targets, used = make_patch(barred)
+        pending = [pair for pair in used if pair not in proved]
+        failed = prove(pending, new, old, new_drivers, old_drivers, cells, held, args.lib, args.work)
+        note(f"proof round {attempt + 1}: {len(pending)} matches proved, {len(failed)} failed")
+        for pair in failed:
+            note(f"  barred: {pair[0]} is not {'the complement of ' if pair[2] else ''}{pair[1]}")
+        proved.update(pair for pair in pending if pair not in failed)
+        barred.update(failed)
+        if not failed:
+            break
+    else:
+        sys.exit("c1_patch: matches still fail after 20 rounds")
 
     # Tcl for the database
     tcl = open(args.tcl, "w")
@@ -371,7 +657,8 @@ def main():
         name, master, pins = new_registers[key]
         # New flops are made as scan flops, which the ECO stitches
         scan_master = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", master)
-        tcl.write(f"set inst [eco_inst {{{name}}} {scan_master}]\nlappend ::eco_registers {{{name}}}\n")
+        tcl.write(f"set inst [eco_inst {{{layout_name(name)}}} {scan_master}]\n"
+                  f"lappend ::eco_registers {{{layout_name(name)}}}\n")
         for pin, net in pins.items():
             if pin in cells[master]["outputs"]:
                 tcl.write(f"eco_connect $inst {pin} {{{register_out[net]}}}\n")
@@ -383,7 +670,8 @@ def main():
         siblings.sort(key=lambda other: -len(common_prefix(other, key)))
         if not siblings:
             sys.exit(f"c1_patch: no register shares the clock of {name}")
-        tcl.write(f"dict set ::eco_clock_siblings {{{name}}} {{{' '.join(old_registers[s][0] for s in siblings[:8])}}}\n")
+        tcl.write(f"dict set ::eco_clock_siblings {{{layout_name(name)}}} "
+                  f"{{{' '.join(old_registers[s][0] for s in siblings[:8])}}}\n")
     for key in changed:
         name = old_registers[key][0]
         tcl.write(f"set iterm [[$block findInst {{{name}}}] findITerm D]\nlappend ::eco_old_nets [$iterm getNet]\n$iterm disconnect\n"

@@ -25,41 +25,45 @@ gds   = "build/c1/gemv_slice.gds"
 # flops, whose clock pins are tied low. Placement loses the old D cone of
 # the one changed register and the buffers of the scan links and hold
 # repairs that the new flops and the repair replaced. No start cell moves.
-# The list is the one that the frozen check prints for run r26.
+# The list is the one that the frozen check prints for run r31.
 [frozen]
 start  = "build/c0/final/gemv_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_lane[0].u_lane.u_merge.saturated$_DFF_P_", "g_lane[1].u_lane.u_merge.saturated$_DFF_P_",
-          "g_lane[2].u_lane.u_merge.saturated$_DFF_P_", "g_lane[3].u_lane.u_merge.saturated$_DFF_P_",
-          "g_lane[4].u_lane.u_merge.saturated$_DFF_P_", "g_lane[5].u_lane.u_merge.saturated$_DFF_P_",
-          "g_lane[6].u_lane.u_merge.saturated$_DFF_P_", "g_lane[7].u_lane.u_merge.saturated$_DFF_P_",
-          "u_axil_regs.clear_pulse[4]$_SDFF_PP0_", "u_result_packer.entry_sat[0]$_DFFE_PP_",
-          "u_result_packer.entry_sat[1]$_DFFE_PP_", "u_result_packer.port_sat$_DFFE_PP_",
-          "u_result_packer.sat_taken$_SDFF_PP0_", "u_sequencer.errors[4]$_DFF_P_",
-          "u_sequencer.pulse_prev[5]$_DFF_P_", "u_sequencer.pulse_sync[5]$_DFF_P_", "c1_spare_0_5",
-          "c1_spare_0_6", "c1_spare_1_5", "c1_spare_1_6", "c1_spare_2_5", "c1_spare_2_6",
-          "c1_spare_3_5", "c1_spare_3_6", "c1_spare_4_5", "c1_spare_4_6", "c1_spare_5_5",
-          "c1_spare_5_6", "c1_spare_6_5", "c1_spare_6_6", "c1_spare_7_5", "c1_spare_7_6",
-          "c1_spare_8_5", "c1_spare_8_6", "c1_spare_9_5", "c1_spare_9_6", "c1_spare_10_5",
-          "c1_spare_10_6", "c1_spare_11_5", "c1_spare_11_6", "c1_spare_12_5", "c1_spare_12_6",
-          "c1_spare_13_5", "c1_spare_13_6", "c1_spare_14_5", "c1_spare_14_6", "c1_spare_15_5",
-          "c1_spare_15_6", "c1_spare_16_5", "c1_spare_16_6", "c1_spare_17_5", "c1_spare_17_6",
-          "c1_spare_18_5", "c1_spare_18_6", "c1_spare_19_5", "c1_spare_19_6", "c1_spare_20_5",
-          "c1_spare_20_6", "c1_spare_21_5", "c1_spare_21_6", "c1_spare_22_5", "c1_spare_22_6",
-          "c1_spare_23_5", "c1_spare_23_6", "c1_spare_24_5", "c1_spare_24_6", "c1_spare_25_5",
-          "c1_spare_25_6", "c1_spare_26_5", "c1_spare_26_6", "c1_spare_27_5", "c1_spare_27_6",
-          "c1_spare_28_5", "c1_spare_28_6", "c1_spare_29_5", "c1_spare_29_6", "c1_spare_30_5",
-          "c1_spare_30_6", "c1_spare_31_5", "c1_spare_31_6", "c1_spare_32_5", "c1_spare_32_6",
-          "c1_spare_33_5", "c1_spare_33_6", "c1_spare_34_5", "c1_spare_34_6", "c1_spare_35_5",
-          "c1_spare_35_6", "c1_spare_36_5", "c1_spare_36_6", "c1_spare_37_5", "c1_spare_37_6",
-          "c1_spare_38_5", "c1_spare_38_6", "c1_spare_39_5", "c1_spare_39_6", "c1_spare_40_5",
-          "c1_spare_40_6", "c1_spare_41_5", "c1_spare_41_6", "c1_spare_42_5", "c1_spare_42_6",
-          "c1_spare_43_5", "c1_spare_43_6", "c1_spare_44_5", "c1_spare_44_6", "c1_spare_45_5",
-          "c1_spare_45_6", "c1_spare_46_5", "c1_spare_46_6", "c1_spare_47_5", "c1_spare_47_6",
-          "c1_spare_48_5", "c1_spare_48_6", "c1_spare_49_5", "c1_spare_49_6", "c1_spare_50_5",
-          "c1_spare_50_6", "c1_spare_51_5", "c1_spare_51_6", "c1_spare_52_5", "c1_spare_52_6",
-          "c1_spare_53_5", "c1_spare_53_6", "_152109_", "_152266_", "hold222111", "hold228920",
-          "hold229374", "load_slew210878", "load_slew211218"]
+except = ["g_lane\\[0\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[1\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[2\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[3\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[4\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[5\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[6\\].u_lane.u_merge.saturated$_DFF_P_",
+          "g_lane\\[7\\].u_lane.u_merge.saturated$_DFF_P_",
+          "u_axil_regs.clear_pulse\\[4\\]$_SDFF_PP0_", "u_result_packer.entry_sat\\[0\\]$_DFFE_PP_",
+          "u_result_packer.entry_sat\\[1\\]$_DFFE_PP_", "u_result_packer.port_sat$_DFFE_PP_",
+          "u_result_packer.sat_taken$_SDFF_PP0_", "u_sequencer.errors\\[4\\]$_DFF_P_",
+          "u_sequencer.pulse_prev\\[5\\]$_DFF_P_", "u_sequencer.pulse_sync\\[5\\]$_DFF_P_",
+          "c1_spare_0_5", "c1_spare_0_6", "c1_spare_1_5", "c1_spare_1_6", "c1_spare_2_5",
+          "c1_spare_2_6", "c1_spare_3_5", "c1_spare_3_6", "c1_spare_4_5", "c1_spare_4_6",
+          "c1_spare_5_5", "c1_spare_5_6", "c1_spare_6_5", "c1_spare_6_6", "c1_spare_7_5",
+          "c1_spare_7_6", "c1_spare_8_5", "c1_spare_8_6", "c1_spare_9_5", "c1_spare_9_6",
+          "c1_spare_10_5", "c1_spare_10_6", "c1_spare_11_5", "c1_spare_11_6", "c1_spare_12_5",
+          "c1_spare_12_6", "c1_spare_13_5", "c1_spare_13_6", "c1_spare_14_5", "c1_spare_14_6",
+          "c1_spare_15_5", "c1_spare_15_6", "c1_spare_16_5", "c1_spare_16_6", "c1_spare_17_5",
+          "c1_spare_17_6", "c1_spare_18_5", "c1_spare_18_6", "c1_spare_19_5", "c1_spare_19_6",
+          "c1_spare_20_5", "c1_spare_20_6", "c1_spare_21_5", "c1_spare_21_6", "c1_spare_22_5",
+          "c1_spare_22_6", "c1_spare_23_5", "c1_spare_23_6", "c1_spare_24_5", "c1_spare_24_6",
+          "c1_spare_25_5", "c1_spare_25_6", "c1_spare_26_5", "c1_spare_26_6", "c1_spare_27_5",
+          "c1_spare_27_6", "c1_spare_28_5", "c1_spare_28_6", "c1_spare_29_5", "c1_spare_29_6",
+          "c1_spare_30_5", "c1_spare_30_6", "c1_spare_31_5", "c1_spare_31_6", "c1_spare_32_5",
+          "c1_spare_32_6", "c1_spare_33_5", "c1_spare_33_6", "c1_spare_34_5", "c1_spare_34_6",
+          "c1_spare_35_5", "c1_spare_35_6", "c1_spare_36_5", "c1_spare_36_6", "c1_spare_37_5",
+          "c1_spare_37_6", "c1_spare_38_5", "c1_spare_38_6", "c1_spare_39_5", "c1_spare_39_6",
+          "c1_spare_40_5", "c1_spare_40_6", "c1_spare_41_5", "c1_spare_41_6", "c1_spare_42_5",
+          "c1_spare_42_6", "c1_spare_43_5", "c1_spare_43_6", "c1_spare_44_5", "c1_spare_44_6",
+          "c1_spare_45_5", "c1_spare_45_6", "c1_spare_46_5", "c1_spare_46_6", "c1_spare_47_5",
+          "c1_spare_47_6", "c1_spare_48_5", "c1_spare_48_6", "c1_spare_49_5", "c1_spare_49_6",
+          "c1_spare_50_5", "c1_spare_50_6", "c1_spare_51_5", "c1_spare_51_6", "c1_spare_52_5",
+          "c1_spare_52_6", "c1_spare_53_5", "c1_spare_53_6", "_152109_", "_152266_", "hold222111",
+          "hold228920"]
 reason = "cells that the functional ECO adds to the clock tree or removes"
 
 # ----------------------------------------------------------------------
