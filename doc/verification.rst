@@ -201,6 +201,26 @@ of one boundary in C0's GDS by one database unit changed its digest:
    b9f822dd3ac3d1f899078de0c8a9a6e13752790b1c68700d41e525b31670ce4d  C0
    42830bdbc571629f82a60b4c8a7ae421e322ec5cb7467a2d2a7a393faaa35fd1  C0, one vertex moved
 
+C1's own checks and its netlist patch were seen to fail by hand on C1's
+inputs of run r31, each with status 1 on the bad input below and 0 on the
+good one. The patch script's proofs fail in every run that matches a net
+wrongly: in run r31 they refuted 14 of the matches that simulation had
+found, and the patch was made without them. The table below lists the
+runs.
+
+==================  ===========================  ==========================
+Script              Bad input                    Printed on failure
+==================  ===========================  ==========================
+Spare table         C1's final DEF without 30    ``farthest row point
+                    of its 54 spare groups       198.7 um from a group``
+C1 pin order        C1's final DEF with          ``pin_order: 11 pins
+                    ``m_res_tdata[5]`` moved     differ``
+                    2 um north
+Netlist patch       the simulated match of       ``barred: _102760_ is not
+                    ``_102760_`` to C0's         _104226_``
+                    ``_104226_``
+==================  ===========================  ==========================
+
 5 Known gaps
 ============
 

@@ -1,9 +1,9 @@
 .. ======================================================================
-.. c1_eco.rst    revision C1 by a functional ECO on C0 (r23 to r26)
+.. c1_eco.rst    revision C1 by a functional ECO on C0 (r23 to r31)
 .. ======================================================================
 
 ==========================================
-Runs r23 to r26: Revision C1 by ECO on C0
+Runs r23 to r31: Revision C1 by ECO on C0
 ==========================================
 
 1 Cause
@@ -33,6 +33,14 @@ r25    +9.0     +5.4    89          54 x 30      n/a                  flops at t
                                                                       spares around grid points,
                                                                       rare nets never matched
 r26    +9.6     +5.4    88          54 x 25      30.6                 group of 25 cells
+r27    -3.0     +5.4    n/a         54 x 25      30.6                 matches proved, names as
+                                                                      the layout writes them,
+                                                                      ports through their buffers
+r28    -3.6     +5.4    695         54 x 25      30.6                 latest clock leaf in reach
+r29    -1.8     +5.4    611         54 x 25      30.6                 one-gate resubstitution
+r30    +1.9     +5.4    765         54 x 25      30.6                 cones split on their latest
+                                                                      leaf (not kept)
+r31    -1.8     +5.4    611         54 x 25      30.6                 r29 again, C1's layout
 =====  =======  ======  ==========  ===========  ===================  ============================
 
 Run r23's worst path ran from lane 2's far-path adder through seven copied
@@ -66,7 +74,8 @@ r23's and r24's layouts carried that fault and were not signed off. Run
 r26 shrank the spare group from 30 to 25 cells, which brings the spares
 from 1.18% to 0.98% of C0's logic cells.
 
-Run r26 closed lane 2's path as below:
+Run r26 closed lane 2's path as below, but on matches that section 4
+shows to be wrong in four lanes, so its timing does not stand:
 
 .. code-block:: text
 
@@ -82,8 +91,8 @@ placed 101 cells outside them with 865 overlaps (``check_placement``).
 Before that, spare cells whose ``dont_touch`` was set ahead of their tie
 connections could not be connected.
 
-3 Changes
-=========
+3 Changes of run r26
+====================
 
 The table below gives run r26's changes against C0 by class
 (``make build/c1/counts.rpt``). The budget is 0.5% of C0's 137,395 logic
@@ -112,8 +121,8 @@ table of the spare groups is ``c1_spares.csv``, written by
 took a group, and the farthest row point, in the west strip at
 (2.2, 66.7) um, lies 30.6 um from one.
 
-4 Sign-off and open faults
-==========================
+4 Proved matches (runs r27 to r31)
+==================================
 
 A whole sign-off of run r26 (``signoff run signoff/gemv_slice_c1.toml``,
 not a recorded run) failed its equivalence check:
@@ -125,19 +134,57 @@ not a recorded run) failed its equivalence check:
    g_lane[1].u_lane.u_merge.saturated, g_lane[6].u_lane.u_merge.saturated,
    g_lane[7].u_lane.u_merge.saturated
 
-So four lanes' flag registers take a function that differs from the
-patched RTL's. The cause is the matching of ``eco/c1_patch.py``: in those
-lanes one or more of C0's nets had the same values as a net of the new
-synthesis in all 3,072 random patterns, and differ in patterns that the
-random values never reached, as the saturation test of a wide sum can.
-Lanes 2 to 5 proved equal. The rare-net rule of run r25 does not catch
-such a pair, whose values are not rare. A match must therefore be proved,
-not only simulated, before the cone is cut there: each candidate pair is a
-combinational comparison over registers and ports that both netlists
-share. That is the next step, and C1 is not signed off until it is done.
+In those lanes a net of C0 had the same values as a net of the new
+synthesis in all 3,072 random patterns and differed in others, as the
+saturation test of a wide sum can. The same run failed the parasitics
+check on 68 nets, because the new flops were named with bare brackets
+while the layout writes them escaped, and the port buffer check on nine
+ports, whose nets the patch had joined ahead of their input buffers.
 
-The equivalence checker's own proof of run r26's netlist against the
-patched RTL (``make lec_c1``) ended INCONCLUSIVE after 12 minutes, with
-"no relation between the registers was found", with and without the
-spare cells in the compared copy. The proof against the frozen RTL,
-which must fail, was not run.
+From run r27 on, ``eco/c1_patch.py`` proves every match that the patch
+uses, with a miter of the two cones over the shared registers and ports
+and a SAT proof. The first round proved 53 matches and barred 4, and the
+patch was made again until, in the sixth round, every match in use was
+proved. 14 matches were barred in all, and the patch grew from 43 to 79
+gates. The proved cones are deeper: run r27 missed setup by 3.0 ps on lane
+7's flag, after seven copied gates behind C0's saturation net.
+
+Run r28 hung each flag register on the latest of its siblings' leaves
+within 30 um, which gave nothing: the leaves' arrivals lie within 12 ps
+of each other and the path's common clock pessimism already takes most of
+it. Run r29 builds a flag as one gate on two of C0's nets where such a
+pair exists and is proved, which held for lane 2 (an AND of two nets 22
+levels deep), and tried and refuted five pairs each for lanes 0, 6 and 7.
+Run r30 also split lane 7's cone on its latest leaf, with both cofactors
+mapped for delay. The flow read +1.9 ps, but the repair added 659 buffers,
+0.557% of C0's logic cells, over the budget, so the split was not kept.
+Run r31 repeats r29 at the final commit and is C1's layout.
+
+Sign-off's timing of run r29, the same layout, read setup +7.0 ps and hold
++4.4 ps (``--only slack,equiv``), and its equivalence check passed.
+
+5 Changes of run r31
+====================
+
+The table below gives run r31's changes against C0 by class.
+
+==========================  =====
+Class                       Count
+==========================  =====
+Patch flops                 16
+Patch gates                 66
+Patch inverters             13
+Hold buffers                2
+Repair buffers              514
+Added, in all               611
+Resized                     0
+Removed                     4
+Start cells moved           0
+Spares, apart               1,350
+==========================  =====
+
+The 611 added cells are 0.445% of C0's 137,395 logic cells, against the
+budget of 0.5% (687). Most are HB1xp67 and BUFx2 cells in SLVT that the
+setup repair added around lane 7's and lane 0's flag paths for the last
+few ps. The removed cells are the two gates of ``s_axil_rdata[12]``'s old
+D cone and two hold buffers of scan links that new flops now split.

@@ -1,5 +1,5 @@
 # ======================================================================
-# views.mk    hand-off views of revisions A0, B0 and C0
+# views.mk    hand-off views of revisions A0, B0, C0 and C1
 # ======================================================================
 
 VIEWS        := build/views
@@ -37,6 +37,9 @@ C0_DIR       := build/c0/final
 C0_SDC_FUNC  := constraints/gemv_slice_b0_func.sdc
 C0_SDC_SHIFT := constraints/gemv_slice_b0_shift.sdc
 C0_INPUTS    :=
+
+# C1 comes from its ECO on C0, whose include makes its database
+C1_INPUTS    := $(C1_DIR)/$(TOP).odb $(C1_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------
 # Constraints of the timing models
@@ -117,8 +120,9 @@ endef
 $(eval $(call view_rules,a0,A0))
 $(eval $(call view_rules,b0,B0))
 $(eval $(call view_rules,c0,C0))
+$(eval $(call view_rules,c1,C1))
 
-views: views-a0 views-b0 views-c0
+views: views-a0 views-b0 views-c0 views-c1
 
 # ----------------------------------------------------------------------
 # Pin order
@@ -132,4 +136,4 @@ pin-order:
 	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --out doc/pin_order.csv
 	git diff --exit-code -- doc/pin_order.csv
 
-.PHONY: views-a0 views-b0 views-c0 pin-order
+.PHONY: views-a0 views-b0 views-c0 views-c1 pin-order
