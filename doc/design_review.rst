@@ -205,27 +205,27 @@ Item   Severity  Failing case                     Fix                           
 C1-1   high      A west strip row at (2.2, 54.3)  A grid point with no room tries   ``make check-spares``:
                  um was 41.5 um from the nearest  points a quarter and a half of    54 of 54 grid points
                  group: 11 of 54 grid points got  the pitch around it.              took a group in run
-                 no group (run r24).                                                r26, farthest row point
+                 no group (run r24).                                                r32, farthest row point
                                                                                     30.6 um
-C1-2   high      Lane 2's flag register missed    The copied gates on a short path  run r26: +9.6 ps in the
-                 setup by 36.0 ps at SS: seven    take SLVT twins, and each new     flow; sign-off's slack
-                 copied gates (174 ps in LVT)     flop starts at its D driver. The  check on C1
-                 follow the merge stage's adder,  specification's claim of no
+C1-2   high      Lane 2's flag register missed    The copied gates on a short path  sign-off's slack check
+                 setup by 36.0 ps at SS: seven    take SLVT twins, and each new     on C1 (+7.0 ps in the
+                 copied gates (174 ps in LVT)     flop starts at its D driver. The  whole sign-off of run
+                 follow the merge stage's adder,  specification's claim of no       r31)
                  and the flop stood 22 um from    added logic level is corrected.
                  its driver (run r23).
-C1-3   medium    ``sat_taken`` stood 64 um west   New flops start at their D        run r26 (placement of
-                 of ``m_res_tvalid``, pulled by   drivers, so the reset's far pins ``sat_taken`` in the
-                 the reset's pins, and its clock  no longer pull them.              east strip); ``make
+C1-3   medium    ``sat_taken`` stood 64 um west   New flops start at their D        run r32 (placement of
+                 of ``m_res_tvalid``, pulled by   drivers, so the reset's far       ``sat_taken`` in the
+                 the reset's pins, and its clock  pins no longer pull them.         east strip); ``make
                  pin had 54.3 ps of slew                                            check-clock-slew`` on C1
                  (run r24).
 C1-4   medium    The spare flops were plain       The spare flops are SDFHx1 with   ``make check-spares``
                  DFFHQNx1, so a fix that used     every input tied low.             (spare masters)
                  one would add a flop off scan.
 C1-5   low       The group's contents rested on   The figures are corrected (14     this document set
-                 wrong figures: a lane took 14    gates and 8 inverters in a lane),
-                 gates and 8 inverters, not       and a fix of a lane's size draws
-                 about four.                      on two groups (four flops, 38
-                                                  gates).
+                 wrong figures: a lane took 14    gates and 8 inverters in a
+                 gates and 8 inverters, not       lane), and a fix of a lane's
+                 about four.                      size draws on two groups (four
+                                                  flops, 38 gates).
 =====  ========  ===============================  ================================  =========================
 
 The reader found the RTL's set, clear and reset behaviour as the

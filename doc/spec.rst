@@ -791,10 +791,10 @@ one gate behind the merge stage's saturation test.
 
 Each new gate starts at the mean of the pins that it connects to, each new
 flop at its D driver, and only new cells are legalized, around the locked
-cells of C0. A new flop is a scan flop, clocked from the nearest leaf of a
-register that shares its clock, or the latest such leaf within 30 um, and
-is stitched into its chain after the nearest flop on that leaf, so that
-the 16 chains keep their ends. The ECO's repair may add or resize 0.5% of
+cells of C0. A new flop is a scan flop, clocked from the nearest leaf of
+the tree that clocks the registers that share its clock, and is stitched
+into its chain after the nearest flop on that leaf, so that the 16 chains
+keep their ends. The spare groups' scan flops stay out of the chains. The ECO's repair may add or resize 0.5% of
 C0's instances, counted from its 137,395 logic cells (687), spares apart.
 
 Spare cells let a later fix be made in the metal layers alone. The fix to

@@ -53,10 +53,6 @@ export C1_ROUNDS          = 4
 export C1_SETUP_MARGIN    = 5
 export C1_AREA_PER_PERIOD = 20
 
-# Distance within which a new flop may take a later clock leaf than the
-# nearest one, in um
-export C1_LEAF_REACH      = 30
-
 # Spare groups: one on each point of a square grid over the core, at the
 # free sites nearest it within the reach, with the cells below. Each tie
 # cell holds a few spare inputs low. Section 9.5 of the specification
@@ -72,7 +68,7 @@ export C1_SPARE_GROUP      = TIELOx1:4 SDFHx1:2 INVx1:4 NAND2x1:3 NOR2x1:3 AOI22
 # counted apart
 C1_CHANGE_BUDGET_PCT ?= 0.5
 
-C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SETUP_MARGIN C1_AREA_PER_PERIOD C1_LEAF_REACH C1_SPARE_PITCH C1_SPARE_REACH \
+C1_SETTINGS = C1_SLEW_MARGIN C1_HOLD_MARGIN C1_ROUNDS C1_SETUP_MARGIN C1_AREA_PER_PERIOD C1_SPARE_PITCH C1_SPARE_REACH \
               C1_SPARE_TIE_INPUTS C1_SPARE_GROUP FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------
@@ -166,7 +162,7 @@ c1: c0
 # Spare table
 # ----------------------------------------------------------------------
 
-C1_RUN          ?= r31
+C1_RUN          ?= r32
 C1_SPARE_REACH_LIMIT := 40
 
 # The committed table is written from the final DEF and must equal the
@@ -212,6 +208,7 @@ C1_OWN_CHECKS     := check-latency check-scan check-vt check-hold-buffers check-
 own-checks-c1:
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(C1_OWN_CHECKS)" CHECKS=$(C1_DIR)/checks \
 	    CHECK_DEF=$(C1_DIR)/$(TOP).def CHECK_SPEF=$(C1_DIR)/$(TOP).spef RTL_FILES="$(C1_RTL)" \
-	    SDC_FUNC=$(C1_SDC_FUNC) SDC_SHIFT=$(C1_SDC_SHIFT) SIGNOFF_REPORT=$(C1_SIGNOFF_REPORT)
+	    SDC_FUNC=$(C1_SDC_FUNC) SDC_SHIFT=$(C1_SDC_SHIFT) SIGNOFF_REPORT=$(C1_SIGNOFF_REPORT) \
+	    SCAN_ARGS="--spares c1_spare_"
 
 .PHONY: c1-spare-table check-spares check-pin-order-c1 check-grid-c1 own-checks-c1

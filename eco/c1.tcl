@@ -225,34 +225,37 @@ for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
 }
 if {[llength $pending]} { error "c1: no placed neighbour for [join $pending]" }
 
-# A new flop hangs on the leaf of a register that shares its clock in the
-# new netlist. Of the leaves whose driver stands within reach, it takes the
-# one that its sibling's clock reaches latest at SS, since the lane flags
-# end the merge stage's longest paths and their outputs have a cycle to
-# spare. With none in reach, the nearest driver's leaf serves.
-set leaf_reach [ord::microns_to_dbu $::env(C1_LEAF_REACH)]
+# A new flop hangs on the nearest leaf of the tree that clocks the
+# registers that share its clock in the new netlist. The tree's leaves are
+# the nets that the tree builder named after that clock.
+set leaves_of [dict create]
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> clock]} { dict lappend leaves_of $clock $net }
+}
 foreach name $::eco_registers {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    set nearest ""
-    set latest ""
+    set leaves {}
     foreach sibling [dict get $::eco_clock_siblings $name] {
-        set sibling_inst [$block findInst $sibling]
-        set net [[$sibling_inst findITerm CLK] getNet]
+        set net [[[$block findInst $sibling] findITerm CLK] getNet]
+        if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> clock]} {
+            lappend leaves {*}[dict get $leaves_of $clock]
+        } else {
+            lappend leaves $net
+        }
+    }
+    set best ""
+    foreach net [lsort -unique $leaves] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [[$driver getInst] getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $net 0.0] }
-        if {$distance > $leaf_reach} continue
-        set arrival [mid_arrival [get_pins -of_objects [get_cells [$sibling_inst getName]] -filter "lib_pin_name == CLK"] slow]
-        if {$latest eq "" || $arrival > [lindex $latest 2]} { set latest [list $distance $net $arrival] }
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
     }
-    if {$nearest eq ""} { error "c1: no clock leaf for $name" }
-    set best [expr {$latest ne "" ? $latest : $nearest}]
+    if {$best eq ""} { error "c1: no clock leaf for $name" }
     [$inst findITerm CLK] connect [lindex $best 1]
-    note [format "clock: %-60s on %s, driver %.1f um away, sibling clock at %.1f ps" $name \
-        [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]] [lindex $best 2]]
+    note [format "clock: %-60s on %s, driver %.1f um away" $name [[lindex $best 1] getName] \
+        [ord::dbu_to_microns [lindex $best 0]]]
 }
 
 detailed_placement

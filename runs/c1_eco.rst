@@ -40,7 +40,9 @@ r28    -3.6     +5.4    695         54 x 25      30.6                 latest clo
 r29    -1.8     +5.4    611         54 x 25      30.6                 one-gate resubstitution
 r30    +1.9     +5.4    765         54 x 25      30.6                 cones split on their latest
                                                                       leaf (not kept)
-r31    -1.8     +5.4    611         54 x 25      30.6                 r29 again, C1's layout
+r31    -1.8     +5.4    611         54 x 25      30.6                 r29 again
+r32    -3.4     +3.4    631         54 x 25      30.6                 nearest leaf of the whole
+                                                                      tree, C1's layout
 =====  =======  ======  ==========  ===========  ===================  ============================
 
 Run r23's worst path ran from lane 2's far-path adder through seven copied
@@ -158,15 +160,25 @@ levels deep), and tried and refuted five pairs each for lanes 0, 6 and 7.
 Run r30 also split lane 7's cone on its latest leaf, with both cofactors
 mapped for delay. The flow read +1.9 ps, but the repair added 659 buffers,
 0.557% of C0's logic cells, over the budget, so the split was not kept.
-Run r31 repeats r29 at the final commit and is C1's layout.
+Run r31 repeated r29. Its whole sign-off passed every check but the
+record, which needs the recorded run: setup +7.0 ps, hold +4.4 ps, 291.1
+mW, and equivalence, gate-level simulation, frozen, DRC and LVS passed.
+Its own checks then failed twice. ``u_sequencer.errors[4]`` hung on a leaf
+whose driver stood far off, and its clock pin read 65.5 ps at SS against
+the 60 ps limit, since the flop could only take the leaves of eight
+registers of its own module. The scan check counted the 108 spare scan
+flops, which no chain holds, as missing from the chains. Run r32 takes the
+nearest leaf of the whole tree that clocks a flop's siblings (the worst
+clock pin is then C0's, 49.1 ps), and the scan check counts the spares
+apart and fails if a chain holds one. Run r32 is C1's layout.
 
 Sign-off's timing of run r29, the same layout, read setup +7.0 ps and hold
 +4.4 ps (``--only slack,equiv``), and its equivalence check passed.
 
-5 Changes of run r31
+5 Changes of run r32
 ====================
 
-The table below gives run r31's changes against C0 by class.
+The table below gives run r32's changes against C0 by class.
 
 ==========================  =====
 Class                       Count
@@ -174,17 +186,18 @@ Class                       Count
 Patch flops                 16
 Patch gates                 66
 Patch inverters             13
-Hold buffers                2
-Repair buffers              514
-Added, in all               611
+Hold buffers                3
+Repair buffers              533
+Added, in all               631
 Resized                     0
-Removed                     4
+Removed                     6
 Start cells moved           0
 Spares, apart               1,350
 ==========================  =====
 
-The 611 added cells are 0.445% of C0's 137,395 logic cells, against the
+The 631 added cells are 0.459% of C0's 137,395 logic cells, against the
 budget of 0.5% (687). Most are HB1xp67 and BUFx2 cells in SLVT that the
 setup repair added around lane 7's and lane 0's flag paths for the last
 few ps. The removed cells are the two gates of ``s_axil_rdata[12]``'s old
-D cone and two hold buffers of scan links that new flops now split.
+D cone and four hold and repair buffers of scan links that new flops now
+split.

@@ -79,7 +79,7 @@ check-scan:
 	        || { tail -5 $(CHECKS)/scan/netlist.log; echo "check-scan: no netlist written"; exit 1; }; \
 	fi
 	@echo "check-scan: $(SCAN_NETLIST)"
-	@python3 tests/scan/run.py $(SCAN_NETLIST) --build $(CHECKS)/scan --jobs $(CHECK_THREADS)
+	@python3 tests/scan/run.py $(SCAN_NETLIST) --build $(CHECKS)/scan --jobs $(CHECK_THREADS) $(SCAN_ARGS)
 
 # ----------------------------------------------------------------------
 # Threshold voltages and hold buffers

@@ -25,7 +25,7 @@ gds   = "build/c1/gemv_slice.gds"
 # flops, whose clock pins are tied low. Placement loses the old D cone of
 # the one changed register and the buffers of the scan links and hold
 # repairs that the new flops and the repair replaced. No start cell moves.
-# The list is the one that the frozen check prints for run r31.
+# The list is the one that the frozen check prints for run r32.
 [frozen]
 start  = "build/c0/final/gemv_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -63,7 +63,7 @@ except = ["g_lane\\[0\\].u_lane.u_merge.saturated$_DFF_P_",
           "c1_spare_47_6", "c1_spare_48_5", "c1_spare_48_6", "c1_spare_49_5", "c1_spare_49_6",
           "c1_spare_50_5", "c1_spare_50_6", "c1_spare_51_5", "c1_spare_51_6", "c1_spare_52_5",
           "c1_spare_52_6", "c1_spare_53_5", "c1_spare_53_6", "_152109_", "_152266_", "hold222111",
-          "hold228920"]
+          "hold222330", "hold228920", "load_slew210878"]
 reason = "cells that the functional ECO adds to the clock tree or removes"
 
 # ----------------------------------------------------------------------

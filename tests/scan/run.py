@@ -215,6 +215,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/scan")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--spares", default=None, help="name prefix of spare scan flops, which no chain may hold")
     options = parser.parse_args()
 
     if not options.netlist.is_file():
@@ -222,7 +223,9 @@ def main():
     options.build.mkdir(parents=True, exist_ok=True)
 
     cells, loads, alias = read_netlist(options.netlist)
-    scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDFH"))
+    spares = {name for name, (master, _) in cells.items()
+              if options.spares and name.lstrip("\\").startswith(options.spares) and master.startswith("SDFH")}
+    scan_flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDFH") and name not in spares)
     chains = trace(cells, loads, alias)
     cycles = max(len(chain["flops"]) for chain in chains) + SPARE_CYCLES
 
@@ -255,8 +258,13 @@ def main():
         print(f"{index:>5}  {','.join(chain['clocks']) or '?':<17}  {length:>5}  {shown_lag:>7}  "
               f"{shown_parity:<9}  {'; '.join(problems) or 'delivered'}")
 
-    # Every scan flop must sit on exactly one chain
-    if total != scan_flops:
+    # Every scan flop but the spares must sit on exactly one chain
+    chained_spares = sum(1 for chain in chains for flop in chain["flops"] if flop in spares)
+    if spares:
+        print(f"scan: {len(spares)} spare scan flops, {chained_spares} of them in a chain")
+    if chained_spares:
+        failures += 1
+    if total - chained_spares != scan_flops:
         print(f"scan: the chains hold {total} flops, the netlist has {scan_flops} scan flops")
         failures += 1
     print(f"scan: {scan_flops} scan flops, {cycles} shift cycles")

@@ -52,16 +52,34 @@ typical-only, abstract model and are estimates.
 
 ## Status
 
-Release 1.1 is the current release. Revision C1, for release 1.2, is in
-work: C0's routed database after a functional ECO that adds the sticky
-`SATURATED` bit (STATUS bit 12) and 1,350 spare cells in 54 groups
-(`runs/c1_eco.rst`). It is not signed off. Its layout, run r26, meets
-setup with +9.6 ps and hold with +5.4 ps (10 ps uncertainty) in the flow,
-with 88 instances added (0.064% of C0's logic cells), but sign-off's
-equivalence check finds that four lanes' flag registers differ from the
-patched RTL's synthesis. The miss stands in `signoff/pending`. C1's ECO
-runs in `make signoff` and not in CI, which runs its patched RTL, model
-and bench; with the ECO, CI would take about 45 minutes.
+Release 1.1 is the current release. Revision C1, for release 1.2, is C0's
+routed database after a functional ECO that adds the sticky `SATURATED`
+bit (STATUS bit 12) and 1,350 spare cells in 54 groups
+(`runs/c1_eco.rst`). `make c1` builds it under `build/c1/`, and its layout
+is run r32. C1's ECO runs in `make signoff` and not in CI, which runs its
+patched RTL, model and bench; with the ECO, CI would take about 45
+minutes.
+
+The table below gives C1 against its targets. The sign-off figures are
+those of a whole sign-off of run r31, whose patch equals r32's, and are
+not a recorded run; r32 differs from it in the clock leaves of eight new
+flops and was timed by sign-off's slack check.
+
+| Target | C1 limit | C1 | Source |
+|---|---|---|---|
+| Setup WNS, func and shift, all corners | at least 0 | +7.0 ps (r31) | sign-off, slack |
+| Hold, every corner and mode | met with 10 ps | +4.4 ps (r31) | sign-off, slack |
+| Max transition on data nets | 90 ps | met (r31) | sign-off, electrical |
+| SLVT share of cells | at most 28% | 8.8% (r32) | `make check-vt` |
+| Instances added or resized, spares apart | at most 0.5% of C0's | 0.459%, 631 of 137,395 (r32) | `make build/c1/counts.rpt` |
+| Spare cells | about 0.5% to 1% | 1,350, 0.98% (r32) | `runs/c1_spares.csv` |
+| Farthest row point from a spare group | at most 40 um | 30.6 um (r32) | `make check-spares` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 49.1 ps (SS, r32) | `make check-clock-slew` |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.26% (r31) | sign-off, ir; `make check-ir-share` |
+| Die area (locked goal) | at most 67,900 um2 | 67,898 um2 | sign-off, goals |
+| Pin order | C0's | equal (r32) | `make check-pin-order-c1` |
+| Equivalence of the routed netlist and the patched RTL | proved | proved (r31) | `make lec_c1`, sign-off, equiv |
+| Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | testbench workload |
 
 ### Release 1.1
 
