@@ -366,10 +366,15 @@ and the router and repair leave them alone. ``runs/c1_spares.csv`` gives
 each group's position and cells, written from run r26's DEF. No point of
 the rows is more than 30.6 um from a group.
 
-The new flops hang on existing leaves of C0's trees, and the clock
-arrivals moved by less than 1 ps: the flow read the mean core_clk latency
-at 544.9 ps at SS against C0's 544.8, and ctl_clk's at 555.3 against
-554.6 ps. The worst slew at a clock-tree pin rose from 48.5 to 53.8 ps at
-SS, within the 60 ps limit.
+The new flops hang on the nearest leaves of C0's trees, and the clock
+arrivals moved by less than 1 ps. The worst slew at a clock-tree pin is
+C0's, 49.1 ps at SS (``make check-clock-slew``, run r32). The whole
+sign-off of run r31, whose logic equals r32's, read 291.1 mW on the
+testbench's workload, as C0, and a drop of 1.03% on VDD and 1.26% on VSS,
+within the block's share of 1.5%. The spare cells draw only leakage.
 
-C1's views (``make views``) were not built in this release's work so far.
+``make views`` builds C1's views under ``build/views/c1/``, as section 5
+gives them for A0. The read-back of run r31's views timed func at -1.8 ps
+setup and +5.3 ps hold at SS, +87.3 and +11.0 ps at TT and +122.1 and
++5.4 ps at FF, with the flow's extraction; sign-off's own extraction read
++7.0 ps setup for the same layout.
