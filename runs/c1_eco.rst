@@ -170,7 +170,20 @@ registers of its own module. The scan check counted the 108 spare scan
 flops, which no chain holds, as missing from the chains. Run r32 takes the
 nearest leaf of the whole tree that clocks a flop's siblings (the worst
 clock pin is then C0's, 49.1 ps), and the scan check counts the spares
-apart and fails if a chain holds one. Run r32 is C1's layout.
+apart and fails if a chain holds one. Run r32 is C1's layout. Sign-off's
+timing of it (``--only slack,electrical,equiv,frozen``) passed with setup
++5.6 ps and hold +0.6 ps, the hold on a scan link that the ECO made:
+
+.. code-block:: text
+
+   hold/func/FF   pass 0.000569 ns, u_result_packer.sat_taken$_SDFF_PP0_/QN
+                  to g_lane[6].u_lane.u_accumulate.sum[29]$_DFF_P_/SI
+   hold/func/SS   pass 0.010168 ns, m_res_tready to
+                  u_result_packer.sat_taken$_SDFF_PP0_/D
+
+The ECO aims 3 ps past the 10 ps uncertainty in its own timing, which read
+this link at +3.4 ps, so sign-off's extraction reads such a link about
+3 ps worse than the flow's.
 
 Sign-off's timing of run r29, the same layout, read setup +7.0 ps and hold
 +4.4 ps (``--only slack,equiv``), and its equivalence check passed.

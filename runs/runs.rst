@@ -50,6 +50,12 @@ r23    ECO         -36.0    -47.2     +5.4     n/a       0      n/a        n/a
 r24    ECO         +0.1     0         +5.4     n/a       0      n/a        n/a
 r25    ECO         +9.0     0         +5.4     n/a       0      n/a        n/a
 r26    ECO         +9.6     0         +5.4     n/a       0      19,481     138,556
+r27    ECO         -3.0     n/a       +5.4     n/a       0      n/a        n/a
+r28    ECO         -3.6     n/a       +5.4     n/a       0      n/a        n/a
+r29    ECO         -1.8     n/a       +5.4     n/a       0      n/a        n/a
+r30    ECO         +1.9     0         +5.4     n/a       0      n/a        n/a
+r31    ECO         -1.8     n/a       +5.4     n/a       0      n/a        n/a
+r32    ECO         -3.4     n/a       +3.4     n/a       0      n/a        n/a
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -79,10 +85,12 @@ with the rails shorted to the macros. Runs r18 to r20 try the channel
 widths, r21 the placement's setup repair without buffering, and r22 the
 scan chains stitched again by clock leaf, which is C0's layout.
 
-Runs r23 to r26 are revision C1, a functional ECO on run r22's routed
+Runs r23 to r32 are revision C1, a functional ECO on run r22's routed
 database, and their figures are the ECO's own at the end of each run, with
 10 ps of hold uncertainty. Their area and cell count include the spare
-cells. Run r26 is C1's layout.
+cells. Runs r23 to r26 carry wrong matches of the netlist patch, which
+runs r27 on prove. Sign-off read run r31 at +7.0 ps setup and +4.4 ps
+hold, and run r32, C1's layout, at +5.6 ps and +0.6 ps.
 
 2 Records
 =========
@@ -122,7 +130,7 @@ c0_signoff.rst             the recorded sign-off of A0, B0 and C0 from a
                            clean checkout, which passed, and C0 against A0
 c1_eco.rst                 revision C1 by a functional ECO on C0, the
                            paths that its logic made and the spare groups
-                           (runs r23 to r26)
+                           (runs r23 to r32)
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
