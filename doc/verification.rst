@@ -201,6 +201,13 @@ of one boundary in C0's GDS by one database unit changed its digest:
    b9f822dd3ac3d1f899078de0c8a9a6e13752790b1c68700d41e525b31670ce4d  C0
    42830bdbc571629f82a60b4c8a7ae421e322ec5cb7467a2d2a7a393faaa35fd1  C0, one vertex moved
 
+C1's configuration plants two faults in C1's final DEF, for two of its
+own checks: ``s_idx_tdata[0]`` and ``[1]`` swapped on the north edge,
+which ``make check-pin-order-c1`` reports as ``pin_order: 2 pins differ``,
+and the 450 spare cells west of 105 um taken out, which ``make
+check-spares`` reports as ``spare_table: FAIL``. Both were tried by hand
+on a copy of run r32's DEF and failed as planted.
+
 C1's own checks and its netlist patch were seen to fail by hand on C1's
 inputs of run r31, each with status 1 on the bad input below and 0 on the
 good one. The patch script's proofs fail in every run that matches a net

@@ -329,21 +329,21 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
 reason = "no writable register field lies above bit 15"
 
 # ----------------------------------------------------------------------
-# Faults of C0's own checks
+# Faults of C1's own checks
 # ----------------------------------------------------------------------
 
-# A0's configuration plants the faults of the checks that C0 shares with
-# it. These damage C0's final DEF in the copy that sign-off makes.
+# A0's configuration plants the faults of the checks that C1 shares with
+# it. These damage C1's final DEF in the copy that sign-off makes.
 [[fault]]
 name    = "swapped_pins"
-build   = "python3 tests/faults/swap_pins_c0.py"
-command = "make REV=c0 check-pin-order"
+build   = "python3 tests/faults/swap_pins_c1.py"
+command = "make check-pin-order-c1"
 says    = "pin_order: 2 pins differ"
-needs   = ["build/c0/final/gemv_slice.def"]
+needs   = ["build/c1/gemv_slice.def"]
 
 [[fault]]
-name    = "moved_strap"
-build   = "python3 tests/faults/move_strap_c0.py"
-command = "make REV=c0 check-feeds"
-says    = "check-feeds: the feed points"
-needs   = ["build/c0/final/gemv_slice.def"]
+name    = "dropped_spares"
+build   = "python3 tests/faults/drop_spares_c1.py"
+command = "make check-spares"
+says    = "spare_table: FAIL"
+needs   = ["build/c1/gemv_slice.def"]
