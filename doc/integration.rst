@@ -374,7 +374,11 @@ testbench's workload, as C0, and a drop of 1.03% on VDD and 1.26% on VSS,
 within the block's share of 1.5%. The spare cells draw only leakage.
 
 ``make views`` builds C1's views under ``build/views/c1/``, as section 5
-gives them for A0. The read-back of run r31's views timed func at -1.8 ps
-setup and +5.3 ps hold at SS, +87.3 and +11.0 ps at TT and +122.1 and
-+5.4 ps at FF, with the flow's extraction; sign-off's own extraction read
-+7.0 ps setup for the same layout.
+gives them for A0. The read-back of run r32's views timed func at -3.4 ps
+setup and +10.4 ps hold at SS, +87.4 and +11.0 ps at TT and +122.5 and
++3.4 ps at FF, with the flow's extraction and 10 ps of hold uncertainty.
+Sign-off's own extraction read +5.6 ps setup and +0.6 ps hold for the
+same layout, so a top level that times C1 from these views should keep
+its own margin on the block's scan and status paths. The register arrival
+of core_clk at SS is 514.6 to 551.8 ps (mean 531.1), and that of ctl_clk
+547.8 to 549.0 ps, within 0.2 ps of C0's means.
