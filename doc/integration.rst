@@ -378,7 +378,6 @@ gives them for A0. The read-back of run r32's views timed func at -3.4 ps
 setup and +10.4 ps hold at SS, +87.4 and +11.0 ps at TT and +122.5 and
 +3.4 ps at FF, with the flow's extraction and 10 ps of hold uncertainty.
 Sign-off's own extraction read +5.6 ps setup and +0.6 ps hold for the
-same layout, so a top level that times C1 from these views should keep
-its own margin on the block's scan and status paths. The register arrival
+same layout, the hold on a scan link inside the block. The register arrival
 of core_clk at SS is 514.6 to 551.8 ps (mean 531.1), and that of ctl_clk
 547.8 to 549.0 ps, within 0.2 ps of C0's means.
