@@ -99,7 +99,7 @@ $(C1_DIR)/patch/c0.v: $(C1_START).def flow/netlist.tcl
 	mv $@.new $@
 
 $(C1_DIR)/patch/patch.tcl $(C1_DIR)/patch/patch.rpt &: $(C1_DIR)/synth/$(TOP).v $(C1_DIR)/patch/c0.v eco/c1_patch.py
-	python3 eco/c1_patch.py --new $(C1_DIR)/synth/$(TOP).v --old $(C1_DIR)/patch/c0.v --lib $(FINAL_LIBS) \
+	PYTHONHASHSEED=0 python3 eco/c1_patch.py --new $(C1_DIR)/synth/$(TOP).v --old $(C1_DIR)/patch/c0.v --lib $(FINAL_LIBS) \
 	    --hold scan_en=0 --clock core_clk ctl_clk --tcl $(C1_DIR)/patch/patch.tcl --report $(C1_DIR)/patch/patch.rpt \
 	    --work $(C1_DIR)/patch/proof \
 	    > $(C1_DIR)/patch/patch.log 2>&1 || { tail -5 $(C1_DIR)/patch/patch.log; exit 1; }
@@ -162,7 +162,7 @@ c1: c0
 # Spare table
 # ----------------------------------------------------------------------
 
-C1_RUN          ?= r32
+C1_RUN          ?= r33
 C1_SPARE_REACH_LIMIT := 40
 
 # The committed table is written from the final DEF and must equal the

@@ -595,7 +595,7 @@ def main():
                 pool.update(inst_pins[pin] for pin in cells[inst_master]["outputs"] if pin in inst_pins)
             if len(pool) > args.resub_pool:
                 break
-        pool = [net for net in pool if net in old_value and net not in old_clocks and not weak(old_value[net])]
+        pool = sorted(net for net in pool if net in old_value and net not in old_clocks and not weak(old_value[net]))
         for cost, expression, flip in two_net_functions(target, pool, old_value, old_depth, mask):
             if not prove([(pins["D"], expression, flip)], new, old, new_drivers, old_drivers, cells, held,
                          args.lib, args.work):
