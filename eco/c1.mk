@@ -162,7 +162,7 @@ c1: c0
 # Spare table
 # ----------------------------------------------------------------------
 
-C1_RUN          ?= r33
+C1_RUN          ?= r32
 C1_SPARE_REACH_LIMIT := 40
 
 # The committed table is written from the final DEF and must equal the
