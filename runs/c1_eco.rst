@@ -185,6 +185,18 @@ The ECO aims 3 ps past the 10 ps uncertainty in its own timing, which read
 this link at +3.4 ps, so sign-off's extraction reads such a link about
 3 ps worse than the flow's.
 
+A recorded ``make -j 4 signoff`` from a clean checkout with an empty build
+folder was started on run r32's commit and stopped during A0's sign-off,
+because its C1 DEF differed from r32's (sha256 ``92c8f61c...`` against
+``1bbddf19...``) while A0's, B0's and C0's equalled release 1.1's
+(``93f86853...``, ``87061b80...``, ``ba858241...``). The two-net search
+had walked its candidates in the order of a Python set, which changes
+from one run to the next, and the resubstituted gate of lane 2 took its
+two nets on swapped pins. The search now walks them in sorted order. Two
+runs of the patch under different hash seeds then wrote the same patch,
+and the ECO at that commit wrote r32's DEF byte for byte (sha256
+``1bbddf19...``).
+
 Sign-off's timing of run r29, the same layout, read setup +7.0 ps and hold
 +4.4 ps (``--only slack,equiv``), and its equivalence check passed.
 
