@@ -195,7 +195,8 @@ from one run to the next, and the resubstituted gate of lane 2 took its
 two nets on swapped pins. The search now walks them in sorted order. Two
 runs of the patch under different hash seeds then wrote the same patch,
 and the ECO at that commit wrote r32's DEF byte for byte (sha256
-``1bbddf19...``).
+``1bbddf19...``), in the working build and in a clean clone with an empty
+build folder (``make c1``, which built C0 again to ``ba858241...``).
 
 Sign-off's timing of run r29, the same layout, read setup +7.0 ps and hold
 +4.4 ps (``--only slack,equiv``), and its equivalence check passed.
