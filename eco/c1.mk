@@ -212,3 +212,25 @@ own-checks-c1:
 	    SCAN_ARGS="--spares c1_spare_"
 
 .PHONY: c1-spare-table check-spares check-pin-order-c1 check-grid-c1 own-checks-c1
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# C1's layout with the patch's cells in red, the repair's buffers in
+# yellow and the spare groups in cyan
+$(C1_DIR)/marked.png: $(C1_DIR)/counts.rpt flow/image_cells.tcl eco/mark_image.py
+	@mkdir -p $(C1_DIR)/image
+	DEF=$(C1_DIR)/$(TOP).def IMAGE=$(C1_DIR)/image/full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/image_cells.tcl > $(C1_DIR)/image/image.log 2>&1
+	awk '$$1 == "#" && $$2 == "added" && $$3 !~ /^(rebuffer|hold|load_slew|split|max_length|wire)/ {print $$3}' \
+	    $(C1_DIR)/counts.rpt > $(C1_DIR)/image/patch.txt
+	awk '$$1 == "#" && $$2 == "added" && $$3 ~ /^(rebuffer|hold|load_slew|split|max_length|wire)/ {print $$3}' \
+	    $(C1_DIR)/counts.rpt > $(C1_DIR)/image/repair.txt
+	python3 eco/mark_image.py $(C1_DIR)/$(TOP).def $(C1_DIR)/image/full.png --out $@ \
+	    --mark cyan=c1_spare_ red=@$(C1_DIR)/image/patch.txt yellow=@$(C1_DIR)/image/repair.txt
+
+c1-picture: $(C1_DIR)/marked.png
+	cp $< runs/$(C1_RUN)_routed.png
+
+.PHONY: c1-picture
