@@ -136,5 +136,7 @@ c1_eco.rst                 revision C1 by a functional ECO on C0, the
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
 layout of run r08 in ``r08_routed.png``, that of run r10 in
 ``r10_routed.png``, that of run r16, release 1.0's layout, in
-``r16_routed.png`` and that of run r22, C0's layout, in ``r22_routed.png``. The figures of the recorded sign-offs are written to
+``r16_routed.png``, that of run r22, C0's layout, in ``r22_routed.png``,
+and that of run r32, C1's layout, with the ECO's cells and the spare
+groups marked, in ``r32_routed.png``. The figures of the recorded sign-offs are written to
 ``signoff.csv`` by the sign-off command.

@@ -16,6 +16,8 @@ the release notes in `doc/release_notes.rst`.
 
 ![Routed layout of run r22, C0](runs/r22_routed.png)
 
+![Cells of run r32, C1: the ECO's cells in red, its repair buffers in yellow, the spare groups in cyan](runs/r32_routed.png)
+
 ## Targets and results
 
 The table below compares the targets of the three revisions with the
