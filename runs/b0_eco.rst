@@ -2,9 +2,9 @@
 .. b0_eco.rst    revision B0 by an ECO on A0's routed layout
 .. ======================================================================
 
-===============================
+================================
 Run b0: Revision B0 by ECO on A0
-===============================
+================================
 
 1 Cause
 =======

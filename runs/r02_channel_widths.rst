@@ -2,9 +2,9 @@
 .. r02_channel_widths.rst    logic channel widths from the netlist
 .. ======================================================================
 
-==================================
+===================================
 Run r02: Channel Widths of the Plan
-==================================
+===================================
 
 1 Cause
 =======

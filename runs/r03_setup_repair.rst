@@ -2,9 +2,9 @@
 .. r03_setup_repair.rst    setup repair at placement and the SLVT share
 .. ======================================================================
 
-=================================
+==================================
 Run r03: Setup Repair at Placement
-=================================
+==================================
 
 1 Cause
 =======

@@ -2,9 +2,9 @@
 .. r05_early_signoff.rst    early sign-off of the placed design
 .. ======================================================================
 
-==================================
+====================================
 Run r05: Early Sign-off at Placement
-==================================
+====================================
 
 1 Cause
 =======
@@ -52,12 +52,12 @@ the same DEF and constraints gave this verdict:
 
 The table below gives the early verdicts on the placed DEF of run r05.
 
-=================================  ==============  ===========================
-Configuration                      Verdict         Failed
-=================================  ==============  ===========================
-As committed                       SIGNOFF FAIL    sdc (8 of 23 items)
-With the port entries above        SIGNOFF PARTIAL none
-=================================  ==============  ===========================
+=================================  ===============  ===========================
+Configuration                      Verdict          Failed
+=================================  ===============  ===========================
+As committed                       SIGNOFF FAIL     sdc (8 of 23 items)
+With the port entries above        SIGNOFF PARTIAL  none
+=================================  ===============  ===========================
 
 4 Not checked
 =============

@@ -2,9 +2,9 @@
 .. r10_ctl_balance.rst    ctl_clk balanced again on routed wires
 .. ======================================================================
 
-=====================================
+======================================
 Run r10: ctl_clk Balance After Routing
-=====================================
+======================================
 
 1 Cause
 =======
