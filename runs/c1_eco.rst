@@ -198,6 +198,24 @@ and the ECO at that commit wrote r32's DEF byte for byte (sha256
 ``1bbddf19...``), in the working build and in a clean clone with an empty
 build folder (``make c1``, which built C0 again to ``ba858241...``).
 
+A whole sign-off of run r32 at commit 743dbb5 then passed 30 checks and
+failed only ``record``, since ``runs/signoff.csv`` holds no row of C1 yet:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  faults       2 of 2 items passed
+   ERROR record       0 of 1 items passed
+   figures: setup_slack_ns=0.005644 hold_slack_ns=0.000569 power_mw=291.14
+            die_area_um2=67898 synth_cells=96651
+
+Its drop was 1.04% on VDD and 1.26% on VSS. The own checks of C1 passed,
+all nine (``make own-checks-c1``).
+
 Sign-off's timing of run r29, the same layout, read setup +7.0 ps and hold
 +4.4 ps (``--only slack,equiv``), and its equivalence check passed.
 

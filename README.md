@@ -62,26 +62,31 @@ is run r32. C1's ECO runs in `make signoff` and not in CI, which runs its
 patched RTL, model and bench; with the ECO, CI would take about 45
 minutes.
 
-The table below gives C1 against its targets. The sign-off figures are
-those of a whole sign-off of run r31, whose patch equals r32's, and are
-not a recorded run; r32 differs from it in the clock leaves of eight new
-flops and was timed by sign-off's slack check.
+A whole sign-off of run r32 (`signoff run signoff/gemv_slice_c1.toml`,
+at commit 743dbb5, not a recorded run) passed 30 checks and failed only
+`record`, because `runs/signoff.csv` has no row of C1 until the recorded
+`make signoff` writes one. That run, from an empty build folder, and the
+release run are still to be made, so C1 is not signed off and release
+1.2 is not declared. The table below gives C1 against its targets, from
+that sign-off and from the own checks on the same layout.
 
-| Target | C1 limit | C1 | Source |
+| Target | C1 limit | C1 (r32) | Source |
 |---|---|---|---|
-| Setup WNS, func and shift, all corners | at least 0 | +7.0 ps (r31) | sign-off, slack |
-| Hold, every corner and mode | met with 10 ps | +4.4 ps (r31) | sign-off, slack |
-| Max transition on data nets | 90 ps | met (r31) | sign-off, electrical |
-| SLVT share of cells | at most 28% | 8.8% (r32) | `make check-vt` |
-| Instances added or resized, spares apart | at most 0.5% of C0's | 0.459%, 631 of 137,395 (r32) | `make build/c1/counts.rpt` |
-| Spare cells | about 0.5% to 1% | 1,350, 0.98% (r32) | `runs/c1_spares.csv` |
-| Farthest row point from a spare group | at most 40 um | 30.6 um (r32) | `make check-spares` |
-| Clock-tree pin slew, every corner and mode | 60 ps | 49.1 ps (SS, r32) | `make check-clock-slew` |
-| Static IR drop per rail | 3% (block share 1.5%) | 1.26% (r31) | sign-off, ir; `make check-ir-share` |
+| Setup WNS, func and shift, all corners | at least 0 | +5.6 ps | sign-off, slack |
+| Hold, every corner and mode | met with 10 ps | +0.6 ps | sign-off, slack |
+| Max transition on data nets | 90 ps | met | sign-off, electrical |
+| SLVT share of cells | at most 28% | 8.8% | `make check-vt` |
+| Hold buffers, share of cell area | under 7% | 1.51% | `make check-hold-buffers` |
+| Instances added or resized, spares apart | at most 0.5% of C0's | 0.459%, 631 of 137,395 | `make build/c1/counts.rpt` |
+| Spare cells | about 0.5% to 1% | 1,350, 0.98% | `runs/c1_spares.csv` |
+| Farthest row point from a spare group | at most 40 um | 30.6 um | `make check-spares` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 49.1 ps (SS) | `make check-clock-slew` |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.26% | sign-off, ir; `make check-ir-share` |
 | Die area (locked goal) | at most 67,900 um2 | 67,898 um2 | sign-off, goals |
-| Pin order | C0's | equal (r32) | `make check-pin-order-c1` |
-| Equivalence of the routed netlist and the patched RTL | proved | proved (r31) | `make lec_c1`, sign-off, equiv |
+| Pin order | C0's | equal | `make check-pin-order-c1` |
+| Equivalence with the patched RTL | proved | proved | `make lec_c1`, sign-off, equiv |
 | Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | testbench workload |
+| Power on the workload, TT | estimate | 291.1 mW | sign-off, power |
 
 ### Release 1.1
 
