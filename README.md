@@ -7,7 +7,9 @@ slice performs 32 FP16 multiply-accumulates per cycle and computes an
 8-row group of an 8,192-column matrix in 2,048 cycles. It is hardened flat
 in ASAP7 at 1.41 GHz with 44 SRAM macros, as revision A0, as revision
 B0, which an ECO re-closes to tighter hold and transition limits, and as
-revision C0, laid out to B0's limits on a 7% smaller outline. The
+revision C0, laid out to B0's limits on a 7% smaller outline. Revision
+C1, for release 1.2, adds a sticky saturation status bit and spare cells
+to C0's routed database by a functional ECO. The
 specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst` and
 the release notes in `doc/release_notes.rst`.
