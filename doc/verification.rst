@@ -382,6 +382,19 @@ five such cycles of the reset_core run. The run whose reset sweep places
 4-cycle resets 22 to 2 cycles before a result edge already plays the case
 and cannot tell it apart, so the survivor stands.
 
+The equivalence check of C1's final netlist (run r32, spare cells left
+out, scan held off) proved it equal to the patched RTL (``make lec_c1``
+at commit ba89aca). The same check against the frozen RTL (``make
+lec_c1 LEC_C1_RTL=frozen``) did not prove, and make failed with the
+checker's exit code 2 after about 9 minutes. The checker
+found no partner in the frozen RTL for 12 of the new registers, among
+them the lanes' ``u_merge.saturated`` flags, and none in the netlist for
+8 registers of the frozen RTL's synthesis. Its verdict was undecided,
+not a difference with a trace, since no port showed the registers
+differing within its search. A proof of the ECO's netlist against the
+unpatched RTL thus fails, as it must, but the check did not name the
+read data bit 12 as the difference.
+
 6.4 Open points
 ---------------
 
