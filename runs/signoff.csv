@@ -41,3 +41,17 @@ gemv_slice_c0,setup_slack_ns,0.020428
 gemv_slice_c0,synth_cells,99103
 gemv_slice_c0,timed_endpoints,74770
 gemv_slice_c0,wire_length_um,1.15941e+06
+gemv_slice_c1,bench_group_cycles,2048
+gemv_slice_c1,cell_area_um2,19182.8
+gemv_slice_c1,core_area_um2,65621.7
+gemv_slice_c1,die_area_um2,67898.5
+gemv_slice_c1,excepted_endpoints,8
+gemv_slice_c1,exceptions,4
+gemv_slice_c1,hold_slack_ns,0.000569
+gemv_slice_c1,max_delays_ns,0.709
+gemv_slice_c1,period_ns,0.709
+gemv_slice_c1,power_mw,291.135
+gemv_slice_c1,setup_slack_ns,0.005644
+gemv_slice_c1,synth_cells,96651
+gemv_slice_c1,timed_endpoints,74834
+gemv_slice_c1,wire_length_um,1.16451e+06
