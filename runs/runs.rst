@@ -131,6 +131,10 @@ c0_signoff.rst             the recorded sign-off of A0, B0 and C0 from a
 c1_eco.rst                 revision C1 by a functional ECO on C0, the
                            paths that its logic made and the spare groups
                            (runs r23 to r32)
+c1_signoff.rst             the recorded sign-off of A0, B0, C0 and C1 from
+                           an empty build folder and the release run of
+                           release 1.2, which passed, C1 against C0 and
+                           C1's worst paths
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
