@@ -363,15 +363,15 @@ INVx1, three NAND2x1, three NOR2x1, two AOI22x1, two OAI22x1, an AOI21x1,
 an OAI21x1, two BUFx2 and a TIEHIx1, all RVT, with four TIELOx1 cells that
 hold every input low. Their outputs are open, they are in no scan chain,
 and the router and repair leave them alone. ``runs/c1_spares.csv`` gives
-each group's position and cells, written from run r26's DEF. No point of
+each group's position and cells, written from run r32's DEF. No point of
 the rows is more than 30.6 um from a group.
 
 The new flops hang on the nearest leaves of C0's trees, and the clock
 arrivals moved by less than 1 ps. The worst slew at a clock-tree pin is
-C0's, 49.1 ps at SS (``make check-clock-slew``, run r32). The whole
-sign-off of run r31, whose logic equals r32's, read 291.1 mW on the
-testbench's workload, as C0, and a drop of 1.03% on VDD and 1.26% on VSS,
-within the block's share of 1.5%. The spare cells draw only leakage.
+C0's, 49.1 ps at SS (``make check-clock-slew``, run r32). The recorded
+sign-off of run r32 (the runs record, sign-off of release 1.2) read
+291.1 mW on the testbench's workload, 0.16 mW over C0, and a drop of
+1.04% on VDD and 1.26% on VSS, within the block's share of 1.5%. The spare cells draw only leakage.
 
 ``make views`` builds C1's views under ``build/views/c1/``, as section 5
 gives them for A0. The read-back of run r32's views timed func at -3.4 ps
