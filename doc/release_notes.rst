@@ -1,12 +1,83 @@
 .. ======================================================================
-.. release_notes.rst    releases 1.0 and 1.1 of the GEMV slice
+.. release_notes.rst    releases 1.0, 1.1 and 1.2 of the GEMV slice
 .. ======================================================================
 
 ==============================
 GEMV Slice Release Notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds revision C1 to the three revisions of release 1.1, which
+are unchanged: A0, B0 and C0 rebuild from an empty build folder to the
+final DEF files of release 1.1, equal by sha256, and A0's stage stamps
+equal those of release 1.0 (``make a0-stamps``). All four were signed off
+by ``make signoff`` from a clean checkout, recorded at commit ba89aca from
+an empty build folder and with the release bars on the same build at the
+commit that declares the release (the runs record, sign-off of release
+1.2).
+
+==========  ==========================================================
+Revision    Contents
+==========  ==========================================================
+A0          the routed layout of run r16, as in release 1.0
+B0          A0's layout after its ECO, as in release 1.0
+C0          the routed layout of run r22, as in release 1.1
+C1          C0's routed database after a functional ECO, run r32: the
+            sticky ``SATURATED`` bit (STATUS bit 12) and 1,350 spare
+            cells in 54 groups, with 631 instances added (0.459% of
+            C0's logic cells) and none resized
+==========  ==========================================================
+
+C1's views are built by ``make views`` beside those of the other three.
+Its pins are C0's (``doc/pin_order_c0.csv``), and the integration notes
+give its new STATUS bit, its spares, its clock arrivals, power and drop
+(section 8).
+
+2 Changes since release 1.1
+===========================
+
+- STATUS bit 12, ``SATURATED``, is new in C1 (the specification, section
+  4.5; the GEMV Slice Interface, sections 2.2 and 3.2). It is set by the
+  handshake of a result beat that carries a saturated result, is cleared
+  by writing 1 and by a core reset, and a read taken two core edges after
+  the beat sees it.
+- The frozen RTL, the model and the locked testbench are unchanged. C1's
+  RTL, model and bench are patches in ``eco/c1/`` that ``make c1-src``
+  applies to copies under ``build/c1/src/``.
+- C1 is made by ``make c1`` on C0's final database (the specification,
+  section 9.5; the runs record, revision C1 ECO). The patch reuses nets of
+  C0 where their function is proved equal to the new synthesis, and
+  places each new flop at its driver on the nearest leaf of its siblings'
+  clock tree, stitched into the chain there.
+- The spare groups, their derivation and their table are in the
+  specification, section 9.5, and ``runs/c1_spares.csv``.
+- ``make signoff`` rebuilds and signs off all four revisions and runs the
+  own checks of each. Parallel make is supported from ``-j 2`` to
+  ``-j 8``, and the GDS rules take content stamps; ``make gds-digests``
+  gives a digest of each GDS file without its dates.
+- The design review adds the review of the C1 plan (section 6), and C0's
+  sign-off record names its worst paths.
+
+3 Known limits of release 1.2
+=============================
+
+- C1's hold margin is thin: +0.6 ps at FF with 10 ps of uncertainty, on
+  a scan link that the ECO made from the result packer's new register
+  ``sat_taken`` into lane 6's accumulator (the runs record, revision C1
+  ECO, section 4).
+- 533 of C1's 631 added instances are repair buffers around lane 6's and
+  lane 7's flag paths, which use most of the 0.5% budget. A later fix by
+  ECO has about 56 instances left under it.
+- Two edge cases of bit 12 are not tested: a saturated beat at the last
+  edge before a core reset clears the bit, and a write of 1 just before a
+  ctl reset (the verification plan, section 6.4).
+- One mutant of C1's control logic survives (19 of 20 caught), in an
+  output that the interface leaves undefined while its valid is low.
+- The known limits of releases 1.1 and 1.0 below hold for C1 as well.
+
+4 Release 1.1
 =============
 
 Release 1.1 adds revision C0 to the two revisions of release 1.0, which
@@ -30,7 +101,7 @@ C0's views are built by ``make views`` beside A0's and B0's, and its pin
 table is ``doc/pin_order_c0.csv``. The integration notes give its
 outline, pin spans, clock arrivals and drop (section 7).
 
-2 Changes since release 1.0
+5 Changes since release 1.0
 ===========================
 
 - C0 is built by ``make c0`` from settings and scripts of its own
@@ -46,7 +117,7 @@ outline, pin spans, clock arrivals and drop (section 7).
 - The design review adds the review of C0's floorplan (section 5).
 - The routed picture of run r08 is named after its run.
 
-3 Known limits of release 1.1
+6 Known limits of release 1.1
 =============================
 
 - C0's layout holds 4.7% more standard-cell area than A0's (18,994 um2),
@@ -58,7 +129,7 @@ outline, pin spans, clock arrivals and drop (section 7).
 - The known limits of release 1.0 below hold for C0 as well.
 
 
-4 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 delivers two revisions of the hardened ``gemv_slice`` in
@@ -83,7 +154,7 @@ order table is ``doc/pin_order.csv``. The integration notes describe
 them, with the SRAM power assumption, the IR-drop split and the clock
 arrivals.
 
-5 Changes since the first sign-off
+8 Changes since the first sign-off
 ==================================
 
 The first signed-off layout was run r10. Release 1.0 differs from it as
@@ -102,7 +173,7 @@ follows:
 - Every own check has a planted fault that sign-off's faults check
   catches.
 
-6 Known limits of release 1.0
+9 Known limits of release 1.0
 =============================
 
 - The SRAM model is abstract and typical only, so the SRAMs' timing, power
