@@ -22,12 +22,14 @@ the release notes in `doc/release_notes.rst`.
 
 ## Targets and results
 
-The table below compares the targets of the three revisions with the
-recorded sign-off made by `make signoff` from a clean checkout of commit
-ec9782d (`runs/c0_signoff.rst`), of the layouts of run r16 (A0 and B0)
-and run r22 (C0), and with the project's own checks on the same layouts.
-Setup is read at SS (0.63 V, 100 C) and hold at FF, with extracted
-parasitics and 5% on-chip variation.
+The tables below give each revision against its targets. Every figure is
+from the recorded sign-off of release 1.2, made by `make signoff` from a
+clean checkout of commit ba89aca with an empty build folder
+(`runs/c1_signoff.rst`), or from the project's own checks in the same
+run. Its layouts are run r16 (A0, and B0 by its ECO), run r22 (C0) and
+run r32 (C1, by its ECO on C0), and A0's, B0's and C0's figures equal
+those that release 1.1 recorded. Setup is read at SS (0.63 V, 100 C) and
+hold at FF, with extracted parasitics and 5% on-chip variation.
 
 | Target | A0 limit | A0 (r16) | B0 limit | B0 (r16, ECO) | C0 limit | C0 (r22) | Source |
 |---|---|---|---|---|---|---|---|
@@ -46,74 +48,70 @@ parasitics and 5% on-chip variation.
 | Synthesized cells | about 82,000 (estimate) | 97,790 standard cells | same netlist | same | about 82,000 | 99,103 standard cells | synthesis |
 | Macros | 44 | 44 | 44 | 44 | 44 | 44 | synthesis |
 
-The cell count misses the estimate by 19% (21% for C0, whose synthesis
-takes B0's constraints). The lane count stays at eight, because fewer
-lanes would cut the chip's index bandwidth (see the specification, section
-9.1). The locked limits' `cells` figure is the size check's bar, set at
-twice the planned count, and is not the estimate. Figures that involve
-the SRAMs (their timing, power and the drop) rest on the macro's
-typical-only, abstract model and are estimates.
-
-## Status
-
-Release 1.1 is the current release. Revision C1, for release 1.2, is C0's
-routed database after a functional ECO that adds the sticky `SATURATED`
-bit (STATUS bit 12) and 1,350 spare cells in 54 groups
-(`runs/c1_eco.rst`). `make c1` builds it under `build/c1/`, and its layout
-is run r32. C1's ECO runs in `make signoff` and not in CI, which runs its
-patched RTL, model and bench; with the ECO, CI would take about 45
-minutes.
-
-A whole sign-off of run r32 (`signoff run signoff/gemv_slice_c1.toml`,
-at commit 743dbb5, not a recorded run) passed 30 checks and failed only
-`record`, because `runs/signoff.csv` has no row of C1 until the recorded
-`make signoff` writes one. That run, from an empty build folder, and the
-release run are still to be made, so C1 is not signed off and release
-1.2 is not declared. The table below gives C1 against its targets, from
-that sign-off and from the own checks on the same layout.
-
-| Target | C1 limit | C1 (r32) | Source |
+| Target | C1 limit | C1 (r32, ECO) | Source |
 |---|---|---|---|
 | Setup WNS, func and shift, all corners | at least 0 | +5.6 ps | sign-off, slack |
 | Hold, every corner and mode | met with 10 ps | +0.6 ps | sign-off, slack |
 | Max transition on data nets | 90 ps | met | sign-off, electrical |
 | SLVT share of cells | at most 28% | 8.8% | `make check-vt` |
-| Hold buffers, share of cell area | under 7% | 1.51% | `make check-hold-buffers` |
+| Hold buffers, share of cell area | under 7% | 1.50% | `make check-hold-buffers` |
 | Instances added or resized, spares apart | at most 0.5% of C0's | 0.459%, 631 of 137,395 | `make build/c1/counts.rpt` |
+| Existing cells moved | only to legalize | none | `make build/c1/counts.rpt`, sign-off, frozen |
+| Clock tree, pins, pin order, outline | C0's | unchanged but for the 16 new flops and the 108 spare flops, whose clock pins are tied low | sign-off, frozen |
 | Spare cells | about 0.5% to 1% | 1,350, 0.98% | `runs/c1_spares.csv` |
 | Farthest row point from a spare group | at most 40 um | 30.6 um | `make check-spares` |
-| Clock-tree pin slew, every corner and mode | 60 ps | 49.1 ps (SS) | `make check-clock-slew` |
-| Static IR drop per rail | 3% (block share 1.5%) | 1.26% | sign-off, ir; `make check-ir-share` |
-| Die area (locked goal) | at most 67,900 um2 | 67,898 um2 | sign-off, goals |
-| Pin order | C0's | equal | `make check-pin-order-c1` |
-| Equivalence with the patched RTL | proved | proved | `make lec_c1`, sign-off, equiv |
+| Latency, last index read to result beat | at most 16 cycles | 15 cycles | `make check-latency` |
 | Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | testbench workload |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.26% | sign-off, ir; `make check-ir-share` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 49.1 ps (SS) | `make check-clock-slew` |
+| ctl_clk against core_clk's mean arrival | within 20 ps | +4.0 / -6.8 / -14.7 ps | sign-off, clocks (SS / TT / FF) |
+| Die area (locked goal) | at most 67,900 um2 | 67,898.5 um2 | sign-off, goals |
+| Pin order and supply grid | C0's | equal | `make check-pin-order-c1`, `make check-grid-c1` |
+| Equivalence with the patched RTL | proved | proved | `make lec_c1`, sign-off, equiv |
+| Synthesized cells of the patched RTL | about 82,000 | 96,651 standard cells | synthesis |
+| Macros | 44 | 44 | synthesis |
 | Power on the workload, TT | estimate | 291.1 mW | sign-off, power |
 
-### Release 1.1
+The cell count misses the estimate by 19% (21% for C0, whose synthesis
+takes B0's constraints). C1's synthesis of the patched RTL with C0's
+settings gives 96,651 cells, 18% over and 2,452 fewer than C0's; why it
+maps smaller was not analyzed, and C1's layout holds C0's cells with the
+patch, not that netlist. The lane count stays at eight, because fewer lanes would cut
+the chip's index bandwidth (see the specification, section 9.1). The
+locked limits' `cells` figure is the size check's bar, set at twice the
+planned count, and is not the estimate. Figures that involve the SRAMs
+(their timing, power and the drop) rest on the macro's typical-only,
+abstract model and are estimates.
 
-Release 1.1. The three revisions are signed off. The recorded `make
-signoff` from a clean checkout of commit ec9782d gave SIGNOFF PASS for
-`gemv_slice` (A0, 29 checks passed), `gemv_slice_b0` (B0, 29) and
-`gemv_slice_c0` (C0, 28), and the own checks passed on all three. It added
-C0's figures to `runs/signoff.csv`, and A0's and B0's stayed those of
-release 1.0. A second `make signoff` with `--release`, on the same build
-at commit dabcf9d, gave SIGNOFF PASS for A0 (30 checks, all eight planted
-faults caught, figures equal to the record), for B0 (30 checks) and for C0
-(30 checks, both of its planted faults caught, figures equal to the record), and the own checks passed again on all three.
-`signoff/pending` is empty. A0's stage stamps equal those of release 1.0
-(`make a0-stamps`), so A0 and B0 rebuild as released.
+## Status
 
-C0 lays out the same RTL on a die of 317.52 x 213.84 um, 7.0% under A0's,
-to B0's hold and transition limits. It is built by `make c0` under
+Release 1.2 is the current release. The recorded `make signoff` from a
+clean checkout of commit ba89aca, with an empty build folder, rebuilt all
+four revisions and gave SIGNOFF PASS for `gemv_slice` (A0),
+`gemv_slice_b0` (B0), `gemv_slice_c0` (C0) and `gemv_slice_c1` (C1), and
+the own checks passed on all four, in 2 h 47 min. A0's, B0's and C0's
+final DEF files equal those of release 1.1 by sha256. It added C1's figures to
+`runs/signoff.csv`. A second `make signoff` with `--release`, on the same
+build, runs at the commit that declares release 1.2, and
+`runs/c1_signoff.rst` records both runs. `signoff/pending` is empty.
+
+Revision C1 is C0's routed database after a functional ECO that adds the
+sticky `SATURATED` bit (STATUS bit 12) and 1,350 spare cells in 54 groups
+(`runs/c1_eco.rst`). `make c1` builds it under `build/c1/`. C1's ECO runs
+in `make signoff` and not in CI, which runs its patched RTL, model and
+bench; with the ECO, CI would take about 45 minutes.
+
+C0 lays out the same RTL as A0 on a die of 317.52 x 213.84 um, 7.0% under
+A0's, to B0's hold and transition limits. It is built by `make c0` under
 `build/c0/` from its own settings and scripts (`flow/c0/`), and its
 floorplan is derived in the specification, section 9.4. B0 is made by
 `make b0` on A0's final database (`runs/b0_eco.rst`).
 
-Open points are recorded in the release notes: the cell count's miss of the
-estimate, C0's 4.7% more cell area than A0's, the register tree's root
-delay, which two tap structures could not remove
-(`runs/r12_clock_structure.rst`), and two surviving mutants.
+Open points are recorded in the release notes: C1's thin hold margin and
+its use of the change budget, two untested edge cases of bit 12, the cell
+count's miss of the estimate, C0's 4.7% more cell area than A0's, the
+register tree's root delay, which two tap structures could not remove
+(`runs/r12_clock_structure.rst`), and the surviving mutants.
 
 The slice is one level, so the flat timing across the hierarchy is the
 sign-off timing itself.
@@ -136,8 +134,10 @@ lane-count and four-state tests, the latency check, the flow at full size
 through detailed routing, early sign-off on the placed layout, the
 floorplan, scan, SLVT, hold-buffer and clock-slew checks, the equivalence
 of the synthesized and the routed netlists with the RTL, B0's ECO with
-its gate, equivalence and own checks, and C0's flow at full size with its
-gate, early sign-off, floorplan targets, equivalence and own checks.
+its gate, equivalence and own checks, C0's flow at full size with its
+gate, early sign-off, floorplan targets, equivalence and own checks, and
+C1's patched RTL, model and testbench under sign-off's design and bench
+checks.
 
 | Command | Result |
 |---|---|
@@ -151,7 +151,7 @@ gate, early sign-off, floorplan targets, equivalence and own checks.
 | `make c1`, `make own-checks-c1`, `make lec_c1` | C1 by its ECO on C0's final database, under `build/c1/`, its own checks and the equivalence of its netlist with the patched RTL |
 | `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
 | `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
-| `make views` | hand-off views of A0, B0 and C0 under `build/views/`, each read back |
+| `make views` | hand-off views of A0, B0, C0 and C1 under `build/views/`, each read back |
 | `make pin-order` | writes the pin order table again and fails if it moved |
 | `make added-cells` | the cells that layout adds beyond synthesis, by cause |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
@@ -186,9 +186,9 @@ views, KLayout merges the GDS, and Verilator runs the testbench.
 | `tests/` | model tests, generated cases, lane-count, four-state, latency, scan tests and the planted faults of the own checks |
 | `constraints/` | timing constraints by mode, A0's and B0's (which C0 shares) |
 | `flow/` | layout stages, floorplan scripts and view writers; C0's own under `flow/c0/` |
-| `eco/` | B0's ECO, its violation classes and change counts |
+| `eco/` | B0's ECO, its violation classes and change counts; C1's patches, ECO, spare groups and counts |
 | `scripts/` | the project's own checks and CI |
-| `signoff/` | sign-off configurations of A0, B0 and C0, locked limits and pending items |
+| `signoff/` | sign-off configurations of A0, B0, C0 and C1, locked limits and pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes, pin order, release notes |
 | `runs/` | the runs table, run records and layout pictures |
 | `tools/` | tool include, synthesis script, equivalence job and tool notes |
