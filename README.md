@@ -67,7 +67,7 @@ hold at FF, with extracted parasitics and 5% on-chip variation.
 | ctl_clk against core_clk's mean arrival | within 20 ps | +4.0 / -6.8 / -14.7 ps | sign-off, clocks (SS / TT / FF) |
 | Die area (locked goal) | at most 67,900 um2 | 67,898.5 um2 | sign-off, goals |
 | Pin order and supply grid | C0's | equal | `make check-pin-order-c1`, `make check-grid-c1` |
-| Equivalence with the patched RTL | proved | proved | `make lec_c1`, sign-off, equiv |
+| Equivalence with the patched RTL | proved | proved | `make lec_c1` on r32's netlist at ba89aca; sign-off, equiv |
 | Synthesized cells of the patched RTL | about 82,000 | 96,651 standard cells | synthesis |
 | Macros | 44 | 44 | synthesis |
 | Power on the workload, TT | estimate | 291.1 mW | sign-off, power |
