@@ -12,11 +12,11 @@ Release 1.2: Sign-off of A0, B0, C0 and C1 from an empty build
 ``make -j 4 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` ran from a
 clean checkout of commit ba89aca, with ``build/`` linked to an empty
 folder, so that every level was built from the checkout. It started at
-15:17 UTC and ended at 18:04 UTC, 2 h 47 min in all. Make built A0 to GDS (run
-r16), B0 by its ECO, C0 by its flow (run r22) and C1 by its ECO on C0
-(run r32) in 9 minutes, and then ran the four sign-offs one after the
-other, each with six jobs (35 to 38 minutes each), and the own checks of
-all four (14 minutes).
+15:17 UTC on 2026-12-26 and ended at 18:04 UTC, 2 h 47 min in all.
+Make built A0 to GDS (run r16), B0 by its ECO, C0 by its flow (run r22)
+and C1 by its ECO on C0 (run r32) in 9 minutes, and then ran the four
+sign-offs one after the other, each with six jobs (35 to 38 minutes
+each), and the own checks of all four (15 minutes).
 
 The final DEF of each revision equals that of release 1.1's empty-build
 ``make signoff`` at commit 97a3220 by sha256, and C1's equals run r32's
@@ -31,9 +31,9 @@ as built in the working folder:
 
 The GDS files carry the date of their writing, so they are compared by
 ``make gds-digests`` (``scripts/gds_digest.py``), which zeroes the dates
-of the library and of every structure and hashes the rest. A0's, B0's
-and C0's digests equal those of release 1.1's layouts, and C1's equals
-that of run r32's GDS in the working folder:
+of the library and of every structure and hashes the rest. Each digest
+equals that of the same revision's GDS in the working build folder,
+whose A0, B0 and C0 layouts are release 1.1's and whose C1 is run r32:
 
 .. code-block:: text
 
