@@ -92,8 +92,31 @@ line for line.
 2 Release run
 =============
 
-The release run, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6``,
-follows on the same build folder at the commit that holds this record.
+The release run, ``make -j 4 signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=6``, ran on the same build folder after the checkout had
+moved to commit 431c8e8, which holds the record of C1 in
+``runs/signoff.csv``, the release notes and the README's declaration. It
+started at 18:07 UTC and ended at 20:42 UTC, 2 h 35 min in all. Make rebuilt
+no stage, since no stage's inputs had changed, and the sign-offs began at
+once. All four passed with the release bars, every planted fault was
+caught, and every figure lay within the record:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 204 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  faults       2 of 2 items passed, 6 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice_c0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       2 of 2 items passed, 146 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gemv_slice_c1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks passed again on all four: 6 of 6 on A0 and on B0, C0's
+with its floorplan targets, pin order and feed points, and 9 of 9 on C1.
 
 3 C1 against C0
 ===============
