@@ -14,9 +14,8 @@ are unchanged: A0, B0 and C0 rebuild from an empty build folder to the
 final DEF files of release 1.1, equal by sha256, and A0's stage stamps
 equal those of release 1.0 (``make a0-stamps``). All four were signed off
 by ``make signoff`` from a clean checkout, recorded at commit ba89aca from
-an empty build folder and with the release bars on the same build at the
-commit that declares the release (the runs record, sign-off of release
-1.2).
+an empty build folder and with the release bars on the same build at
+commit 431c8e8 (the runs record, sign-off of release 1.2).
 
 ==========  ==========================================================
 Revision    Contents

@@ -92,8 +92,10 @@ four revisions and gave SIGNOFF PASS for `gemv_slice` (A0),
 the own checks passed on all four, in 2 h 47 min. A0's, B0's and C0's
 final DEF files equal those of release 1.1 by sha256. It added C1's figures to
 `runs/signoff.csv`. A second `make signoff` with `--release`, on the same
-build, runs at the commit that declares release 1.2, and
-`runs/c1_signoff.rst` records both runs. `signoff/pending` is empty.
+build at commit 431c8e8, which declares release 1.2, gave SIGNOFF PASS
+for all four with every planted fault caught and every figure within the
+record, and the own checks passed again. `runs/c1_signoff.rst` records
+both runs. `signoff/pending` is empty.
 
 Revision C1 is C0's routed database after a functional ECO that adds the
 sticky `SATURATED` bit (STATUS bit 12) and 1,350 spare cells in 54 groups
