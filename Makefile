@@ -65,6 +65,7 @@ include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
 include eco/c1.mk
+include eco/c2.mk
 include tools/c1.mk
 
 export FLOW_DIR := flow

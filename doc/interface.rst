@@ -120,8 +120,10 @@ ignored. Other addresses read 0 and ignore writes. Writes honour
 =======  ========  ======  =====================================================
 Offset   Name      Access  Contents
 =======  ========  ======  =====================================================
-0x000    ID        RO      bits 31 to 16: 0x4756; bits 7 to 0: LANES
-0x004    CTRL      RW      bit 0 START (write 1; reads 0); bit 1 KEEP_VECTOR
+0x000    ID        RO      bits 31 to 16: 0x4756; bits 15 to 8: REVISION
+                           (see 2.3); bits 7 to 0: LANES
+0x004    CTRL      RW      bit 0 START (write 1; reads 0); bit 1 KEEP_VECTOR;
+                           bit 2 SAT_MASK (revision C2 only)
 0x008    STATUS    RO/W1C  see 2.2
 0x00C    ROWS      RW      bits 15 to 0: row count, 1 to 65,535
 0x010    COLS      RW      bits 13 to 0: column count, 64 to 8,192 in steps
@@ -131,6 +133,10 @@ Offset   Name      Access  Contents
 
 All RW fields reset to 0, and their other bits read 0. A write of CTRL with
 START and KEEP_VECTOR both set starts a matrix that keeps its vector.
+
+A write of CTRL with ``s_axil_wstrb[0]`` set writes START, KEEP_VECTOR and
+SAT_MASK together. Software that writes START must therefore restate
+KEEP_VECTOR and SAT_MASK in the same write, or it clears them.
 
 2.2 STATUS
 ----------
@@ -167,6 +173,33 @@ cycle, is cleared by a core reset and kept through a ctl reset. A write of
 1 to bit 12 taken at core_clk edge w clears the bit at edge w + 2, and a
 beat taken at edge w + 1 then leaves it set. The specification, section
 4.5, gives the rule in full.
+
+2.3 Revisions and SAT_MASK
+--------------------------
+
+The revision is read from ID bits 15 to 8, as the table below gives.
+Software reads it before it uses a field that not every revision has.
+
+==========  ========  =========================================================
+Revision    REVISION  Fields beyond A0
+==========  ========  =========================================================
+A0          0x00      none
+B0          0x00      none
+C0          0x00      none
+C1          0x00      STATUS bit 12, SATURATED
+C2          0xC2      STATUS bit 12, SATURATED; CTRL bit 2, SAT_MASK
+==========  ========  =========================================================
+
+In C2, while CTRL bit 2 (``SAT_MASK``) is 1, a saturated beat taken at the
+east port does not set ``SATURATED``. A write of 1 to STATUS bit 12 and a
+core reset still clear the bit. The mask takes its new value at the
+ctl_clk edge at which the write of CTRL is taken, which is also a core_clk
+edge w. It governs every beat taken at core_clk edge w or later, 0 core_clk
+cycles after the write's ctl_clk edge, and a beat taken at edge w - 1 or
+earlier follows the old value. A ctl reset clears the mask at the fourth
+ctl_clk edge with ``ctl_rst_n`` low, and a core reset leaves it as it is.
+The specification, section 4.6, gives the rule in full. In A0 to C1, CTRL
+bit 2 reads 0 and ignores writes.
 
 3 Transaction rules
 ===================
@@ -218,6 +251,9 @@ cycle
 Saturated beat taken and STATUS read (C1)      The read sees the bit from two
                                                core_clk edges after the beat
                                                is taken.
+Saturated beat taken and write of SAT_MASK     A beat taken at the write's own
+(C2)                                           edge or later follows the new
+                                               value.
 Writes to ROWS, COLS, ROW_BASE or              Affect the next START only.
 KEEP_VECTOR while BUSY
 Core reset during a transfer on any stream     Beats inside the slice are lost;

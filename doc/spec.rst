@@ -310,6 +310,58 @@ and one taken at w + 2 still returns 1. A beat taken at edge
 w + 1 sets the bit at that same edge w + 2, so the bit stays set. The write
 clears a bit set by a beat taken at edge w or earlier.
 
+4.6 Saturation mask and revision (revision C2)
+----------------------------------------------
+
+Revision C2 adds ``SAT_MASK`` (CTRL bit 2, RW) and ``REVISION`` (ID bits
+15 to 8, RO). While ``SAT_MASK`` is 1, a saturated beat taken at the east
+port does not set ``SATURATED``. A write of 1 to bit 12 and a core reset
+still clear ``SATURATED`` as in 4.5, and the results themselves are
+unchanged. Software uses the mask to run a layer whose saturation is
+expected without losing the bit's record of earlier layers.
+
+``SAT_MASK`` is a register of ctl_clk. It resets to 0 with the other RW
+fields on a ctl reset and keeps its value through a core reset. A write of
+CTRL with byte 0's strobe writes START, KEEP_VECTOR and ``SAT_MASK``
+together, so a write that starts a matrix must restate the mask.
+
+The core domain reads the mask as a level, in the same way that it reads
+KEEP_VECTOR. The mask takes its new value at the ctl_clk edge at which a
+write of CTRL is taken, which is also a core_clk edge w. Counted in
+core_clk edges, the new value governs every beat taken at edge w or later,
+and the old value governs a beat taken at edge w - 1 or earlier. The table
+below gives the effect of a saturated beat taken at edge k.
+
+==================================  ==========================================
+Beat taken at core edge             ``SATURATED`` after edge k + 1
+==================================  ==========================================
+k = w - 1 or earlier                set unless the old ``SAT_MASK`` was 1
+k = w or later                      set unless the new ``SAT_MASK`` is 1
+==================================  ==========================================
+
+A ctl reset clears the mask at the ctl_clk edge at which it clears the
+other RW fields, the fourth ctl_clk edge with ``ctl_rst_n`` low (section
+7.2), and that edge takes the place of w above. The mask cannot hide a bit
+that is already set, and clearing the mask does not set the bit for beats
+taken while it was 1.
+
+``REVISION`` lets software find out which fields exist. The table below
+gives its value in each revision.
+
+==========  ==========  ==============================================
+Revision    REVISION    Fields added
+==========  ==========  ==============================================
+A0          0x00        none
+B0          0x00        none
+C0          0x00        none
+C1          0x00        STATUS bit 12, ``SATURATED``
+C2          0xC2        CTRL bit 2, ``SAT_MASK``; ID bits 15 to 8
+==========  ==========  ==============================================
+
+A0 to C1 read 0 in ID bits 15 to 8 and in CTRL bit 2, and ignore writes
+to CTRL bit 2. Software must therefore read ``REVISION`` before it relies
+on the mask.
+
 5 Numerics
 ==========
 
@@ -489,8 +541,8 @@ core_rst_n   4 core_clk     Clears the core domain: the matrix in progress,
                             while the core domain is in reset.
 ctl_rst_n    4 ctl_clk      Clears the AXI4-Lite slave and the registers of
              cycles         ctl_clk (``ROWS``, ``COLS``, ``ROW_BASE``,
-                            ``KEEP_VECTOR``). A transaction in progress is
-                            lost. The core domain is unaffected: a running
+                            ``KEEP_VECTOR`` and, in C2, ``SAT_MASK``). A
+                            transaction in progress is lost. The core domain is unaffected: a running
                             matrix completes with its captured shape, and
                             status and error bits keep their values.
 ===========  =============  ==================================================
