@@ -66,8 +66,8 @@ give its new STATUS bit, its spares, its clock arrivals, power and drop
   a scan link that the ECO made from the result packer's new register
   ``sat_taken`` into lane 6's accumulator (the runs record, revision C1
   ECO, section 4).
-- 533 of C1's 631 added instances are repair buffers around lane 6's and
-  lane 7's flag paths, which use most of the 0.5% budget. A later fix by
+- 533 of C1's 631 added instances are repair buffers around lane 7's and
+  lane 0's flag paths, which use most of the 0.5% budget. A later fix by
   ECO has about 56 instances left under it.
 - Two edge cases of bit 12 are not tested: a saturated beat at the last
   edge before a core reset clears the bit, and a write of 1 just before a

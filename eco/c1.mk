@@ -192,7 +192,7 @@ check-pin-order-c1:
 	@tail -n +2 $(CHECKS)/pin_order_c1.csv > $(CHECKS)/pin_order_c1.body
 	@tail -n +2 doc/pin_order_c0.csv > $(CHECKS)/pin_order_c0.body
 	@cmp -s $(CHECKS)/pin_order_c1.body $(CHECKS)/pin_order_c0.body \
-	    && echo "check-pin-order-c1: $$(wc -l < $(CHECKS)/pin_order_c1.body) pins where C0 has them" \
+	    && echo "check-pin-order-c1: $$(tail -n +2 $(CHECKS)/pin_order_c1.body | wc -l) pins where C0 has them" \
 	    || { echo "check-pin-order-c1: C1's pins differ from doc/pin_order_c0.csv"; exit 1; }
 
 check-grid-c1:

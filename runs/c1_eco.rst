@@ -245,3 +245,199 @@ setup repair added around lane 7's and lane 0's flag paths for the last
 few ps. The removed cells are the two gates of ``s_axil_rdata[12]``'s old
 D cone and four hold and repair buffers of scan links that new flops now
 split.
+
+6 Corrections
+=============
+
+The figures of this section come from a rebuild of commit bb508a3 by
+``make c1`` on the build machine. Its DEF equals run r32's by sha256
+(``1bbddf19...``), so they are run r32's figures. Timing is OpenROAD's at
+SS on the ECO's own extraction with C1's functional constraints, which
+gives the ECO's own worst slacks again (+11.2 ps on C0 and -3.4 ps on C1,
+against +11.3 and -3.4 ps in its log). Sign-off extracts afresh and reads
+C1's worst path at +5.6 ps.
+
+6.1 Repair buffers
+------------------
+
+Of the 533 repair buffers, 518 split nets for setup and 15 mend
+transition. They stand around the flag paths of lanes 7 and 0, as section
+5 says. None stands in lane 6's flag cone or among its merge-stage cells.
+All but 12 of the setup buffers split a net in the fan-in of lane 7's or
+lane 0's new flag and drive C0's other loads of that net. The nets are the
+outputs of the merge stage's registers (``lead_frame_1``, ``addend_1``,
+``near_1``, ``marker_top_1``, ``limit_1``) and of the far-path adder and
+compare gates behind them. The table below gives the buffers by group,
+with the box that holds them.
+
+====================  =====  ===============  ==============  ====  =================================
+Group                 Count  x (um)           y (um)          Nets  Load pins behind the buffers
+====================  =====  ===============  ==============  ====  =================================
+Lane 7's flag cone    288    274.5 to 287.9   38.6 to 67.5    185   421 on C0 gates, 66 scan inputs,
+                                                                    43 on patch gates
+Lane 0's flag cone    218    276.5 to 292.7   73.7 to 100.2   142   324 on C0 gates, 62 scan inputs,
+                                                                    3 on hold buffers, 2 on patch
+                                                                    gates
+Other setup buffers   12     74.2 to 287.4    40.2 to 124.5   10    13 on C0 gates, 3 scan inputs
+Transition buffers    15     190.0 to 293.4   10.8 to 170.1   11    20 on patch gates, 5 scan inputs
+====================  =====  ===============  ==============  ====  =================================
+
+The cells are 400 HB1xp67, 67 BUFx3, 21 BUFx6f, 19 BUFx2, 13 INVxp33, 6
+BUFx5 and 7 INVx1 and INVx2, and 511 of them are SLVT. Section 5's
+"HB1xp67 and BUFx2" should read HB1xp67 and BUFx3.
+
+The table below follows the worst setup slack at SS through the ECO's
+rounds, from its log (``c1.log`` and ``eco.rpt``). Estimates are the
+repair's own before the round is routed.
+
+==========================================  ========  ===========================================
+Point of the ECO                            WNS (ps)  Change
+==========================================  ========  ===========================================
+C0 on C1's constraints                      +11.3     none, worst at lane 0's SRAM write data
+Patch routed                                -54.7     95 patch cells
+Round 1, after transition repair and SLVT   -16.8     15 buffers, 1 cell resized, 8 of lane 7's
+                                                      gates to SLVT
+Round 1, setup repair (estimate)            -0.5      455 buffers, 3 cells resized
+Round 1, routed                             -2.9
+Round 2, setup repair (estimate)            -2.8      63 buffers, 10 cells resized
+Round 2, routed                             -3.3
+Round 3, routed                             -3.4      3 of lane 0's gates to SLVT
+Round 4, routed                             -3.4      none
+Run r32, sign-off of the recorded run       +5.6      fresh extraction
+==========================================  ========  ===========================================
+
+In every round the setup repair counted one failing end, lane 7's flag.
+The 455 buffers and 3 resized cells of round 1 bought 16.3 ps on its
+estimate, and the 63 buffers and 10 resized cells of round 2 bought 0.07
+ps, which the route then lost, so "the last few ps" of section 5 fits
+round 2 alone. Of the setup buffers in the two cones, round 1 placed 254
+in lane 7's and 189 in lane 0's, and round 2 placed 34 and 29, although
+the log never names lane 0's flag. Lane 0's copied gates took their SLVT
+twins in round 3, so that flag then lay under the 5 ps margin. It ends at
++20.1 ps. Why the setup repair worked on lane 0's cone is not shown in the
+log and is not known.
+
+The taps did not load critical nets of C0, and the repair mended no path
+of C0. In C0 the 52 nets that lanes 0 and 7 tap had 22.8 to 167.5 ps of
+setup slack, and the 327 nets that the repair split had 22.8 ps and more,
+against C0's worst of +11.2 ps. The flags are the late paths. Lane 7's
+flag leaves C0's logic at ``_169336_/Y`` at 1,107 ps and takes 136 ps more
+in eight copied gates, against a required time of 1,240 ps. Lane 0's flag
+leaves at ``_186801_/Y`` at 1,128 ps, four copied gates before its
+register. To speed the flags, the repair hung C0's own loads of the shared
+nets behind buffers, so C0's result paths through those nets lost slack.
+The table below gives the worst of them with the new flags.
+
+==================================  =======  =======  ======
+End                                 C0 (ps)  C1 (ps)  Change
+==================================  =======  =======  ======
+Lane 0, ``u_merge.result[10]``      +43.7    +18.9    -24.9
+Lane 0, ``u_merge.result[3]``       +42.9    +27.3    -15.6
+Lane 7, ``u_merge.result[3]``       +27.5    +11.9    -15.6
+Lane 7, ``u_merge.result[9]``       +33.8    +18.6    -15.2
+Lane 7, ``u_merge.result[8]``       +28.8    +14.6    -14.2
+Worst merge-stage end, lane 0       +22.8    +18.9    -3.9
+Worst merge-stage end, lane 7       +26.7    +11.9    -14.8
+Lane 7's new flag                   n/a      -3.4
+Lane 0's new flag                   n/a      +20.1
+==================================  =======  =======  ======
+
+In C1 the path to lane 7's ``result[3]`` runs through ``rebuffer230742``
+(HB1xp67, 30.7 ps), ``rebuffer230895`` and ``rebuffer230840``, and that to
+lane 0's ``result[10]`` through ``rebuffer230841`` and ``rebuffer230842``.
+Each of them splits a net that a flag taps. Of the 154 merge-stage ends
+of each lane, 12 in lane 0 and 9 in lane 7 lose more than 1 ps. The
+timing does not separate the taps' own load from the buffers' delay.
+
+The rest of this section is reasoning and was not run. Buffered copies of
+the tapped nets would have left C0's loads as they were, but they put a
+buffer on flag paths that were 55 ps short, so repair would have needed
+more, not less. The cost comes from the flag's depth behind the merge
+stage's deepest nets. A flag at most one gate behind C0's nets, as in
+lanes 1 to 6, which got no setup buffer, arrives about as late as C0's own
+result paths, which kept 22.8 ps and more. For lanes 0 and 7 no single net
+was proved and five pairs each were refuted (section 4), so that form
+needs other candidates from later in C0's cone, such as the select that
+loads 7BFF into the result registers, if one net of C0 carries it. A flag
+taken a cycle later from the registered result is not the same function,
+since 7BFF (65,504) is also an ordinary result, and it would move bit 12 a
+cycle against the specification, section 9.5.
+
+6.2 Frozen cell count
+---------------------
+
+Sign-off's frozen check, run alone on this build (``signoff run
+signoff/gemv_slice_c1.toml --only frozen``), passed its 7 items with
+``cells_added`` 1,927, ``cells_removed`` 6, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 2,377. The check counts only
+instances with a connected signal pin. The 54 TIEHI cells of the spare
+groups, one in each group (``c1_spare_<group>_25``), have no net at all,
+since their output stays open until a fix uses it, so the check leaves
+them out. ``eco/count.py`` counts every component of the DEF but fill and
+finds 631 added and 1,350 spares. Both counts are right by their own rule,
+and 1,927 and 54 make 1,981. The sign-off record of release 1.2, section
+3, now gives the reason.
+
+6.3 Pin-order message
+---------------------
+
+``make check-pin-order-c1`` compares C1's pin table with C0's from the
+header line on, and counted that line with the pins, so the recorded run
+printed 674 pins. The message now counts the pins alone, and the
+comparison is unchanged. On this build it prints:
+
+.. code-block:: text
+
+   pin_order: all 673 pins on the edge, layer and place in order of doc/pin_order.csv
+   check-pin-order-c1: 673 pins where C0 has them
+
+6.4 Synthesized cells
+---------------------
+
+C1's synthesis of the patched RTL gives 96,651 standard cells, 2,452
+fewer than C0's 99,103, although the patch only adds logic. Both runs use
+the same script, 8 threads, the same SS Liberty and the same constraints,
+B0's functional file with the common one, by the run records' digests.
+Only the six patched RTL files differ. The table below compares the two
+runs.
+
+===================================  ===========  ===========  =========
+Figure                               C0           C1           Change
+===================================  ===========  ===========  =========
+Standard cells                       99,103       96,651       -2,452
+Registers                            16,974       16,990       +16
+Area with the macros (um2)           44,073.3     43,887.6     -185.8
+LVT cells                            40,018       36,817       -3,201
+RVT cells                            59,085       59,834       +749
+Inverters                            18,079       17,063       -1,016
+Worst slack, ideal clocks            -146.3 ps    -181.3 ps    -35.0 ps
+Total negative slack                 -84.4 ns     -132.7 ns    -48.3 ns
+===================================  ===========  ===========  =========
+
+Up to the adder stage, the stage netlists that synthesis writes differ by
+12 to 89 nodes, about what the new logic adds. They part at mapping (242
+nodes fewer in C1) and sizing (4,621 fewer). The report counts cells by
+type alone, since the netlist is flat. Counted instead by the module of
+the nearest register that each gate feeds, the loss spreads over modules
+that the patch does not touch, as the table below shows.
+
+===================================  ======  ======  ======
+Module (instances)                   C0      C1      Change
+===================================  ======  ======  ======
+``u_merge`` (8, patched)             19,291  17,826  -1,465
+``u_sum4`` (8)                       16,902  16,552  -350
+``u_mul`` (32)                       17,173  16,887  -286
+``u_result_packer`` (patched)        1,617   1,476   -141
+``u_accumulate`` (8)                 13,534  13,402  -132
+``lane``, its own logic (8)          21,473  21,360  -113
+``u_act_buffer``                     1,875   1,930   +55
+``u_sequencer`` (patched)            580     595     +15
+``u_axil_regs`` (patched)            308     311     +3
+Rest                                 6,394   6,356   -38
+===================================  ======  ======  ======
+
+Every lane's merge stage loses 106 to 278 cells, and C1's worst estimated
+paths move to lane 5's accumulator, which the patch leaves as it is. So
+the difference arises in synthesis's timing-driven mapping and sizing and
+not in the RTL. Why those steps map the patched design smaller, with
+fewer LVT cells and worse slack, is not known.

@@ -80,9 +80,15 @@ The own checks followed and passed on all four:
 The run added C1's figures to ``runs/signoff.csv``; those of A0, B0 and
 C0 stayed as release 1.1 recorded them.
 
-C1's check of the pin order counts the table's header line with its pins,
-so it prints 674 where the table holds 673 pins; the comparison itself is
-of the whole table.
+C1's check of the pin order counted the table's header line with its
+pins, so this run printed 674 where the table holds 673 pins. The
+comparison itself is of the whole table and stays as it was. The message
+has since been corrected to count the pins alone, and on C1's layout
+rebuilt from commit bb508a3, which equals run r32's, it prints:
+
+.. code-block:: text
+
+   check-pin-order-c1: 673 pins where C0 has them
 
 C1's figures equal those of the earlier whole sign-off of run r32 at
 commit 743dbb5 (the runs record, revision C1 ECO, section 4), all but the
@@ -145,8 +151,11 @@ Router violations                  0                0
 
 The placed cells grow by C1's 631 added instances and 1,350 spares, less
 the 6 that it removed. Sign-off's frozen check gives 1,927 cells added
-and 6 removed, 54 fewer added than the 1,981 that the project's count
-finds in the DEF; which 54 it leaves out was not looked into.
+and 6 removed. It counts only instances with a connected signal pin, so
+it leaves out the 54 TIEHI cells of the spare groups, one in each group,
+whose output stays open until a fix uses it. With them it equals the
+1,981 that the project's count finds in the DEF (the runs record,
+revision C1 ECO, section 6.2).
 
 4 C1's worst paths
 ==================

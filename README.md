@@ -74,9 +74,14 @@ hold at FF, with extracted parasitics and 5% on-chip variation.
 
 The cell count misses the estimate by 19% (21% for C0, whose synthesis
 takes B0's constraints). C1's synthesis of the patched RTL with C0's
-settings gives 96,651 cells, 18% over and 2,452 fewer than C0's; why it
-maps smaller was not analyzed, and C1's layout holds C0's cells with the
-patch, not that netlist. The lane count stays at eight, because fewer lanes would cut
+settings and constraints gives 96,651 cells, 18% over and 2,452 fewer
+than C0's. Both runs read the same script, Liberty and constraints, and
+their netlists part only at the timing-driven mapping and sizing, which
+leave C1's with 3,201 fewer LVT cells and a worst slack of -181 ps against
+-146 ps, also in modules that the patch does not touch. Why those steps
+map the patched design smaller is not known (the runs record, revision C1
+ECO, section 6.4). C1's layout holds C0's cells with the patch, not that
+netlist. The lane count stays at eight, because fewer lanes would cut
 the chip's index bandwidth (see the specification, section 9.1). The
 locked limits' `cells` figure is the size check's bar, set at twice the
 planned count, and is not the estimate. Figures that involve the SRAMs
