@@ -548,7 +548,10 @@ ctl_rst_n    4 ctl_clk      Clears the AXI4-Lite slave and the registers of
 ===========  =============  ==================================================
 
 A START whose pulse overlaps a core reset, in any cycle, has no effect. A
-ctl reset cannot create a START or an error clear. In the first cycle
+ctl reset cannot create a START or an error clear. A write that the slave
+takes before the ctl reset clears the logic, up to the third ctl_clk edge
+with ``ctl_rst_n`` low, acts as any other write, and only its response can
+be lost. In the first cycle
 after a reset ends, its ports accept transfers as usual.
 
 At power-on every register holds an unknown value, and so do the port

@@ -344,17 +344,27 @@ axil        writes of 0, of 1 without byte 1's strobe, and of 1 beside
             between ctl_clk edges (clear up to k+1, set from k+2)
 reset_core  the bit set, then a core reset of 8 cycles while beats that do
             not saturate flow; reads at edge R+5 and at the first ctl_clk
-            edge from R+12, where the ports open, return it clear
+            edge from R+12, where the ports open, return it clear. Then,
+            with the bit clear, a saturated beat taken at edge R+1, R+2
+            or R+3 of a core reset of 4 cycles, R even, and a read at
+            R+5 that returns it clear, because the set at R+4 loses to
+            the logic reset
 reset_ctl   the bit set, then a ctl reset while the matrix runs; a STATUS
             read waiting behind held read data is taken in the first cycle
-            after the reset and returns it set
+            after the reset and returns it set. Then a write of 1 to bit
+            12 taken at ctl edge Rc+1, Rc+2 or Rc+3 of a ctl reset of 4
+            cycles, which clears the bit, the one at Rc+3 with its
+            response lost
 others      the bit at the end of the run; ``random`` and ``east_ready``
             play ``specials``, so their bit ends set
 ==========  ==================================================================
 
-The core reset test also reads the bit inside every core reset of its
-run. The new steps work at every lane count, and the watchdogs of
-reset_ctl and axil were raised for them.
+Ctl edges are counted from Rc in the same way as core edges from R, so
+the ctl logic reset acts at ctl edges Rc+4 to Rc+L+3 and the AXI4-Lite
+port takes its last transfer before the reset at Rc+3. The core reset
+test also reads the bit inside every core reset of its run. The new
+steps work at every lane count, and the watchdogs of reset_ctl and axil
+were raised for them.
 
 6.3 Results
 -----------
@@ -367,20 +377,60 @@ runs passed, with 2,048 cycles a group in the workload run, in 19 s for
 the whole check, of which 0.75 s is simulation. They also passed in the
 four-state simulator, and in Verilator at LANES = 4, 5 and 9.
 
-Sign-off's coverage and mutant checks on C1's patched RTL and bench
-(``signoff run signoff/gemv_slice_c1.toml --only design,bench,coverage,mutants``)
-passed: lines 100%, branches 98.97%, 30 of 30 mutants caught over all
-modules and 19 of 20 in control logic. The survivor, number 102, holds
-lane 0's reset low as the condition that clears ``last_pipe`` (in the
-logic of lane 6). A stale bit then leaves the pipeline at most 5 edges
-after a 4-cycle core reset, as a lone ``res_valid`` of lane 6, which
-starts no beat, since a beat starts on lane 0's valid. It changes
-``m_res_tdata`` for one cycle while ``m_res_tvalid`` is 0, which the
-interface leaves undefined, like A0's two survivors. A trace of the
-mutated netlist through all twelve runs differed from the design only in
-five such cycles of the reset_core run. The run whose reset sweep places
-4-cycle resets 22 to 2 cycles before a result edge already plays the case
-and cannot tell it apart, so the survivor stands.
+With the reset cases of 6.2 added, sign-off's function checks on C1's
+patched RTL and bench (``signoff run signoff/gemv_slice_c1.toml --only
+design,bench,coverage,mutants -j 4``) passed: 16 of 16 bench items, lines
+100% (702 of 702), branches 98.97% (287 of 290), and 30 of 30 mutants
+caught over all modules and 19 of 20 in control logic. The bench check
+took 58 s, of which 0.46 s is simulation. The draw of mutants is the
+one made before the new cases. The patched bench also passed in
+Verilator at LANES = 4, 5 and 9, 36 of 36 runs, as 7.3 describes, and
+all twelve runs passed in the four-state simulator.
+
+Two faults were planted by hand in copies of C1's RTL to see that each
+new case fails where the design breaks its rule and that the earlier
+bench does not. The table below gives the outcome over all twelve runs.
+
+==================================================  =============  ===================================
+Fault                                               Earlier bench  New bench
+==================================================  =============  ===================================
+``errors[4]`` loaded with ``sat_taken`` under the   12 passed      reset_core fails, since the read at
+core logic reset, so that a beat at R+3 sets the                   R+5 after a beat at R+3 returns bit
+bit at R+4                                                         12 set
+``clear_pulse`` gated by the ctl port reset, so     12 passed      reset_ctl fails, since bit 12 is
+that a clear taken at Rc+3 is lost                                 still set after a clear taken at
+                                                                   Rc+3
+==================================================  =============  ===================================
+
+The survivor, number 102, holds the core logic reset (named after lane
+0's port) low as the condition that clears ``last_pipe`` in lane 6. No
+test within the interface's rules can catch it, for the reasons below.
+
+- A row's last flag that is in ``last_pipe`` when a core reset falls is
+  not cleared. The lane clock runs through the reset and 14 cycles after
+  it, so the flag reaches ``res_valid`` of lane 6 at most 5 edges after
+  a reset of 4 cycles (at edge R+L+8). A reset of 8 cycles or more shifts
+  it out while ``res_valid`` is held in reset.
+- Lane 6's ``res_valid`` only selects slot 6 of the packer's arriving
+  beat and that slot's saturation flag. A beat arrives on lane 0's valid
+  alone, and no group can give one that soon after a reset, because it
+  needs a START, a complete vector and its index beats after the reset,
+  and 15 cycles after its last index read.
+- The lone pulse therefore changes ``m_res_tdata`` for one cycle while
+  ``m_res_tvalid`` is 0, which the interface leaves undefined, and the
+  packer's ``port_sat``, which acts only on a beat that is taken.
+
+The mutated netlist that sign-off builds was compiled again, by its own
+commands, with a copy of the new bench that prints every output port at
+every core_clk edge, and all twelve runs were simulated with the mutant
+on and off. The outputs differed at 5 of the 11,331 edges of reset_core
+and at no edge of the other runs. All five fall in the reset sweep
+before a result edge, and each is slot 6 of ``m_res_tdata`` (0xB14E in
+place of 0) with ``m_res_tvalid`` at 0. The new reset cases do not play
+it, since each resets while its only group's beat waits at the east
+port, when every lane's flag has left ``last_pipe``. Only a comparison of
+``m_res_tdata`` while ``m_res_tvalid`` is 0 would fail it, so the
+survivor stands, like A0's two.
 
 The equivalence check of C1's final netlist (run r32, spare cells left
 out, scan held off) proved it equal to the patched RTL (``make lec_c1``
@@ -398,9 +448,184 @@ read data bit 12 as the difference.
 6.4 Open points
 ---------------
 
-The edge at which a core reset clears the bit is taken from the reset
-rules (the specification, section 7.2), so a read at edge R+5 must see it
-clear. A saturated beat at edge R+3, the last one the east port takes,
-would set the bit at the edge where the reset clears it. The testbench
-expects the reset to win, but no test aims a beat at that edge. A write of
-1 taken just before a ctl reset is not tested either.
+A write taken at ctl edge Rc+3, whose response the ctl reset cuts, acts
+as any other write (the specification, section 7.2), so a write of 1 to
+bit 12 taken there clears the bit at w+2 as section 4.5 gives. The
+testbench and the RTL both follow that rule.
+
+7 Revision C2
+=============
+
+Revision C2 adds ``SAT_MASK`` (CTRL bit 2), which stops a saturated beat
+from setting ``SATURATED``, and ``REVISION`` (ID bits 15 to 8, 0xC2). Its
+RTL, model and testbench are C1's patched copies with C2's patches applied
+on top, in copies that ``make c2-src`` writes under C2's build folder.
+
+7.1 Model and cases
+-------------------
+
+The model computes each row's result and saturation flag and holds no
+register, and the mask changes neither. C2 therefore has no model patch,
+and its cases are byte-identical with C1's.
+
+7.2 Testbench
+-------------
+
+The testbench keeps its own value of ``SAT_MASK`` after each core_clk
+edge, by the rules below, and the record of ``SATURATED`` of 6.2 sets the
+bit for a saturated beat only where the mask after the beat's edge is 0.
+Every CTRL read is compared with the record as well as with the test's
+own value, and every START write restates the mask that the test wants.
+
+==================================  ==========================================
+Event                               Effect on the mask
+==================================  ==========================================
+write of CTRL with byte 0's strobe  bit 2 of the data from edge w on
+taken at ctl edge w
+ctl reset low from ctl edge Rc+1    clear at ctl edges Rc+4 to Rc+L+3, that
+                                    is from core edge 2(Rc+4)-1
+saturated beat taken at edge k      governed by the mask after edge k
+CTRL read taken at edge r           returns the mask after edge r-1
+==================================  ==========================================
+
+Ctl edge n is core edge 2n-1 in the testbench, since ctl_clk rises on the
+odd core_clk edges. C1's steps are kept with the register values of C2:
+every run checks that ID reads 0x4756 in bits 31 to 16, 0xC2 in bits 15 to
+8 and LANES below, and the CTRL width and strobe steps of axil expect bit
+2. The table below lists the new steps by run.
+
+==========  ==================================================================
+Run         What it checks
+==========  ==================================================================
+axil        SAT_MASK set, cleared and read back beside KEEP_VECTOR, and kept
+            by a CTRL write without byte 0's strobe, which starts no matrix.
+            The saturation case started by one write of START, KEEP_VECTOR
+            and SAT_MASK (the bit stays clear and the vector is kept), then
+            by START alone (CTRL reads 0, the bit is set and the vector is
+            used). The mask set over a set bit, which stays set, and a
+            clear while the mask is 1. A saturated beat taken at edges w-1
+            to w+3 of a write of 1, and of a write of 0, to SAT_MASK taken
+            at edge w, where the old value governs w-1 and the new one w
+            and later
+reset_ctl   the mask at 1 and a ctl reset of 4 cycles while a stepped matrix
+            runs, with a saturated beat taken at core edges C-2 to C+1,
+            where C is ctl edge Rc+4, masked up to C-1 and setting the bit
+            from C. A CTRL write of SAT_MASK and a CTRL read wait at the
+            port through a ctl reset of 4 cycles and are both taken at
+            Rc+L+4, where the read returns 0 and the write sets the mask
+reset_core  the bit set, then the mask, then a core reset of 4 cycles while
+            beats flow. A CTRL write and read are taken at the first ctl
+            edge from R+L+4, where the read returns SAT_MASK. STATUS then
+            reads 0, and the saturation case started with the mask leaves
+            the bit clear
+reset_both  the bit set, then the mask, then both resets together at 4
+            cycles each while beats flow. A CTRL write and read wait at the
+            port and are taken at Rc+L+4, where the read returns 0. STATUS
+            then reads 0, and the saturation case started by START alone
+            sets the bit
+==========  ==================================================================
+
+The new steps work at every lane count. The watchdogs of reset_ctl,
+reset_both and axil were raised to 7,000, 13,000 and 16,000 core cycles,
+about four times their runs at four lanes (1,725, 3,235 and 3,855).
+
+7.3 Results
+-----------
+
+Sign-off's function checks on C2's patched RTL and bench (``signoff run
+signoff/gemv_slice_c2.toml --only design,bench,coverage,mutants -j 4``)
+passed: 16 of 16 bench items with 2,048 cycles a group, lines 100% (704 of
+704), branches 98.97% (287 of 290, the three that C1 misses), and 30 of 30
+mutants caught over all modules and 19 of 20 in control logic. The bench
+check took 34 s, of which 0.44 s is simulation. The draw is C1's, number
+for number, with survivor 102 again, and it places no mutant in C2's
+lines.
+
+Sign-off draws its mutants from the text of each expression, so three
+more draws of the same check (``--only mutants --seed N``) were run to
+reach C2's lines. The table below gives all four.
+
+=========  ============  ============  ===================================
+Draw       All modules   Control       Mutants in C2's lines, survivors
+=========  ============  ============  ===================================
+default    30 of 30      19 of 20      none, and survivor 102
+seed 1     24 of 30      18 of 20      two in the write enable of
+                                       ``sat_mask`` (byte 0's strobe
+                                       stuck at 1, caught by axil, and
+                                       the case match stuck at 0, caught
+                                       by reset_ctl), and six survivors in
+                                       the lanes' arithmetic, the lost
+                                       reset of lane 1's ``zero_pipe``
+                                       and a constant of the west skid
+                                       buffer
+seed 2     28 of 30      17 of 20      none, and survivors in the west skid
+                                       buffer, the sequencer's lane mask
+                                       and the lost resets of
+                                       ``zero_pipe`` (lane 7) and
+                                       ``last_pipe`` (lanes 3 and 6)
+seed 3     25 of 30      17 of 20      none, and survivors in the lanes'
+                                       merge and alignment and in the
+                                       north port's ``three_left`` and
+                                       ``room`` logic
+=========  ============  ============  ===================================
+
+Seeds 1 and 3 fall short of the bar of 26 over all modules. Their
+survivors lie in logic that C2 does not change and that C1's bench tests
+in the same way, and the default draw, which is the one that sign-off
+judges, meets both bars.
+
+Since the draws place few mutants in C2's lines, nine faults were planted
+by hand in copies of C2's RTL, and C1's RTL was run with ``REVISION`` set
+to 0xC2 alone, as a design without the mask. The table below gives the
+runs of C2's bench that failed, out of twelve.
+
+====================================================  ==========================
+Fault                                                 Runs that fail
+====================================================  ==========================
+``sat_mask`` without its reset                        reset_ctl, reset_both
+``sat_mask`` written without byte 0's strobe          axil
+``sat_mask`` written from data bit 1                  shapes, reset_core,
+                                                      reset_ctl, reset_both,
+                                                      axil
+CTRL bit 2 read as 0                                  reset_core, reset_ctl,
+                                                      axil
+``sat_mask`` cleared by the core reset                reset_core
+mask gate left out of ``error_set``                   reset_core, reset_ctl,
+                                                      axil
+mask gate one core_clk cycle late                     reset_ctl, axil
+mask gate one cycle late on a write of 1 alone        axil
+``REVISION`` 0xC3                                     all twelve
+C1's RTL with ``REVISION`` 0xC2 and no mask           reset_core, reset_ctl,
+                                                      axil
+====================================================  ==========================
+
+C2's bench on C1's RTL, through a sign-off configuration in a scratch
+folder that names C1's RTL files with C2's bench (``--only design,bench``),
+failed all twelve runs at the first ID read (``ID reads 47560008``). To see
+the new steps themselves fail, a copy of the bench that goes on after a
+failure ran axil, reset_ctl, reset_core and reset_both on C1's RTL. Every
+mask step whose outcome differs without the mask failed: the register
+steps and CTRL widths of axil, the START with SAT_MASK, the beats at edges
+w to w+3 of a write of 1 and at w-1 of a write of 0, the beats at C-2 and
+C-1 of the ctl reset, the CTRL write after the ctl reset, and the kept mask
+and masked matrix after the core reset. The both-resets step passed there,
+as it must, since the mask reads 0 after both resets in either design.
+
+C1's and C2's patched benches passed in Verilator at LANES = 4, 5 and 9,
+36 of 36 runs each, with 2,048 cycles a group in every workload run. The
+lane-count script (``tests/lanes/run.py``) sets LANES in
+``rtl/gemv_slice.sv`` alone, so for the patched copies it was run from a
+scratch folder that holds a copy of the script, the patched top file at
+``rtl/gemv_slice.sv`` and a design description that names the other
+patched files. Given ``--design build/c1/src/design.json`` directly, the
+script builds the patched top at eight lanes and fails every run with
+``ID register does not give 4 lanes``. All twelve runs of C2's bench
+also passed in the four-state simulator, given a file list with the
+run's plusargs.
+
+7.4 Open points
+---------------
+
+Sign-off's default draw places no mutant in C2's lines, and the faults of
+7.3 are not planted by sign-off's faults check, so the mutant figures
+alone do not show that the mask is tested.

@@ -376,8 +376,8 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +          clear_saturated();
            run_loaded_case((shift % 2 == 0) ? TABLES_PER_GROUP : TABLES_ALL_FIRST);
 +          expect_saturated(matrix_saturated[matrix_count - 1], {case_name, ", SATURATED after the matrix"});
-         end
-       end
++        end
++      end
 +
 +      progress("saturation rows one at a time");
 +      saturation_by_beat();
@@ -598,8 +598,8 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +        check_saturated(value, distance < 3, $sformatf("read at edge %s of the clear write", edge_name("w", distance)));
 +        if (distance >= 0 && distance <= 6 && distance % 2 == 0) begin
 +          covered[distance / 2] = 1'b1;
-+        end
-+      end
+         end
+       end
 +      if (!covered[0] || !covered[1] || !covered[2]) begin
 +        fail("reads after the clear write do not cover edges w, w+2 and w+4");
 +      end
@@ -735,13 +735,16 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      endtask
  
      // Reset mid-traffic: the running matrix is dropped. The next matrix's
-@@ -2260,6 +2712,43 @@
+@@ -2260,6 +2712,87 @@
        join
        expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after an idle core reset");
        run_case("partial_9");
 +
 +      progress("core reset with SATURATED set, matrix running");
 +      saturated_core_reset();
++
++      progress("saturated beat taken up to the last edge before the core logic reset");
++      saturated_beat_at_reset();
 +    endtask
 +
 +    // SATURATED is set by group 0, then beats that never saturate keep the
@@ -776,16 +779,60 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the core reset with SATURATED set");
 +      run_case("saturation");
 +      expect_saturated(1'b1, "saturation case after the core reset");
++    endtask
++
++    // A saturated beat taken at edge R+1, R+2 or R+3 of a core reset. The
++    // last one, at R+3, sets the bit at R+4, where the logic reset clears
++    // it, and the reset wins. R is even, so that the read aimed at R+5
++    // falls on a ctl_clk edge and returns the value after R+4.
++    task automatic saturated_beat_at_reset();
++      for (int delay = 0; delay < 3; delay++) begin
++        int          matrix;
++        int          offset;
++        logic [31:0] value;
++        start_saturating_matrix(1, matrix);
++        wait_beat_offered();
++        clear_saturated();
++        expect_saturated(1'b0, "before the core reset");
++        wait_ctl_aligned();
++        wait_core(1);
++        fork
++          core_reset(4);
++          begin
++            wait_core(delay);
++            step_grants = 1;
++          end
++          begin
++            wait (core_rst_n === 1'b0);
++            read_status_at(core_reset_edge + 5, value);
++            check_saturated(value, 1'b0, $sformatf("read at edge R+5 of a core reset, beat at edge R+%0d",
++                                                   delay + 1));
++          end
++        join
++        offset = beat_taken_edge - core_reset_edge;
++        if (results_received[matrix] != 1 || offset != delay + 1) begin
++          fail($sformatf("saturated beat granted for edge R+%0d of the core reset: %0d taken, last at edge %s",
++                         delay + 1, results_received[matrix], edge_name("R", offset)));
++        end
++        ready_mode               = READY_ALWAYS;
++        results_expected[matrix] = results_received[matrix];
++        expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after a core reset that met a saturated beat");
++        progress($sformatf("saturated beat taken at edge R+%0d of a core reset: SATURATED clear at R+5 and after",
++                           offset));
++      end
      endtask
  
      // ====================================================================
-@@ -2347,6 +2836,43 @@
+@@ -2347,6 +2880,91 @@
        queue_matrix_stream(matrix, TABLES_PER_GROUP);
        queue_expected(matrix);
        wait_matrix_done(matrix);
 +
 +      progress("ctl reset with SATURATED set, matrix running");
 +      saturated_ctl_reset();
++
++      progress("clear of SATURATED taken up to the last ctl edge before the ctl logic reset");
++      clear_before_ctl_reset();
 +    endtask
 +
 +    // SATURATED is set by group 0, then beats that never saturate run
@@ -820,10 +867,55 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      expect_status(32'hFFFF_FFFF, SATURATED, "SATURATED kept through the ctl reset");
 +      clear_saturated();
 +      expect_status(32'hFFFF_FFFF, 32'h0, "SATURATED cleared after the ctl reset");
++    endtask
++
++    // A write of 1 to bit 12 taken at ctl edge Rc+1, Rc+2 or Rc+3 of a ctl
++    // reset. The one at Rc+3 is the last that the port takes, and its
++    // response is lost. Each clears the bit, since the core domain is not
++    // reset and the write was taken.
++    task automatic clear_before_ctl_reset();
++      int matrix;
++      start_saturating_matrix(3, matrix);
++      for (int delay = 0; delay < 3; delay++) begin
++        bit saturated;
++        int taken_edge;
++        next_saturated_beat();
++        take_beat(saturated);
++        expect_saturated(1'b1, "before the clear write and the ctl reset");
++        wait_ctl_aligned();
++        taken_edge = -1;
++        fork
++          ctl_reset(4);
++          begin
++            repeat (delay) @(posedge ctl_clk);
++            present_write(ADDR_STATUS, SATURATED);
++            for (int cycle = 0; cycle < 8 && taken_edge < 0; cycle++) begin
++              @(posedge ctl_clk);
++              if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
++                taken_edge      = ctl_edge;
++                axil_write_edge = core_edge;
++                drive_awvalid <= 1'b0;
++                drive_wvalid  <= 1'b0;
++              end
++            end
++          end
++        join
++        if (taken_edge != ctl_reset_edge + 1 + delay) begin
++          fail($sformatf("clear write meant for ctl edge Rc+%0d of the ctl reset taken at ctl edge %0d, Rc is %0d",
++                         delay + 1, taken_edge, ctl_reset_edge));
++        end
++        wait_ctl_cycles(8);
++        expect_saturated(1'b0, $sformatf("clear write taken at ctl edge Rc+%0d of a ctl reset", delay + 1));
++        progress($sformatf("clear write taken at ctl edge Rc+%0d of a ctl reset: SATURATED cleared", delay + 1));
++      end
++      ready_mode = READY_ALWAYS;
++      wait_matrix_done(matrix);
++      clear_saturated();
++      expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the clear writes around the ctl resets");
      endtask
  
      // ====================================================================
-@@ -2663,6 +3189,7 @@
+@@ -2663,6 +3281,7 @@
      endtask
  
      task automatic test_axil();
@@ -831,7 +923,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        logic [31:0] read_value;
        logic [31:0] id_value;
        logic [11:0] unmapped [11];
-@@ -2809,6 +3336,17 @@
+@@ -2809,6 +3428,17 @@
        error_meets_clear();
        expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the error and clear sweep");
  
@@ -849,7 +941,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        // a matrix after the register traffic
        axil_write(ADDR_CTRL, 32'h0);
        run_case("basic");
-@@ -2849,13 +3387,13 @@
+@@ -2849,13 +3479,13 @@
          watchdog_limit = 54000;
          test_reset_core();
        end else if (test_name == "reset_ctl") begin
@@ -865,7 +957,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
          test_axil();
        end else begin
          fail("unknown test");
-@@ -2868,7 +3406,7 @@
+@@ -2868,7 +3498,7 @@
        if (act_queue.size() != 0 || idx_queue.size() != 0 || s_act_tvalid || s_idx_tvalid) begin
          fail("beats left in the stream queues");
        end
