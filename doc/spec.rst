@@ -873,3 +873,61 @@ and gets none if all fail. A point of the rows is at most 25.5 um from a
 grid point. The committed table of the groups, generated from C1's DEF,
 gives the farthest row point from its nearest group, which must stay
 within 40 um (section 7 of the integration notes).
+
+9.6 Revision C2 metal-only ECO
+------------------------------
+
+Revision C2 is C1's routed database after an ECO that changes metal
+alone. It adds the fields of 4.6 with C1's spare cells, and no cell is
+added, removed, moved or resized. C1's RTL, constraints and scripts stay
+as they are. The RTL change is a patch applied after C1's patch, to C1's
+patched copy, and the ECO takes its logic from a synthesis of that RTL
+with C1's settings.
+
+The change adds one register, ``u_axil_regs.sat_mask``, and changes the
+next state of five: ``errors[4]`` of the sequencer, by the mask, and bits
+2, 9, 14 and 15 of the read data, by CTRL bit 2 and the value 0xC2 of
+ID. The patch is found as for C1 (9.5), by comparing the synthesis with
+C1's netlist less its spares, with one difference. A net must be 0 and 1
+in at least 8 of the random values to be matched, against 32 for C1,
+because the read data bits lie behind register address decodes that are 1
+in few values. Every match that the patch uses is proved as before. With
+C1's bar the patch copied the whole read-data cones, 53 gates after
+mapping, and with this one it keeps C1's decodes and old next-state nets,
+27 gates.
+
+The patch's logic is mapped again onto the gate types of the spare groups
+(INV, NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22), and each gate is given
+a spare. A spare may also take a simpler function with inputs tied: an
+AOI22 with one input low is a NAND2, an OAI22 with one input low is an
+OAI21, and a NAND2 or an AOI22 input tied high takes the group's TIEHI,
+whose output is open in C1. Each gate is placed near the registers that
+it feeds and the nets that it reads, and takes the nearest spare that can
+serve it, a spare in crowded wiring counting as further off. A net of the
+patch whose loads lie more than 40 um from its driver gets spare buffers
+along its way. Group 24 is left out, since the router found no legal way
+to its pins beside the sequencer's error register.
+
+The new register takes the spare scan flop nearest the registers' flops.
+It is clocked from the nearest ctl_clk leaf that clocks those flops and
+is stitched into the chain after the nearest flop on that leaf, so that
+the 16 chains keep their ends. The scan flop has only an inverted output
+and no reset. The synthesis holds the register's value in the polarity of
+its QN output, and its synchronous reset is a gate in front of D, so the
+mapped logic carries both.
+
+The ECO changes wiring on M2 to M4 and vias V1 to V3, with pins reached
+from M1 through V1 as the cells' pins are. V4 and everything above it,
+with M5 to M7 and their supply straps, are held. A net that gains a pin
+keeps all its wiring and gets a stub to the new pin. A net that loses a
+pin, such as a tie net of a used spare, the old next-state net of a
+changed register or the scan link that the new flop splits, is routed
+again on M2 to M4, and its wiring from V4 up is kept and joined at every
+V4 via. Every other net keeps its wiring as it is. The router's session
+holds those nets as fixed wiring, and since it does not judge corner
+spacing against such wiring, the spliced layout is checked and routed
+again with keep-outs at any rule marker, up to six rounds.
+
+The patch's paths are timed at SS for setup and at FF for hold with the
+10 ps of uncertainty. The stage aims at 5 ps of setup and 3 ps of hold on
+them, since sign-off read C1's hold about 3 ps worse than the flow did.

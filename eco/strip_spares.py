@@ -15,15 +15,30 @@ args = parser.parse_args()
 
 text = open(args.netlist).read()
 
-# Each spare is one instance statement; its tie nets are left declared
-pattern = re.compile(rf"^\s*\w+\s+\\?{re.escape(args.prefix)}\S*\s*\(.*?\);\n", re.M | re.S)
-stripped, count = pattern.subn("", text)
+# Each spare is one instance statement; its tie nets are left declared. A
+# spare that a fix has connected is kept, since it carries function now.
+pattern = re.compile(rf"^\s*\w+\s+\\?{re.escape(args.prefix)}\S*\s*\((.*?)\);\n", re.M | re.S)
+tie = re.compile(rf"^\s*{re.escape(args.prefix)}\d+_\d+_low\s*$")
+kept = 0
+
+
+def unused(match):
+    global kept
+    nets = re.findall(r"\.\w+\(([^()]*)\)", match.group(1))
+    if all(not net.strip() or tie.match(net) for net in nets):
+        return ""
+    kept += 1
+    return match.group(0)
+
+
+stripped, count = pattern.subn(unused, text)
+count -= kept
 if count == 0:
-    sys.exit(f"strip_spares: no instance named {args.prefix}* in {args.netlist}")
+    sys.exit(f"strip_spares: no unused instance named {args.prefix}* in {args.netlist}")
 
 # A spare output is open, so no other instance may name a spare's net
 for net in re.findall(rf"\b({re.escape(args.prefix)}\d+_\d+_low)\b", stripped):
     if re.search(rf"\.\w+\(\s*{net}\s*\)", stripped):
         sys.exit(f"strip_spares: {net} still reaches a cell that is no spare")
 open(args.out, "w").write(stripped)
-print(f"strip_spares: {count} spare instances left out of {args.out}")
+print(f"strip_spares: {count} spare instances left out of {args.out}, {kept} in use kept")
