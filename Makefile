@@ -67,6 +67,7 @@ include eco/eco.mk
 include eco/c1.mk
 include eco/c2.mk
 include tools/c1.mk
+include tools/c2.mk
 
 export FLOW_DIR := flow
 export FLOORPLAN_PY
