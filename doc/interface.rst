@@ -155,10 +155,10 @@ Bit    Name           Access  Meaning
 10     ERR_VEC_LEN    W1C     activation tlast at the wrong count
 11     ERR_IDX_LAST   W1C     index tlast misplaced
 12     SATURATED      W1C     a result beat holding a saturated result was
-                              taken at the east port (revision C1 only)
+                              taken at the east port (revisions C1 and C2)
 =====  =============  ======  ==================================================
 
-Revisions A0, B0 and C0 read 0 in bit 12. In C1, ``SATURATED`` is set
+Revisions A0, B0 and C0 read 0 in bit 12. In C1 and C2, ``SATURATED`` is set
 after a beat is taken at a core_clk edge k (``m_res_tvalid`` and
 ``m_res_tready`` high) if any of its eight results was saturated, that is,
 rounded to 0x7BFF or 0xFBFF because the exact sum of its row's two FP32
@@ -248,14 +248,18 @@ START while the core domain is in reset        Ignored.
 Write and read of one register in one cycle    The read returns the old value.
 Error bit or SATURATED set and cleared in one  The bit stays set.
 cycle
-Saturated beat taken and STATUS read (C1)      The read sees the bit from two
+Saturated beat taken and STATUS read (C1, C2)  The read sees the bit from two
                                                core_clk edges after the beat
-                                               is taken.
+                                               is taken, in C2 unless
+                                               SAT_MASK governs the beat.
 Saturated beat taken and write of SAT_MASK     A beat taken at the write's own
 (C2)                                           edge or later follows the new
                                                value.
 Writes to ROWS, COLS, ROW_BASE or              Affect the next START only.
 KEEP_VECTOR while BUSY
+Write of SAT_MASK while BUSY (C2)              Acts at once, from the write's own
+                                               edge, on the running matrix's
+                                               beats.
 Core reset during a transfer on any stream     Beats inside the slice are lost;
                                                see the specification, section
                                                7.2.

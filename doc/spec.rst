@@ -325,8 +325,11 @@ fields on a ctl reset and keeps its value through a core reset. A write of
 CTRL with byte 0's strobe writes START, KEEP_VECTOR and ``SAT_MASK``
 together, so a write that starts a matrix must restate the mask.
 
-The core domain reads the mask as a level, in the same way that it reads
-KEEP_VECTOR. The mask takes its new value at the ctl_clk edge at which a
+The core domain reads the mask as a level at every core_clk edge, unlike
+KEEP_VECTOR, which it samples only when a matrix starts. The path from the
+mask's register to ``errors[4]`` is therefore a single-cycle path of 709
+ps between the related clocks (7.1), and the rule below holds because
+that path meets timing at every corner. The mask takes its new value at the ctl_clk edge at which a
 write of CTRL is taken, which is also a core_clk edge w. Counted in
 core_clk edges, the new value governs every beat taken at edge w or later,
 and the old value governs a beat taken at edge w - 1 or earlier. The table
@@ -548,10 +551,11 @@ ctl_rst_n    4 ctl_clk      Clears the AXI4-Lite slave and the registers of
 ===========  =============  ==================================================
 
 A START whose pulse overlaps a core reset, in any cycle, has no effect. A
-ctl reset cannot create a START or an error clear. A write that the slave
-takes before the ctl reset clears the logic, up to the third ctl_clk edge
-with ``ctl_rst_n`` low, acts as any other write, and only its response can
-be lost. In the first cycle
+ctl reset cannot create a START or an error clear. The transaction that
+a ctl reset loses is one whose response has not been given: a write that
+the slave takes before the ctl reset clears the logic, up to the third
+ctl_clk edge with ``ctl_rst_n`` low, still acts as any other write, and
+only its response can be lost. In the first cycle
 after a reset ends, its ports accept transfers as usual.
 
 At power-on every register holds an unknown value, and so do the port
@@ -898,15 +902,33 @@ mapping, and with this one it keeps C1's decodes and old next-state nets,
 
 The patch's logic is mapped again onto the gate types of the spare groups
 (INV, NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22), and each gate is given
-a spare. A spare may also take a simpler function with inputs tied: an
-AOI22 with one input low is a NAND2, an OAI22 with one input low is an
-OAI21, and a NAND2 or an AOI22 input tied high takes the group's TIEHI,
-whose output is open in C1. Each gate is placed near the registers that
-it feeds and the nets that it reads, and takes the nearest spare that can
-serve it, a spare in crowded wiring counting as further off. A net of the
-patch whose loads lie more than 40 um from its driver gets spare buffers
-along its way. Group 24 is left out, since the router found no legal way
-to its pins beside the sequencer's error register.
+a spare. A spare may also take a simpler function with inputs tied, the
+inputs tied low keeping their tie and those tied high taking the group's
+TIEHI, whose output is open in C1. The table below lists the forms.
+
+=========  ==================================================================
+Function   Spares that can take it
+=========  ==================================================================
+INV        INVx1; NAND2x1 with B high; NOR2x1 with B low
+NAND2      NAND2x1; AOI21x1 with B low; AOI22x1 with B1 and B2 low
+NOR2       NOR2x1; OAI21x1 with B high; OAI22x1 with B1 high and B2 low
+AOI21      AOI21x1; AOI22x1 with B2 high
+OAI21      OAI21x1; OAI22x1 with B2 low
+AOI22      AOI22x1
+OAI22      OAI22x1
+=========  ==================================================================
+
+Each gate is placed near the registers that it feeds and the nets that it
+reads, and takes the nearest spare that can serve it, a spare in crowded
+wiring counting as further off. The cones of the new register are placed
+first, since their paths run from a port through C1's decodes. A gate
+whose loads lie far apart stays by what it reads. A net of C1 is read from
+the copy of it, behind C1's own buffers, that passes nearest the spare. A
+net whose loads lie more than 20 um from its driver, or from the nearest
+pin of a net of C1, gets spare buffers along its way, the first at the
+driver, where a free buffer stands within 10 um. Group 24 is left out,
+since the router found no legal way to its pins beside the sequencer's
+error register.
 
 The new register takes the spare scan flop nearest the registers' flops.
 It is clocked from the nearest ctl_clk leaf that clocks those flops and
