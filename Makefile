@@ -188,14 +188,16 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds_inputs.sha256
 	cat $(BUILD)/final/gds.log
 
 # Each GDS's digest with its dates zeroed, which two writes of one DEF
-# share. C1's GDS is read where it exists.
+# share. C1's and C2's GDS are read where they exist.
 GDS_DIGESTS   := build/flow/final/$(TOP).gds build/b0/$(TOP).gds build/c0/final/$(TOP).gds
 GDS_DIGEST_C1 := build/c1/$(TOP).gds
+GDS_DIGEST_C2 := build/c2/$(TOP).gds
 
 gds-digests:
 	@python3 scripts/gds_digest.py $(GDS_DIGESTS)
-	@if [ -f $(GDS_DIGEST_C1) ]; then python3 scripts/gds_digest.py $(GDS_DIGEST_C1); \
-	else echo "gds-digests: no $(GDS_DIGEST_C1), C1 skipped"; fi
+	@for gds in $(GDS_DIGEST_C1) $(GDS_DIGEST_C2); do \
+	    if [ -f $$gds ]; then python3 scripts/gds_digest.py $$gds; else echo "gds-digests: no $$gds, skipped"; fi; \
+	done
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -206,21 +208,38 @@ gds-digests:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-# A0 is built to GDS, B0 by its ECO, C0 by a make of its own and C1 by its
-# ECO on C0. Each is signed off whole, one after the other, and the own
-# checks of each follow, since the IR share reads the run's report. Every
-# step runs, also after one has failed. The sign-off runs stand on a line
-# of their own, so that make -n lists them without running them.
-signoff: $(BUILD)/final/$(TOP).gds b0 c0 c1
-	@mkdir -p build && rm -f build/signoff_failed
-	@for config in $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_c1; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo $$config >> build/signoff_failed; \
-	done
-	@$(MAKE) --no-print-directory own-checks || echo own-checks >> build/signoff_failed
-	@$(MAKE) --no-print-directory own-checks-b0 || echo own-checks-b0 >> build/signoff_failed
-	@$(MAKE) --no-print-directory own-checks-c0 || echo own-checks-c0 >> build/signoff_failed
-	@$(MAKE) --no-print-directory own-checks-c1 || echo own-checks-c1 >> build/signoff_failed
+# A0 is built to GDS, B0 by its ECO, C0 by a make of its own, C1 by its
+# ECO on C0 and C2 by its metal-only ECO on C1. Each is then signed off
+# whole and its own checks follow, since the IR share reads the run's
+# report. SIGNOFF_PARALLEL levels are signed off side by side, whatever
+# -j the builds take. Every step runs, also after one has failed. The
+# sign-off runs stand on a line of their own, so that make -n lists them
+# without running them.
+SIGNOFF_PARALLEL ?= 1
+SIGNOFF_LEVELS   := a0 b0 c0 c1 c2
+
+signoff_config_a0 := $(TOP)
+signoff_config_b0 := $(TOP)_b0
+signoff_config_c0 := $(TOP)_c0
+signoff_config_c1 := $(TOP)_c1
+signoff_config_c2 := $(TOP)_c2
+own_checks_a0     := own-checks
+own_checks_b0     := own-checks-b0
+own_checks_c0     := own-checks-c0
+own_checks_c1     := own-checks-c1
+own_checks_c2     := own-checks-c2
+
+signoff: $(BUILD)/final/$(TOP).gds b0 c0 c1 c2
+	@mkdir -p build && rm -f build/signoff_failed $(foreach level,$(SIGNOFF_LEVELS),build/signoff_failed_$(level))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+	@cat $(foreach level,$(SIGNOFF_LEVELS),build/signoff_failed_$(level)) > build/signoff_failed
 	@if [ -s build/signoff_failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; exit 1; fi
+
+signoff-level-%:
+	@: > build/signoff_failed_$*
+	signoff run signoff/$(signoff_config_$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    || echo $(signoff_config_$*) >> build/signoff_failed_$*
+	@$(MAKE) --no-print-directory $(own_checks_$*) || echo $(own_checks_$*) >> build/signoff_failed_$*
 
 signoff_quick: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_quick

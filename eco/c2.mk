@@ -155,3 +155,104 @@ $(C2_OUTPUTS) &: $(C2_DIR)/inputs.sha256
 c2-layout: $(C2_DIR)/$(TOP).odb
 
 .PHONY: c2-layout
+
+# ----------------------------------------------------------------------
+# GDS, changes and spares
+# ----------------------------------------------------------------------
+
+$(C2_DIR)/gds.sha256: $(C2_DIR)/$(TOP).def flow/gds.py FORCE
+	$(call stamp,LEF_FILES CELL_GDS)
+
+$(C2_DIR)/$(TOP).gds: $(C2_DIR)/gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(C2_DIR)/$(TOP).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
+	    --allow-empty 'fakeram.*' --out $@.new > $(C2_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(C2_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(C2_DIR)/gds.log
+
+# No instance may be added, removed, resized or moved against C1
+$(C2_DIR)/counts.rpt: $(C2_DIR)/$(TOP).def eco/count.py
+	python3 eco/count.py $(C2_START).def $(C2_DIR)/$(TOP).def --lef $(CHECK_LEFS) --start-name C1 \
+	    --budget 0 > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+c2: c1
+	$(MAKE) --no-print-directory $(C2_DIR)/$(TOP).gds $(C2_DIR)/counts.rpt
+
+.PHONY: c2
+
+# ----------------------------------------------------------------------
+# Spare table
+# ----------------------------------------------------------------------
+
+C2_RUN ?= r33
+
+# The committed table gives each group's free cells for the next fix
+c2-spare-table: $(C2_DIR)/$(TOP).def
+	python3 eco/spare_table.py $(C2_DIR)/$(TOP).def --max-distance $(C1_SPARE_REACH_LIMIT) --run $(C2_RUN) \
+	    --with-use --out runs/c2_spares.csv
+
+check-spares-c2:
+	@$(call need_file,check-spares-c2,$(C2_DIR)/$(TOP).def)
+	@mkdir -p $(CHECKS)
+	@python3 eco/spare_table.py $(C2_DIR)/$(TOP).def --max-distance $(C1_SPARE_REACH_LIMIT) --run $(C2_RUN) \
+	    --with-use --out $(CHECKS)/c2_spares.csv
+	@cmp -s $(CHECKS)/c2_spares.csv runs/c2_spares.csv \
+	    || { echo "check-spares-c2: the table differs from runs/c2_spares.csv (make c2-spare-table)"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Own checks of C2
+# ----------------------------------------------------------------------
+
+# C1's pins, pin order and supply shapes stand unchanged in C2
+check-pin-order-c2:
+	@$(call need_file,check-pin-order-c2,$(C2_DIR)/$(TOP).def)
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_order.py $(C2_DIR)/$(TOP).def --run $(C2_RUN) --out $(CHECKS)/pin_order_c2.csv \
+	    --same-order-as doc/pin_order.csv
+	@tail -n +2 $(CHECKS)/pin_order_c2.csv > $(CHECKS)/pin_order_c2.body
+	@tail -n +2 doc/pin_order_c0.csv > $(CHECKS)/pin_order_c0.body
+	@cmp -s $(CHECKS)/pin_order_c2.body $(CHECKS)/pin_order_c0.body \
+	    && echo "check-pin-order-c2: $$(tail -n +2 $(CHECKS)/pin_order_c2.body | wc -l) pins where C1 has them" \
+	    || { echo "check-pin-order-c2: C2's pins differ from C1's (doc/pin_order_c0.csv)"; exit 1; }
+
+check-grid-c2:
+	@$(call need_file,check-grid-c2,$(C2_DIR)/$(TOP).def)
+	@python3 scripts/grid_equal.py $(C2_START).def $(C2_DIR)/$(TOP).def
+
+# The used spare flop stands on its chain, and the other spares on none
+C2_SPARE_FLOPS = $(shell awk '$$1 == "used" && $$3 ~ /^SDFH/ {print $$2}' $(C2_DIR)/map/map.rpt 2>/dev/null)
+
+C2_SIGNOFF_REPORT ?= build/signoff/$(TOP)_c2/report.json
+C2_OWN_CHECKS     := check-latency check-scan check-vt check-hold-buffers check-clock-slew check-ir-share \
+                     check-pin-order-c2 check-grid-c2 check-spares-c2
+
+own-checks-c2:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(C2_OWN_CHECKS)" CHECKS=$(C2_DIR)/checks \
+	    CHECK_DEF=$(C2_DIR)/$(TOP).def CHECK_SPEF=$(C2_DIR)/$(TOP).spef RTL_FILES="$(C2_RTL)" \
+	    SDC_FUNC=$(C1_SDC_FUNC) SDC_SHIFT=$(C1_SDC_SHIFT) SIGNOFF_REPORT=$(C2_SIGNOFF_REPORT) \
+	    SCAN_ARGS="--spares c1_spare_ --in-use $(C2_SPARE_FLOPS)"
+
+.PHONY: c2-spare-table check-spares-c2 check-pin-order-c2 check-grid-c2 own-checks-c2
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# C2's layout with the used spares in red, the other spares in cyan and
+# the rerouted nets' wiring in yellow
+$(C2_DIR)/marked.png: $(C2_DIR)/$(TOP).def flow/image_cells.tcl eco/mark_image.py
+	@mkdir -p $(C2_DIR)/image
+	DEF=$(C2_DIR)/$(TOP).def IMAGE=$(C2_DIR)/image/full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/image_cells.tcl > $(C2_DIR)/image/image.log 2>&1
+	awk '$$1 == "used" {print $$2}' $(C2_DIR)/map/map.rpt > $(C2_DIR)/image/used.txt
+	awk '{print $$2}' $(C2_DIR)/route/routed.txt > $(C2_DIR)/image/nets.txt
+	python3 eco/mark_image.py $(C2_DIR)/$(TOP).def $(C2_DIR)/image/full.png --out $@ \
+	    --mark red=@$(C2_DIR)/image/used.txt cyan=c1_spare_ --nets yellow=@$(C2_DIR)/image/nets.txt
+
+c2-picture: $(C2_DIR)/marked.png
+	cp $< runs/$(C2_RUN)_routed.png
+
+.PHONY: c2-picture

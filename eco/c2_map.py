@@ -165,6 +165,21 @@ class Layout:
             for inst, pin in connections:
                 self.net_of[(inst, pin)] = net
 
+        # Nets that a chain of buffers copies from each net
+        self.copies = defaultdict(list)
+        for inst, master in self.masters.items():
+            if re.match(r"BUFx\d", master):
+                source = self.net_of.get((inst, "A"))
+                copy = self.net_of.get((inst, "Y"))
+                if source and copy:
+                    self.copies[source].append(copy)
+
+    def family(self, net):
+        found = [net]
+        for member in found:
+            found += [copy for copy in self.copies.get(member, []) if copy not in found]
+        return found
+
     # Wiring on the layers of the patch, in bins of 3 um, which the choice
     # of spares reads as crowding around their pins
     BIN = 3000
@@ -348,9 +363,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--avoid-groups", nargs="*", default=[],
                         help="spare groups left out, where an earlier route found no legal way in")
+    parser.add_argument("--home-weight", type=float, default=8.0,
+                        help="weight of the registers that a gate feeds against each pin that it reads")
     parser.add_argument("--substitute-um", type=float, default=6.0,
                         help="distance added to a spare that takes a gate with tied inputs")
-    parser.add_argument("--reach-um", type=float, default=40.0,
+    parser.add_argument("--reach-um", type=float, default=20.0,
                         help="longest distance from a driver to its load before repeaters")
     parser.add_argument("--crowding-um", type=float, default=40.0,
                         help="distance added to a spare in the most crowded wiring")
@@ -537,11 +554,37 @@ def main():
         return (sum(p[0] * w for p, w in zip(points, weights)) / total,
                 sum(p[1] * w for p, w in zip(points, weights)) / total)
 
-    home = {id(gate): mean(homes(gate["out"])) for gate in gates}
+    # A gate whose loads lie far apart stays by what it reads, and the far
+    # loads get repeaters
+    def spread(points):
+        return max(distance(a, b) for a in points for b in points)
+
+    home = {}
+    pending = list(gates)
+    while pending:
+        for gate in list(pending):
+            reached = homes(gate["out"])
+            if spread(reached) <= 2 * args.reach_um * 1000:
+                home[id(gate)] = mean(reached)
+                pending.remove(gate)
+                continue
+            inputs = []
+            for bit in gate["pins"].values():
+                net = net_of_bit(bit)
+                if net in register_out.values():
+                    inputs.append(flop_places[[name for name in registers if register_out[cells[name][1]["QN"]] == net][0]])
+                elif net is not None:
+                    inputs.append(nearest_pin(net, mean(reached)))
+                elif bit in by_out:
+                    inputs.append(home.get(id(by_out[bit])))
+            if None in inputs:
+                continue
+            home[id(gate)] = mean(inputs)
+            pending.remove(gate)
     guess = dict(home)
     for _ in range(8):
         for gate in gates:
-            points, weights = [home[id(gate)]], [3]
+            points, weights = [home[id(gate)]], [args.home_weight]
             for bit in gate["pins"].values():
                 net = net_of_bit(bit)
                 if net is not None:
@@ -585,7 +628,13 @@ def main():
 
     placed = {}
     high_nets = {}
-    for gate in sorted(gates, key=lambda gate: (len(choices[gate["type"]]), gate["type"])):
+    # The new registers' cones go first, since their paths are the longest:
+    # each runs from a port through C1's decodes and the whole cone
+    new_homes = set(flop_places.values())
+    def first(gate):
+        return 0 if any(point in new_homes for point in homes(gate["out"])) else 1
+
+    for gate in sorted(gates, key=lambda gate: (first(gate), len(choices[gate["type"]]), gate["type"])):
         best = None
         for rank, (master, pins, low, high) in enumerate(choices[gate["type"]]):
             for inst in spares[master + SUFFIX]:
@@ -599,6 +648,8 @@ def main():
         _, spare, pins, low, high = best
         used[spare] = gate["type"]
         placed[id(gate)] = (spare, pins)
+        note(f"gate {names[gate['out']]} {gate['type']} on {spare}, home {home[id(gate)][0] / 1000:.1f} "
+             f"{home[id(gate)][1] / 1000:.1f}, aimed at {guess[id(gate)][0] / 1000:.1f} {guess[id(gate)][1] / 1000:.1f} um")
         cut_ties(spare, keep=low)
         for pin in high:
             tie = tie_high(spare)
@@ -618,10 +669,19 @@ def main():
             fail("the mapped patch has a constant input")
         fail(f"bit {bit} has no driver")
 
+    # A net of C1 is read from the copy of it, behind C1's own buffers,
+    # that passes nearest the spare
+    def nearest_copy(net, point):
+        if net not in layout.nets:
+            return net
+        choices = [member for member in layout.family(net) if nearest_pin(member, point) is not None]
+        return min(choices, key=lambda member: (distance(nearest_pin(member, point), point), member))
+
     for gate in gates:
         spare, pins = placed[id(gate)]
         for pin, bit in gate["pins"].items():
-            connect(spare, pins[pin], net_name(bit), f"input of {spare}")
+            net = nearest_copy(net_name(bit), layout.places[spare])
+            connect(spare, pins[pin], net, f"input of {spare}")
         connect(spare, "Y", names[gate["out"]], f"output of {spare}")
 
     # Register inputs, new and changed
@@ -645,21 +705,36 @@ def main():
     drivers = {}
     for inst, pin, net, why in connections:
         if pin in ("Y", "QN", "H"):
-            drivers[net] = inst
+            drivers[net] = place_of(inst)
+    for inst, pin, net, why in connections:
+        if net not in drivers and net in layout.nets and pin not in ("CLK", "SE", "SI") and inst in used:
+            drivers.setdefault(net, None)
     repeaters = 0
-    for net, driver in list(drivers.items()):
+    for net, origin in list(drivers.items()):
         loads = [entry for entry in connections if entry[2] == net and entry[1] not in ("Y", "QN", "H")]
-        origin = place_of(driver)
+        if origin is None:
+            # a net of C1: the stub leaves its wiring at the pin nearest the
+            # new loads
+            origin = nearest_pin(net, mean([place_of(entry[0]) for entry in loads]))
         far = [entry for entry in loads if distance(place_of(entry[0]), origin) > args.reach_um * 1000]
         if not far:
             continue
+        # The first buffer stands at the driver, which then sees one load
         target = mean([place_of(entry[0]) for entry in far])
-        steps = int(distance(origin, target) // (args.reach_um * 1000))
+        steps = max(1, int(distance(origin, target) // (args.reach_um * 1000)))
         source = net
         for step in range(1, steps + 1):
-            point = (origin[0] + (target[0] - origin[0]) * step / (steps + 1),
-                     origin[1] + (target[1] - origin[1]) * step / (steps + 1))
-            buffer = take("BUFx2" + SUFFIX, point)
+            share = (step - 1) / steps
+            point = (origin[0] + (target[0] - origin[0]) * share,
+                     origin[1] + (target[1] - origin[1]) * share)
+            # a repeater far from its place would only lengthen the net
+            choices = [inst for inst in spares["BUFx2" + SUFFIX] if inst not in used
+                       and distance(layout.places[inst], point) <= args.reach_um * 1000 / 2]
+            if not choices:
+                note(f"repeater: none free within {args.reach_um / 2:g} um of "
+                     f"{point[0] / 1000:.1f} {point[1] / 1000:.1f} for {net}")
+                break
+            buffer = min(choices, key=lambda inst: (cost(inst, point), inst))
             used[buffer] = "repeater"
             cut_ties(buffer)
             out = f"{net}_r{step}"
@@ -687,9 +762,10 @@ def main():
 
     # Report
     counts = defaultdict(int)
-    for gate in gates:
-        counts[gate["master"]] += 1
-    note(f"mapped: {len(gates)} gates and {len(registers)} flops onto spares, {len(changed)} registers changed")
+    for inst in used:
+        counts[layout.masters[inst]] += 1
+    note(f"mapped: {len(gates)} gates and {len(registers)} flops onto {len(used)} spares, "
+         f"{len(changed)} registers changed; spares used by master:")
     for master in sorted(counts):
         note(f"  {counts[master]:3d} {master}")
     groups = defaultdict(list)

@@ -13,6 +13,8 @@ parser.add_argument("def_file")
 parser.add_argument("image")
 parser.add_argument("--mark", nargs="+", required=True,
                     help="COLOUR=REGEX of instance names, or COLOUR=@FILE of names, first match")
+parser.add_argument("--nets", nargs="*", default=[],
+                    help="COLOUR=@FILE of net names whose wire segments are drawn")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -55,9 +57,34 @@ for colour, pattern in marks:
     if not found[colour]:
         sys.exit(f"mark_image: no instance is marked {colour}")
 
-command = ["convert", args.image, "-stroke", "none"]
+# Wire segments of the nets named, as lines over the cells
+lines = []
+for entry in args.nets:
+    colour, pattern = entry.split("=", 1)
+    names = set(open(pattern[1:]).read().split())
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    drawn = 0
+    for statement in section.group(1).split(";\n"):
+        head = statement.split()
+        if len(head) < 2 or head[1] not in names:
+            continue
+        for match in re.finditer(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)", statement):
+            ax, ay = int(match.group(1)), int(match.group(2))
+            bx = ax if match.group(3) == "*" else int(match.group(3))
+            by = ay if match.group(4) == "*" else int(match.group(4))
+            points = [(left + (px / units - x0) * scale_x, top + (y1 - py / units) * scale_y) for px, py in ((ax, ay), (bx, by))]
+            lines.append((colour, f"line {points[0][0]:.1f},{points[0][1]:.1f} {points[1][0]:.1f},{points[1][1]:.1f}"))
+            drawn += 1
+    if not drawn:
+        sys.exit(f"mark_image: no wire of the nets marked {colour}")
+    found[colour] = drawn
+
+command = ["convert", args.image]
+for colour, line in lines:
+    command += ["-stroke", colour, "-strokewidth", "1", "-draw", line]
+command += ["-stroke", "none"]
 for draw in draws:
     command += ["-draw", draw]
 command += ["-colors", "64", args.out]
 subprocess.run(command, check=True)
-print("mark_image: " + ", ".join(f"{found[colour]} {colour}" for colour, _ in marks) + f" to {args.out}")
+print("mark_image: " + ", ".join(f"{count} {colour}" for colour, count in found.items()) + f" to {args.out}")

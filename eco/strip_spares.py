@@ -31,14 +31,32 @@ def unused(match):
     return match.group(0)
 
 
-stripped, count = pattern.subn(unused, text)
+# A tie cell stays while a kept spare still reads its net, as a gate that
+# a fix took with an input tied low does
+kept_text = "".join(match.group(0) for match in pattern.finditer(text)
+                    if not all(not net.strip() or tie.match(net)
+                               for net in re.findall(r"\.\w+\(([^()]*)\)", match.group(1))))
+read_ties = set(re.findall(rf"({re.escape(args.prefix)}\d+_\d+_low)", kept_text))
+
+
+def unused_or_tie(match):
+    global kept
+    nets = [net.strip() for net in re.findall(r"\.\w+\(([^()]*)\)", match.group(1))]
+    if any(net in read_ties for net in nets) and not any(net and not tie.match(net) for net in nets):
+        if re.search(r"\.L\(", match.group(1)):
+            kept += 1
+            return match.group(0)
+    return unused(match)
+
+
+stripped, count = pattern.subn(unused_or_tie, text)
 count -= kept
 if count == 0:
     sys.exit(f"strip_spares: no unused instance named {args.prefix}* in {args.netlist}")
 
-# A spare output is open, so no other instance may name a spare's net
-for net in re.findall(rf"\b({re.escape(args.prefix)}\d+_\d+_low)\b", stripped):
-    if re.search(rf"\.\w+\(\s*{net}\s*\)", stripped):
-        sys.exit(f"strip_spares: {net} still reaches a cell that is no spare")
+# A tie net that a cell still reads must keep the tie cell that drives it
+for net in set(re.findall(rf"\b({re.escape(args.prefix)}\d+_\d+_low)\b", stripped)):
+    if re.search(rf"\.\w+\(\s*{net}\s*\)", stripped) and not re.search(rf"\.L\(\s*{net}\s*\)", stripped):
+        sys.exit(f"strip_spares: {net} still reaches a cell, but its tie cell was left out")
 open(args.out, "w").write(stripped)
 print(f"strip_spares: {count} spare instances left out of {args.out}, {kept} in use kept")

@@ -51,6 +51,11 @@ step latency make check-latency
 step c1_sources make c1-src
 step c1_function signoff run signoff/gemv_slice_c1.toml --only lock,design,bench --out build/ci/c1_function
 
+# C2's patched RTL, model and bench, whose metal-only ECO on C1 runs in
+# make signoff for the same reason
+step c2_sources make c2-src
+step c2_function signoff run signoff/gemv_slice_c2.toml --only lock,design,bench --out build/ci/c2_function
+
 # Flow at full size, through detailed routing
 step flow make "$LAST_STAGE" THREADS="$THREADS"
 step flow_gate python3 scripts/flow_gate.py build/flow/final/summary.rpt \

@@ -1,5 +1,5 @@
 # ======================================================================
-# views.mk    hand-off views of revisions A0, B0, C0 and C1
+# views.mk    hand-off views of revisions A0, B0, C0, C1 and C2
 # ======================================================================
 
 VIEWS        := build/views
@@ -40,6 +40,11 @@ C0_INPUTS    :=
 
 # C1 comes from its ECO on C0, whose include makes its database
 C1_INPUTS    := $(C1_DIR)/$(TOP).odb $(C1_DIR)/$(TOP).gds
+
+# C2 comes from its metal-only ECO on C1, with C1's constraints
+C2_SDC_FUNC  := $(C1_SDC_FUNC)
+C2_SDC_SHIFT := $(C1_SDC_SHIFT)
+C2_INPUTS    := $(C2_DIR)/$(TOP).odb $(C2_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------
 # Constraints of the timing models
@@ -121,8 +126,9 @@ $(eval $(call view_rules,a0,A0))
 $(eval $(call view_rules,b0,B0))
 $(eval $(call view_rules,c0,C0))
 $(eval $(call view_rules,c1,C1))
+$(eval $(call view_rules,c2,C2))
 
-views: views-a0 views-b0 views-c0 views-c1
+views: views-a0 views-b0 views-c0 views-c1 views-c2
 
 # ----------------------------------------------------------------------
 # Pin order
@@ -136,4 +142,4 @@ pin-order:
 	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --out doc/pin_order.csv
 	git diff --exit-code -- doc/pin_order.csv
 
-.PHONY: views-a0 views-b0 views-c0 views-c1 pin-order
+.PHONY: views-a0 views-b0 views-c0 views-c1 views-c2 pin-order

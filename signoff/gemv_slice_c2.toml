@@ -292,3 +292,23 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no writable register field lies above bit 15"
+
+# ----------------------------------------------------------------------
+# Faults of C2's own checks
+# ----------------------------------------------------------------------
+
+# C1's fault scripts, given C2's final DEF, damage it in the copy that
+# sign-off makes
+[[fault]]
+name    = "swapped_pins"
+build   = "python3 tests/faults/swap_pins_c1.py build/c2/gemv_slice.def"
+command = "make check-pin-order-c2"
+says    = "pin_order: 2 pins differ"
+needs   = ["build/c2/gemv_slice.def"]
+
+[[fault]]
+name    = "dropped_spares"
+build   = "python3 tests/faults/drop_spares_c1.py build/c2/gemv_slice.def"
+command = "make check-spares-c2"
+says    = "spare_table: FAIL"
+needs   = ["build/c2/gemv_slice.def"]

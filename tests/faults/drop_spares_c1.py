@@ -9,7 +9,7 @@ from pathlib import Path
 
 # The spare groups of the west third of the core leave C1's final DEF, as
 # a placement that lost a grid column's worth of groups might leave it
-layout = Path("build/c1/gemv_slice.def")
+layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/c1/gemv_slice.def")
 text = layout.read_text()
 
 component = re.compile(r"^    - (c1_spare_\d+_\d+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \) \S+ ;\n", re.M)

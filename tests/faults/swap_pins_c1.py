@@ -9,7 +9,7 @@ from pathlib import Path
 
 # The first two index data pins of C1's final DEF trade places on the
 # north edge, as a pin script that sorted bits as text might leave them
-layout = Path("build/c1/gemv_slice.def")
+layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/c1/gemv_slice.def")
 text = layout.read_text()
 
 places = {}

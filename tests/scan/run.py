@@ -216,6 +216,7 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/scan")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--spares", default=None, help="name prefix of spare scan flops, which no chain may hold")
+    parser.add_argument("--in-use", nargs="*", default=[], help="spare scan flops that a fix made functional")
     options = parser.parse_args()
 
     if not options.netlist.is_file():
@@ -224,7 +225,11 @@ def main():
 
     cells, loads, alias = read_netlist(options.netlist)
     spares = {name for name, (master, _) in cells.items()
-              if options.spares and name.lstrip("\\").startswith(options.spares) and master.startswith("SDFH")}
+              if options.spares and name.lstrip("\\").startswith(options.spares) and master.startswith("SDFH")
+              and name.lstrip("\\") not in options.in_use}
+    missing = set(options.in_use) - {name.lstrip("\\") for name in cells}
+    if missing:
+        fail(f"spares in use not in the netlist: {' '.join(sorted(missing))}")
     scan_flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDFH") and name not in spares)
     chains = trace(cells, loads, alias)
     cycles = max(len(chain["flops"]) for chain in chains) + SPARE_CYCLES
