@@ -216,7 +216,13 @@ SIGNOFF_ARGS ?=
 # sign-off runs stand on a line of their own, so that make -n lists them
 # without running them.
 SIGNOFF_PARALLEL ?= 1
-SIGNOFF_LEVELS   := a0 b0 c0 c1 c2
+SIGNOFF_LEVELS   ?= a0 b0 c0 c1 c2
+
+signoff_build_a0  := $(BUILD)/final/$(TOP).gds
+signoff_build_b0  := b0
+signoff_build_c0  := c0
+signoff_build_c1  := c1
+signoff_build_c2  := c2
 
 signoff_config_a0 := $(TOP)
 signoff_config_b0 := $(TOP)_b0
@@ -229,7 +235,7 @@ own_checks_c0     := own-checks-c0
 own_checks_c1     := own-checks-c1
 own_checks_c2     := own-checks-c2
 
-signoff: $(BUILD)/final/$(TOP).gds b0 c0 c1 c2
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(signoff_build_$(level)))
 	@mkdir -p build && rm -f build/signoff_failed $(foreach level,$(SIGNOFF_LEVELS),build/signoff_failed_$(level))
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	@cat $(foreach level,$(SIGNOFF_LEVELS),build/signoff_failed_$(level)) > build/signoff_failed

@@ -102,6 +102,19 @@ for all four with every planted fault caught and every figure within the
 record, and the own checks passed again. `runs/c1_signoff.rst` records
 both runs. `signoff/pending` is empty.
 
+Revision C2, a metal-only ECO on C1 that adds `SAT_MASK` (CTRL bit 2) and
+`REVISION` (ID bits 15 to 8, 0xC2) with C1's spare cells, is not closed
+and not released. Its specification (section 4.6 of the specification,
+section 2.3 of the interface), RTL, model and bench patches and the ECO
+stage (`make c2`, section 9.6 of the specification) are in place. Its
+best run so far, r36 (`runs/c2_eco.rst`), changes only M1 to M4 and V1
+to V3 and leaves no rule marker, but misses setup at SS by 367.2 ps on
+the read data's bit 2 and leaves 30 nets over the 90 ps transition
+limit. It has had no whole sign-off. `make signoff` now covers C2 as a
+fifth level and fails at C2's ECO stage until C2 closes;
+`make signoff SIGNOFF_LEVELS="a0 b0 c0 c1"` signs off release 1.2's
+four revisions.
+
 Revision C1 is C0's routed database after a functional ECO that adds the
 sticky `SATURATED` bit (STATUS bit 12) and 1,350 spare cells in 54 groups
 (`runs/c1_eco.rst`). `make c1` builds it under `build/c1/`. C1's ECO runs
@@ -143,8 +156,8 @@ floorplan, scan, SLVT, hold-buffer and clock-slew checks, the equivalence
 of the synthesized and the routed netlists with the RTL, B0's ECO with
 its gate, equivalence and own checks, C0's flow at full size with its
 gate, early sign-off, floorplan targets, equivalence and own checks, and
-C1's patched RTL, model and testbench under sign-off's design and bench
-checks.
+C1's and C2's patched RTL, model and testbench under sign-off's design
+and bench checks.
 
 | Command | Result |
 |---|---|
@@ -154,11 +167,12 @@ checks.
 | `make own-checks-c0`, `make lec-c0` | the own checks of C0 and the equivalence of its netlists with the RTL |
 | `make a0-stamps` | A0's stage stamps written afresh, with a digest of each |
 | `make gds-digests` | the sha256 of each revision's GDS with its dates zeroed |
-| `make signoff` | A0 to GDS, B0, C0 and C1, the whole sign-off of each, and the own checks of each |
+| `make signoff` | A0 to GDS, B0, C0, C1 and C2, the whole sign-off of each, and the own checks of each; `SIGNOFF_LEVELS` names fewer levels, `SIGNOFF_PARALLEL` signs off that many side by side (default 1) |
+| `make c2`, `make c2-layout`, `make lec_c2` | C2 by its metal-only ECO on C1's final database, under `build/c2/`, and the equivalence of its netlist with the C2-patched RTL |
 | `make c1`, `make own-checks-c1`, `make lec_c1` | C1 by its ECO on C0's final database, under `build/c1/`, its own checks and the equivalence of its netlist with the patched RTL |
 | `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
 | `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
-| `make views` | hand-off views of A0, B0, C0 and C1 under `build/views/`, each read back |
+| `make views` | hand-off views of A0, B0, C0, C1 and C2 under `build/views/`, each read back |
 | `make pin-order` | writes the pin order table again and fails if it moved |
 | `make added-cells` | the cells that layout adds beyond synthesis, by cause |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
@@ -171,7 +185,9 @@ of that stage, so make may run A0, B0 and C0 side by side. From an empty
 build folder, `make -j 4 gds b0 c0` took 6 minutes and wrote the released
 DEF of each, as did `-j 2` and `-j 8`. `-j 2` to `-j 8` are supported, and
 `-j 4` is enough, since at most three layouts can run at once. The
-sign-offs themselves run one after the other. `build/` may be a link to a
+sign-offs themselves run one after the other, whatever `-j` is given,
+unless `SIGNOFF_PARALLEL` is raised; two side by side have not yet been
+measured for memory, so 1 is the only supported value. `build/` may be a link to a
 cache folder. The sign-off runs of `make signoff` stand on a recipe line
 of their own, so `make -n signoff` lists them without running them.
 
