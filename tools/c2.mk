@@ -29,7 +29,7 @@ $(LEC_C2)/result.txt: build/c2/$(TOP).odb $(C2_RTL) tools/eqcheck.yaml scripts/r
 	python3 scripts/remove_ports.py $(LEC_C2)/compared.v $(LEC_C2_DIR)/inputs/net.v scan_out
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e '/^hints:/d' \
 	    -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(FINAL_LIBS)))|g' tools/eqcheck.yaml > $(LEC_C2_DIR)/job.yaml
-	cd $(LEC_C2_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > $(LEC_C2_DIR)/exit.txt
+	(cd $(LEC_C2_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > $(LEC_C2_DIR)/exit.txt)
 	grep -m1 "Verdict:" $(LEC_C2_DIR)/eqcheck.log > $@.new || { tail -5 $(LEC_C2_DIR)/eqcheck.log; exit 1; }
 	cat $(LEC_C2_DIR)/exit.txt >> $@.new
 	$(if $(filter swapped,$(LEC_C2_NETLIST)), \
