@@ -445,6 +445,21 @@ differing within its search. A proof of the ECO's netlist against the
 unpatched RTL thus fails, as it must, but the check did not name the
 read data bit 12 as the difference.
 
+To see the check end in a counterexample, a copy of C1's netlist had two
+inputs of one patch gate traded (``make lec_c1 LEC_C1_NETLIST=swapped``:
+A2 and B1 of ``c1_eco_g57``, the AO22 in front of ``s_axil_rdata[12]``),
+and was compared with the patched RTL from the reset, with every register
+that no reset sets taken equal in both designs. Checked against the
+patched RTL in the usual way, the same copy was undecided, as the frozen
+RTL was. From the reset the checker ended ``Verdict: NOT-EQUIVALENT (exit
+1)``, "the designs differ at s_axil_rdata[12] in frame 17; suspect cell
+c1_eco_g58 (AO332x1_ASAP7_75t_R)", and wrote the 17 frames as a trace. The
+same check from the reset on C1's netlist as it stands
+(``LEC_C1_FROM_RESET=yes``) found no difference, but ended undecided
+when its search for a relation between the registers used up its budget
+after 1,028 s. That netlist is proved equal by the usual check
+(``make lec_c1``). The trace has not been replayed in the simulator.
+
 6.4 Open points
 ---------------
 
@@ -625,6 +640,12 @@ run's plusargs.
 
 7.4 Open points
 ---------------
+
+C2's layout is not closed (the runs record, revision C2 ECO), so
+``make lec_c2``, its swapped copy and the scan shift through C2's chains
+have not been run on a final netlist. Chain 15 grows from 81 to 82 flops
+and turns from inverted to true in every run's netlist, which the scan
+check reads from the trace of the chains.
 
 Sign-off's default draw places no mutant in C2's lines, and the faults of
 7.3 are not planted by sign-off's faults check, so the mutant figures
