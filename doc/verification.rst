@@ -643,9 +643,9 @@ run's plusargs.
 
 C2's layout is not closed (the runs record, revision C2 ECO), so
 ``make lec_c2``, its swapped copy and the scan shift through C2's chains
-have not been run on a final netlist. Chain 15 grows from 81 to 82 flops
-and turns from inverted to true in every run's netlist, which the scan
-check reads from the trace of the chains.
+have not been run on a final netlist. In run r34's netlist chain 15 grew
+from 81 to 82 flops and turned from inverted to true, and all 16 chains
+delivered in a shift run (the design review, C2-12).
 
 Sign-off's default draw places no mutant in C2's lines, and the faults of
 7.3 are not planted by sign-off's faults check, so the mutant figures
