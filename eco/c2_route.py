@@ -6,12 +6,11 @@
 # spares are connected, and every net that the patch leaves alone becomes
 # a special net whose shapes the router must keep clear of. A net that
 # gains a pin keeps its old wiring as a pin of its own, so that only the
-# stub to the new pin is routed. Wiring of the start layout on a pin that
-# the patch takes away is cut. The routed stubs and new nets are written
-# to a DEF, which eco/c2_splice.py merges into the start layout's DEF.
+# stub to the new pin is routed. A net that loses a pin gives up its wiring
+# below V4 and is routed again to each of its V4 vias. The routed nets are
+# written to a DEF, which eco/c2_splice.py merges into the start DEF.
 
 import os
-import re
 import sys
 
 import odb
