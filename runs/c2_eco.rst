@@ -1,9 +1,9 @@
 .. ======================================================================
-.. c2_eco.rst    revision C2 by a metal-only ECO on C1 (r33 to r36)
+.. c2_eco.rst    revision C2 by a metal-only ECO on C1 (r33 to r37)
 .. ======================================================================
 
 ===============================================
-Runs r33 to r36: Revision C2 by metal-only ECO
+Runs r33 to r37: Revision C2 by metal-only ECO
 ===============================================
 
 1 Cause
@@ -49,6 +49,9 @@ r36    27     36      -367.2   +32.9     0       30        gates placed by the r
                                                            feed, substitutes with tied
                                                            inputs, nearest buffered copies,
                                                            repeaters; rounds 11, 4, 0
+r37    32     44      n/a      n/a       21      n/a       map by arrival times in gate
+                                                           levels; the second round's route
+                                                           stopped at 2 violations
 =====  =====  ======  =======  ========  ======  ========  ==================================
 
 Run r33's patch copied the whole read-data cones, since C1's bar treats a
@@ -68,6 +71,14 @@ net's old wiring away from its ends. From run r35 on, a net that loses a
 pin is routed again up to M4 and joined at each of its V4 vias, and each
 round of routing that leaves rule markers is routed again with keep-outs
 at them. Run r35 closed in four rounds and run r36 in three.
+
+Run r37 mapped the patch with ABC onto the spare gate types for the least
+delay, each leaf arriving at its logic depth in C1's netlist and each port
+14 levels late for its input delay, so that C1's late nets would enter the
+patch near its outputs. The map took 32 gates, more of them NAND2 and
+inverters, onto 44 spares in seven groups. Its first round left 21 rule
+markers, and the second round's route, with their keep-outs, stopped at 2
+violations, so the run was not timed. The change to the map was not kept.
 
 3 Map of run r36
 ================
