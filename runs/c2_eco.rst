@@ -139,6 +139,18 @@ M1 and V1 change through the vias that reach the cells' M1 pins, which
 are counted on both of their layers. V4 to M7 and the supply wiring are
 unchanged.
 
+Sign-off's frozen check on run r36's DEF (``--only frozen``) passed 12 of
+its 13 items: ports, pins, pin order, outline, placement, base layers and
+each of V4, M5, V5, M6, V6 and M7 with 0 changes. It failed clock_tree on
+``c1_spare_5_5``, the mask's flop, which moved from its tie cell to
+``clkbuf_leaf_2_ctl_clk``, and which the except list now names. It gave
+``cells_added`` 2, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` 0, and ``nets_rerouted`` 84, as section 4 counts them. No
+component of C1's DEF is added: the check counts a cell with a connected
+signal pin as added, and the two are the TIEHI spares whose outputs the
+map took for tied-high inputs (c1_spare_5_25 and c1_spare_23_25), which
+had no net in C1 (the runs record, revision C1 ECO, section 6.2).
+
 5 Timing of run r36
 ===================
 

@@ -28,7 +28,11 @@ gds   = "build/c2/gemv_slice.gds"
 start  = "build/c1/gemv_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
-except = []
+except = [
+    # the flop of SAT_MASK, now clocked from clknet_leaf_2_ctl_clk and on
+    # scan chain 15, where its clock pin was tied low
+    "c1_spare_5_5",
+]
 reason = "spare cells that the metal-only ECO connects"
 
 # ----------------------------------------------------------------------
