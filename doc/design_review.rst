@@ -274,14 +274,13 @@ C2-3   high      make lec_c2 could not run: the copy without     strip_spares ke
                  still reads, and the planted swap named a       such a net lost its tie cell. The     until the final map
                  spare that the map no longer used.              swap is to name a used gate of the
                                                                  final map.
-C2-4   medium    Sign-off's frozen check failed on clock_tree    The used spares are to be listed      sign-off's frozen check;
-                 for the used spare flop c1_spare_5_5, with the  under except, each with its reason.   open until the final map
-                 except list empty, and gave cells_added 2.      cells_added counts the two TIEHI
-                                                                 spares that the map connects, since
-                                                                 the check counts cells with a
-                                                                 connected signal pin (the runs
-                                                                 record, revision C1 ECO, section
-                                                                 6.2).
+C2-4   medium    Sign-off's frozen check failed on clock_tree    The except list names the mask's      sign-off's frozen check on
+                 for the used spare flop c1_spare_5_5, with the  flop, with its reason. cells_added    run r36 (12 of 13 items
+                 except list empty, and gave cells_added 2.      counts the two TIEHI spares that the  before the entry); the
+                                                                 map connects, since the check counts  list follows the final map
+                                                                 cells with a connected signal pin
+                                                                 (the runs record, revision C1 ECO,
+                                                                 section 6.2).
 C2-5   medium    The stage timed only paths through spare        The stage reports the whole design's  sign-off's slack and
                  outputs, so the new scan link, the rebuilt      setup and hold at each corner beside  transition checks; a gate on
                  link net of clear_pulse[4] and C1's paths on    the patch's paths and stops on the    every changed net is open
