@@ -287,12 +287,10 @@ C2-5   medium    The stage timed only paths through spare        The stage repor
                  nets that gained a pin were judged only by the  patch's targets.
                  whole design's figures.
 C2-6   medium    The stage passed with the router checker's      Nets that lose a pin are routed       sign-off's routing check
-                 faults of form (137 dead ends, 18 overlaps, 2   again below V4 and joined at every    (opens trace); open
-                 opens and 2 ties in run r34). One open, at      V4 via, which took the faults of
-                 c1_spare_5_18/B2, was seen to be a via that     form to 52 in run r36. Sign-off's
-                 does land on its pin.                           routing check, whose trace of the
-                                                                 metal found no open on run r34,
-                                                                 remains the judge.
+                 faults of form (137 dead ends, 18 overlaps, 2   again below V4 and joined at every    (opens trace), which
+                 opens and 2 ties in run r34). One open, at      V4 via, which took the faults of      passed all 6 items on run
+                 c1_spare_5_18/B2, was seen to be a via that     form to 52 in run r36. Sign-off's     r36; a trace of its own in
+                 does land on its pin.                           routing check remains the judge.      the stage is open
 C2-7   medium    The specification said that the core reads the  Section 4.6 states that the mask is   bench run axil (w - 1 to w +
                  mask as it reads KEEP_VECTOR, which is sampled  read at every edge over a timed       3); sign-off's slack check
                  only when a matrix starts. The rule for edges   single-cycle path, on which the rule  for the path

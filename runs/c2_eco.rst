@@ -151,6 +151,12 @@ signal pin as added, and the two are the TIEHI spares whose outputs the
 map took for tied-high inputs (c1_spare_5_25 and c1_spare_23_25), which
 had no net in C1 (the runs record, revision C1 ECO, section 6.2).
 
+Sign-off's routing check on the same DEF (``--only routing``) passed all
+6 of its items: the router checker's rules with no marker, and the trace
+of the metal with no open, no short and nothing outside the die. The
+layout tool's own check lists 52 faults of the wiring's form on the
+spliced nets, which the stage reports and does not stop on (section 2).
+
 5 Timing of run r36
 ===================
 
