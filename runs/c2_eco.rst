@@ -179,7 +179,22 @@ The read data's bit 2 misses by 367.2 ps, on a path from
 The whole design reads -367.2 ps at SS, -18.2 ps at TT and +119.4 ps at
 FF for setup, and +9.4, +11.0 and +3.4 ps for hold with 10 ps of
 uncertainty (C1: -3.4 ps setup at SS and +3.4 ps hold at FF in the same
-flow). 30 nets exceed 90 ps at SS, 20 of them 120 ps.
+flow). 30 nets exceed 90 ps at SS, 20 of them 120 ps. The worst are nets
+of C1 that a stub now carries to a far spare, and spares that drive
+across groups, as these lines of the stage's report show:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   c1_spare_23_18/A2                      90.00  327.88 -237.88 (VIOLATED)
+   u_sequencer.pulse_prev[5]$_DFF_P_/QN   90.00  310.69 -220.69 (VIOLATED)
+   c1_spare_4_17/B1                       90.00  290.56 -200.56 (VIOLATED)
+   c1_spare_5_22/Y                        90.00  279.87 -189.87 (VIOLATED)
+   _106217_/Y                             90.00  249.61 -159.61 (VIOLATED)
+
+``pulse_prev[5]``'s output, an x1 scan flop near ``errors[4]``, now also
+drives ``c1_spare_23_18`` in group 23, and ``_106217_``, an INVx1 of C1's
+read decode, drives spares in group 4, about 40 um from the decode.
 
 6 Open
 ======
