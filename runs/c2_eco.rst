@@ -192,9 +192,10 @@ across groups, as these lines of the stage's report show:
    c1_spare_5_22/Y                        90.00  279.87 -189.87 (VIOLATED)
    _106217_/Y                             90.00  249.61 -159.61 (VIOLATED)
 
-``pulse_prev[5]``'s output, an x1 scan flop near ``errors[4]``, now also
-drives ``c1_spare_23_18`` in group 23, and ``_106217_``, an INVx1 of C1's
-read decode, drives spares in group 4, about 40 um from the decode.
+``pulse_prev[5]``, an SDFHx1 at (195.4, 32.9) um, now also drives
+``c1_spare_23_18`` at (203.0, 91.8) um in group 23, and ``_106217_``, an
+INVx1 of C1's read decode at (184.9, 6.2) um, drives spares in group 4,
+about 50 um away.
 
 6 Open
 ======
