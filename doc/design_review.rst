@@ -302,7 +302,7 @@ C2-8   medium    The map spread over groups 5, 6, 14 and 23,     Cones of the ne
                                                                  23). A patch of 27 gates still needs
                                                                  about two groups near the read-data
                                                                  flops, where only group 5 is within
-                                                                 20 um.
+                                                                 30 um.
 C2-9   low       map.rpt counted gate types under their first    map.rpt counts the masters of the     map.rpt
                  master, not the spares used.                    spares used.
 C2-10  low       The specification listed fewer forms with tied  Section 9.6 gives every form in a     c2_map.py's check of each

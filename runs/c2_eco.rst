@@ -107,9 +107,9 @@ TIEHIx1                 2      5, 23
 The mask's flop takes clock from ``clknet_leaf_2_ctl_clk``, the leaf of
 the register block's own flops, and stands in chain 15 after
 ``u_axil_regs.clear_pulse[4]`` and ahead of ``s_axil_rdata[0]``. Group 5
-lies 12 to 20 um from the read-data flops and holds 19 of the cells;
-groups 4 and 14 are 35 to 55 um away, and group 23 serves
-``errors[4]``. Group 24 is left out (section 2). ``build/c2/map/map.rpt``
+lies 15 to 27 um from the read-data flops (Manhattan distance) and holds
+19 of the cells; groups 4 and 14 are about 50 um from them, and group 23
+serves ``errors[4]``. Group 24 is left out (section 2). ``build/c2/map/map.rpt``
 lists every spare with its place and function.
 
 4 Masks and nets of run r36
