@@ -110,7 +110,9 @@ stage (`make c2`, section 9.6 of the specification) are in place. Its
 best run so far, r36 (`runs/c2_eco.rst`), changes only M1 to M4 and V1
 to V3 and leaves no rule marker, but misses setup at SS by 367.2 ps on
 the read data's bit 2 and leaves 30 nets over the 90 ps transition
-limit. It has had no whole sign-off. `make signoff` now covers C2 as a
+limit. Sign-off's routing check passed on it, and its frozen check found
+V4 to M7, the base layers and the placement unchanged. It has had no
+whole sign-off. `make signoff` now covers C2 as a
 fifth level and fails at C2's ECO stage until C2 closes;
 `make signoff SIGNOFF_LEVELS="a0 b0 c0 c1"` signs off release 1.2's
 four revisions.
