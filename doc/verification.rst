@@ -628,13 +628,13 @@ as it must, since the mask reads 0 after both resets in either design.
 
 C1's and C2's patched benches passed in Verilator at LANES = 4, 5 and 9,
 36 of 36 runs each, with 2,048 cycles a group in every workload run. The
-lane-count script (``tests/lanes/run.py``) sets LANES in
-``rtl/gemv_slice.sv`` alone, so for the patched copies it was run from a
-scratch folder that holds a copy of the script, the patched top file at
-``rtl/gemv_slice.sv`` and a design description that names the other
-patched files. Given ``--design build/c1/src/design.json`` directly, the
-script builds the patched top at eight lanes and fails every run with
-``ID register does not give 4 lanes``. All twelve runs of C2's bench
+lane-count script (``tests/lanes/run.py``) first set LANES in
+``rtl/gemv_slice.sv`` alone, so those runs were made from a scratch folder
+with the patched top file in its place. The script now takes the top file
+that the design description names, and ``python3 tests/lanes/run.py
+--design build/c1/src/design.json`` and the same for C2 passed 36 of 36
+runs each, as did the frozen design; given a description without the top
+file, it stops with an error. All twelve runs of C2's bench
 also passed in the four-state simulator, given a file list with the
 run's plusargs.
 

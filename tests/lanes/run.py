@@ -20,15 +20,20 @@ LANES_DEFAULT = re.compile(r"(parameter\s+(?:int\s+(?:unsigned\s+)?)?LANES\s*=\s
 # copied with another default. The bench reads LANES from the ID register.
 def build(lanes, design, folder, jobs):
     folder.mkdir(parents=True, exist_ok=True)
-    text = (ROOT / TOP_FILE).read_text()
+    # A patched copy of the design names its own top file
+    tops = [name for name in design["files"] if Path(name).name == Path(TOP_FILE).name]
+    if len(tops) != 1:
+        sys.exit(f"lanes: expected one {Path(TOP_FILE).name} in the design's files, found {len(tops)}")
+    top_file = tops[0]
+    text = (ROOT / top_file).read_text()
     changed, count = LANES_DEFAULT.subn(rf"\g<1>{lanes}", text)
     if count != 1:
-        sys.exit(f"lanes: expected one default of LANES in {TOP_FILE}, found {count}")
+        sys.exit(f"lanes: expected one default of LANES in {top_file}, found {count}")
     top_copy = folder / "gemv_slice.sv"
     top_copy.write_text(changed)
 
     bench = design["bench"]
-    sources = [str(top_copy) if name == TOP_FILE else str(ROOT / name) for name in design["files"]]
+    sources = [str(top_copy) if name == top_file else str(ROOT / name) for name in design["files"]]
     sources += sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
     sources += [str(ROOT / name) for name in bench["files"]]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal",
