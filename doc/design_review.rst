@@ -241,13 +241,13 @@ one 36 ps miss, which run r26 no longer needs (88 instances).
 
 The plan of revision C2 (the specification, sections 4.6, 7.2 and 9.6,
 the interface, sections 2.1, 2.3 and 3.2, the RTL patch, the map onto the
-spares and the mask plan) was reviewed on the map and trial layout of run
-r34, before the runs that followed. The reader worked the write of
-SAT_MASK against a saturated beat, both resets and the reads that follow
-them cycle by cycle on the patched RTL, traced and shifted the scan chains
-of the trial netlist, proved the six changed next states of the trial
-netlist against the RTL, timed the trial layout and ran sign-off's frozen
-check on it. The RTL behaved as the specification states in every case
+spares and the mask plan) was reviewed independently on the map and trial
+layout of run r34, before the runs that followed. The write of SAT_MASK
+against a saturated beat, both resets and the reads that follow them were
+worked cycle by cycle on the patched RTL, the scan chains of the trial
+netlist were traced and shifted, its six changed next states were proved
+against the RTL, and the trial layout was timed and put through sign-off's
+frozen check. The RTL behaved as the specification states in every case
 worked. The table below lists the findings, with what was done and what
 covers each. Items whose last column reads "open" are not yet closed.
 
