@@ -387,7 +387,7 @@ one made before the new cases. The patched bench also passed in
 Verilator at LANES = 4, 5 and 9, 36 of 36 runs, as 7.3 describes, and
 all twelve runs passed in the four-state simulator.
 
-Two faults were planted by hand in copies of C1's RTL to see that each
+Two faults were planted in copies of C1's RTL to see that each
 new case fails where the design breaks its rule and that the earlier
 bench does not. The table below gives the outcome over all twelve runs.
 
@@ -590,7 +590,7 @@ in the same way, and the default draw, which is the one that sign-off
 judges, meets both bars.
 
 Since the draws place few mutants in C2's lines, nine faults were planted
-by hand in copies of C2's RTL, and C1's RTL was run with ``REVISION`` set
+in copies of C2's RTL, and C1's RTL was run with ``REVISION`` set
 to 0xC2 alone, as a design without the mask. The table below gives the
 runs of C2's bench that failed, out of twelve.
 
