@@ -327,6 +327,10 @@ def check_gates(liberty):
                 fail(f"{master} is not {gate}")
 
 
+def cell_pins(entry):
+    return entry if isinstance(entry, tuple) else (entry,)
+
+
 def check_choices(liberty, choices):
     # Every master with its tied pins must compute the gate's function
     for gate, options in choices.items():
@@ -336,7 +340,10 @@ def check_choices(liberty, choices):
             function = list(cell["outputs"].values())[0]
             for row in range(1 << len(inputs)):
                 values = {pin: (row >> bit) & 1 for bit, pin in enumerate(inputs)}
-                wired = {pins[pin]: value for pin, value in values.items()}
+                wired = {}
+                for pin, value in values.items():
+                    for cell_pin in cell_pins(pins[pin]):
+                        wired[cell_pin] = value
                 wired.update({pin: 0 for pin in low})
                 wired.update({pin: 1 for pin in high})
                 if set(wired) != set(cell["inputs"]):
@@ -369,6 +376,8 @@ def main():
                         help="distance added to a spare that takes a gate with tied inputs")
     parser.add_argument("--reach-um", type=float, default=20.0,
                         help="longest distance from a driver to its load before repeaters")
+    parser.add_argument("--buffer-reach-um", type=float, default=40.0,
+                        help="longest distance that a spare buffer drives before the next")
     parser.add_argument("--crowding-um", type=float, default=40.0,
                         help="distance added to a spare in the most crowded wiring")
     args = parser.parse_args()
@@ -600,17 +609,20 @@ def main():
                 weights.append(1)
             guess[id(gate)] = mean(points, weights)
 
-    # Gate types onto spare masters, with the pins that stay tied low and
-    # those that take the group's TIEHI
+    # Gate types onto spare masters, with the pins that stay tied low. A
+    # gate input may drive two pins of a larger master. No input is tied
+    # high, since that takes a TIEHI spare whose output had no net in C1,
+    # which sign-off's frozen check counts as an added cell.
     choices = {
-        "$_NOT_":  [("INVx1", {"A": "A"}, [], []), ("NAND2x1", {"A": "A"}, [], ["B"]),
-                    ("NOR2x1", {"A": "A"}, ["B"], [])],
+        "$_NOT_":  [("INVx1", {"A": "A"}, [], []), ("NAND2x1", {"A": ("A", "B")}, [], []),
+                    ("NOR2x1", {"A": "A"}, ["B"], []), ("AOI21x1", {"A": ("A1", "A2")}, ["B"], []),
+                    ("OAI21x1", {"A": ("A1", "B")}, ["A2"], []), ("AOI22x1", {"A": ("A1", "A2")}, ["B1", "B2"], []),
+                    ("OAI22x1", {"A": ("A1", "B1")}, ["A2", "B2"], [])],
         "$_NAND_": [("NAND2x1", {"A": "A", "B": "B"}, [], []), ("AOI21x1", {"A": "A1", "B": "A2"}, ["B"], []),
                     ("AOI22x1", {"A": "A1", "B": "A2"}, ["B1", "B2"], [])],
-        "$_NOR_":  [("NOR2x1", {"A": "A", "B": "B"}, [], []), ("OAI21x1", {"A": "A1", "B": "A2"}, [], ["B"]),
-                    ("OAI22x1", {"A": "A1", "B": "A2"}, ["B2"], ["B1"])],
+        "$_NOR_":  [("NOR2x1", {"A": "A", "B": "B"}, [], []), ("OAI22x1", {"A": ("A1", "B1"), "B": ("A2", "B2")}, [], [])],
         "$_AOI3_": [("AOI21x1", {"A": "A1", "B": "A2", "C": "B"}, [], []),
-                    ("AOI22x1", {"A": "A1", "B": "A2", "C": "B1"}, [], ["B2"])],
+                    ("AOI22x1", {"A": "A1", "B": "A2", "C": ("B1", "B2")}, [], [])],
         "$_OAI3_": [("OAI21x1", {"A": "A1", "B": "A2", "C": "B"}, [], []),
                     ("OAI22x1", {"A": "A1", "B": "A2", "C": "B1"}, ["B2"], [])],
         "$_AOI4_": [("AOI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, [], [])],
@@ -626,29 +638,119 @@ def main():
             return None
         return tie
 
-    placed = {}
-    high_nets = {}
-    # The new registers' cones go first, since their paths are the longest:
-    # each runs from a port through C1's decodes and the whole cone
-    new_homes = set(flop_places.values())
-    def first(gate):
-        return 0 if any(point in new_homes for point in homes(gate["out"])) else 1
+    # First choice: the gates with the fewest masters that can take them go
+    # first, each on the nearest free spare to its aim, so that a gate that
+    # many masters can take, such as an inverter, gets what is left in the
+    # nearest group rather than a far spare of its own master
+    assign = {}
+    taken = {}
+    def options(gate, inst):
+        master = layout.masters[inst].replace(SUFFIX, "")
+        for rank, option in enumerate(choices[gate["type"]]):
+            if option[0] == master and not (option[3] and tie_high(inst) is None):
+                return rank, option
+        return None
 
-    for gate in sorted(gates, key=lambda gate: (first(gate), len(choices[gate["type"]]), gate["type"])):
+    for gate in sorted(gates, key=lambda gate: (len(choices[gate["type"]]), gate["type"], names[gate["out"]])):
         best = None
         for rank, (master, pins, low, high) in enumerate(choices[gate["type"]]):
             for inst in spares[master + SUFFIX]:
-                if inst in used or (high and tie_high(inst) is None):
+                if inst in used or inst in taken or (high and tie_high(inst) is None):
                     continue
-                score = (cost(inst, guess[id(gate)]) + rank * args.substitute_um * 1000, inst)
+                score = (cost(inst, guess[id(gate)]) + min(rank, 1) * args.substitute_um * 1000, rank, inst)
                 if best is None or score < best[0]:
-                    best = (score, inst, pins, low, high)
+                    best = (score, inst)
         if best is None:
             fail(f"no free spare takes a {gate['type']}")
-        _, spare, pins, low, high = best
+        assign[id(gate)] = best[1]
+        taken[best[1]] = gate
+
+    # Then the wiring that the choice implies is shortened by moving and
+    # swapping gates: each net's half perimeter over its new pins, and for
+    # a net of C1 the stub from its nearest pin, which its driver must also
+    # carry. Registers' pins stand where they are.
+    by_id = {id(gate): gate for gate in gates}
+    def bit_points(bit, where):
+        if bit in by_out:
+            return [layout.places[where[id(by_out[bit])]]]
+        net = net_of_bit(bit)
+        if net in register_out.values():
+            return [flop_places[[name for name in registers if register_out[cells[name][1]["QN"]] == net][0]]]
+        return []
+
+    def wiring(where):
+        total = 0.0
+        for gate in gates:
+            here = layout.places[where[id(gate)]]
+            points = [here] + [layout.places[where[id(load)]] for load in loads_of.get(gate["out"], [])]
+            points += ends.get(gate["out"], [])
+            xs, ys = [p[0] for p in points], [p[1] for p in points]
+            total += (max(xs) - min(xs)) + (max(ys) - min(ys))
+            for bit in gate["pins"].values():
+                if bit in by_out or bit_points(bit, where):
+                    continue
+                net = net_of_bit(bit)
+                if net is None:
+                    continue
+                point = min((nearest_pin(member, here) for member in layout.family(net)
+                             if nearest_pin(member, here) is not None), key=lambda p: distance(p, here))
+                total += distance(point, here)
+        for name in registers:
+            net = register_out[cells[name][1]["QN"]]
+            points = [flop_places[name]] + [layout.places[where[id(gate)]] for gate in gates
+                                            if any(net_of_bit(bit) == net for bit in gate["pins"].values())]
+            xs, ys = [p[0] for p in points], [p[1] for p in points]
+            total += (max(xs) - min(xs)) + (max(ys) - min(ys))
+        return total
+
+    current = wiring(assign)
+    first_choice = current
+    reach = 60000
+    for sweep in range(6):
+        improved = False
+        for gate in sorted(gates, key=lambda gate: names[gate["out"]]):
+            here = layout.places[assign[id(gate)]]
+            best = (current, None)
+            for master, _, _, _ in choices[gate["type"]]:
+                for inst in spares[master + SUFFIX]:
+                    if inst in used or inst == assign[id(gate)] or distance(layout.places[inst], here) > reach:
+                        continue
+                    if options(gate, inst) is None:
+                        continue
+                    trial = dict(assign)
+                    other = taken.get(inst)
+                    if other is not None:
+                        if options(other, assign[id(gate)]) is None:
+                            continue
+                        trial[id(other)] = assign[id(gate)]
+                    trial[id(gate)] = inst
+                    value = wiring(trial)
+                    if value < best[0] - 100:
+                        best = (value, inst)
+            if best[1] is not None:
+                inst = best[1]
+                other = taken.get(inst)
+                old = assign[id(gate)]
+                del taken[old]
+                if other is not None:
+                    assign[id(other)] = old
+                    taken[old] = other
+                assign[id(gate)] = inst
+                taken[inst] = gate
+                current = best[0]
+                improved = True
+        if not improved:
+            break
+    note(f"wiring estimate: {first_choice / 1000:.1f} um at first choice, {current / 1000:.1f} um after {sweep + 1} sweeps")
+
+    placed = {}
+    high_nets = {}
+    for gate in sorted(gates, key=lambda gate: names[gate["out"]]):
+        spare = assign[id(gate)]
+        rank, (master, pins, low, high) = options(gate, spare)
         used[spare] = gate["type"]
         placed[id(gate)] = (spare, pins)
-        note(f"gate {names[gate['out']]} {gate['type']} on {spare}, home {home[id(gate)][0] / 1000:.1f} "
+        note(f"gate {names[gate['out']]} {gate['type']} on {spare} as {master}, home {home[id(gate)][0] / 1000:.1f} "
              f"{home[id(gate)][1] / 1000:.1f}, aimed at {guess[id(gate)][0] / 1000:.1f} {guess[id(gate)][1] / 1000:.1f} um")
         cut_ties(spare, keep=low)
         for pin in high:
@@ -681,7 +783,8 @@ def main():
         spare, pins = placed[id(gate)]
         for pin, bit in gate["pins"].items():
             net = nearest_copy(net_name(bit), layout.places[spare])
-            connect(spare, pins[pin], net, f"input of {spare}")
+            for cell_pin in cell_pins(pins[pin]):
+                connect(spare, cell_pin, net, f"input of {spare}")
         connect(spare, "Y", names[gate["out"]], f"output of {spare}")
 
     # Register inputs, new and changed
@@ -719,22 +822,25 @@ def main():
         far = [entry for entry in loads if distance(place_of(entry[0]), origin) > args.reach_um * 1000]
         if not far:
             continue
-        # The first buffer stands at the driver, which then sees one load
+        # The first buffer stands at the driver, which then sees one load.
+        # Further buffers follow while the rest of the way is longer than a
+        # buffer drives, each the free buffer that halves best what is left.
         target = mean([place_of(entry[0]) for entry in far])
-        steps = max(1, int(distance(origin, target) // (args.reach_um * 1000)))
         source = net
-        for step in range(1, steps + 1):
-            share = (step - 1) / steps
-            point = (origin[0] + (target[0] - origin[0]) * share,
-                     origin[1] + (target[1] - origin[1]) * share)
-            # a repeater far from its place would only lengthen the net
-            choices = [inst for inst in spares["BUFx2" + SUFFIX] if inst not in used
-                       and distance(layout.places[inst], point) <= args.reach_um * 1000 / 2]
-            if not choices:
-                note(f"repeater: none free within {args.reach_um / 2:g} um of "
-                     f"{point[0] / 1000:.1f} {point[1] / 1000:.1f} for {net}")
-                break
-            buffer = min(choices, key=lambda inst: (cost(inst, point), inst))
+        choices = [inst for inst in spares["BUFx2" + SUFFIX] if inst not in used
+                   and distance(layout.places[inst], origin) <= args.reach_um * 1000 / 2]
+        if not choices:
+            note(f"repeater: none free within {args.reach_um / 2:g} um of "
+                 f"{origin[0] / 1000:.1f} {origin[1] / 1000:.1f} for {net}")
+        step = 0
+        while choices:
+            point = origin if step == 0 else layout.places[buffer]
+            if step == 0:
+                buffer = min(choices, key=lambda inst: (cost(inst, origin), inst))
+            else:
+                buffer = min(choices, key=lambda inst: (max(distance(layout.places[inst], point),
+                                                            distance(layout.places[inst], target)), inst))
+            step += 1
             used[buffer] = "repeater"
             cut_ties(buffer)
             out = f"{net}_r{step}"
@@ -742,6 +848,15 @@ def main():
             connect(buffer, "Y", out, f"output of repeater {buffer}")
             source = out
             repeaters += 1
+            here = layout.places[buffer]
+            if distance(here, target) <= args.buffer_reach_um * 1000:
+                break
+            choices = [inst for inst in spares["BUFx2" + SUFFIX] if inst not in used
+                       and distance(layout.places[inst], here) <= args.buffer_reach_um * 1000
+                       and distance(layout.places[inst], target) < distance(here, target) - 5000]
+            if not choices:
+                note(f"repeater: none free on the way from {here[0] / 1000:.1f} {here[1] / 1000:.1f} "
+                     f"to {target[0] / 1000:.1f} {target[1] / 1000:.1f} for {net}")
         for entry in far:
             entry[2] = source
             entry[3] += ", behind repeaters"
