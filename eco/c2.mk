@@ -124,7 +124,8 @@ $(C2_DIR)/route/spliced.def $(C2_DIR)/route/keepouts.txt &: $(C2_DIR)/route/inpu
 	for round in $$(seq $(C2_ROUTE_ROUNDS)); do \
 	    echo "route round $$round"; \
 	    STAGE_DIR=$(realpath $(C2_DIR))/route START_DEF=$(C2_START).def EDITS=$(C2_DIR)/map/edits.tcl \
-	    KEEPOUTS=$(C2_DIR)/route/keepouts.txt C2_LAYERS=$(C2_LAYERS) C2_ROUTE_ITERATIONS=$(C2_ROUTE_ITERATIONS) \
+	    KEEPOUTS=$(C2_DIR)/route/keepouts.txt C2_KEEPOUT_MARGIN=$(C2_KEEPOUT_MARGIN) \
+	    C2_LAYERS=$(C2_LAYERS) C2_ROUTE_ITERATIONS=$(C2_ROUTE_ITERATIONS) \
 	    THREADS=$(THREADS) openroad -python -exit eco/c2_route.py > $(C2_DIR)/route/route_$$round.log 2>&1 \
 	        || { tail -20 $(C2_DIR)/route/route_$$round.log; exit 1; }; \
 	    cat $(C2_DIR)/route/route.rpt; \
@@ -133,8 +134,7 @@ $(C2_DIR)/route/spliced.def $(C2_DIR)/route/keepouts.txt &: $(C2_DIR)/route/inpu
 	        --report $(C2_DIR)/route/splice.rpt || exit 1; \
 	    SPLICED_DEF=$(C2_DIR)/route/spliced_$$round.def CHECK_DRC=$(C2_DIR)/route/markers_$$round.rpt \
 	        $(call run_layout,eco/c2_check.tcl,$(C2_DIR)/route/check_$$round.log); \
-	    if python3 eco/c2_keepouts.py $(C2_DIR)/route/markers_$$round.rpt --keepouts $(C2_DIR)/route/keepouts.txt \
-	            --margin-um $(C2_KEEPOUT_MARGIN); then \
+	    if python3 eco/c2_keepouts.py $(C2_DIR)/route/markers_$$round.rpt --keepouts $(C2_DIR)/route/keepouts.txt; then \
 	        mv $(C2_DIR)/route/spliced_$$round.def $(C2_DIR)/route/spliced.def; break; \
 	    fi; \
 	done

@@ -14,7 +14,6 @@ FORM = {"DeadEnd", "Open", "Tie", "Overlap", "Ring"}
 parser = argparse.ArgumentParser()
 parser.add_argument("markers")
 parser.add_argument("--keepouts", required=True)
-parser.add_argument("--margin-um", type=float, default=0.03)
 args = parser.parse_args()
 
 text = open(args.markers).read()
@@ -24,9 +23,8 @@ if text.count("violation type:") != len(found):
     sys.exit("c2_keepouts: a marker of the report was not read")
 rules = [entry for entry in found if entry[0] not in FORM]
 with open(args.keepouts, "a") as handle:
+    # the markers' own boxes: the route session adds the margin
     for kind, sources, x0, y0, x1, y1, layer in rules:
-        margin = args.margin_um
-        handle.write(f"{layer} {float(x0) - margin:.4f} {float(y0) - margin:.4f} "
-                     f"{float(x1) + margin:.4f} {float(y1) + margin:.4f}  # {kind}: {sources.strip()}\n")
+        handle.write(f"{layer} {float(x0):.4f} {float(y0):.4f} {float(x1):.4f} {float(y1):.4f}  # {kind}: {sources.strip()}\n")
 print(f"c2_keepouts: {len(rules)} rule markers, {len(found) - len(rules)} of the wiring's form")
 sys.exit(1 if rules else 0)

@@ -236,8 +236,19 @@ with open(f"{out_dir}/routed.txt", "w") as handle:
 
 # Places where an earlier round's splice broke a rule against held wiring
 # that the router does not judge against special nets, such as corner
-# spacing, are kept clear of new wiring
+# spacing, are kept clear of new wiring, with a margin round the marker.
+# Over a cell whose pins the ECO changes the margin is left out, since
+# there it can close the only way into a pin.
 keepouts = 0
+narrow = 0
+units = block.getDbUnitsPerMicron()
+margin = int(round(float(os.environ.get("C2_KEEPOUT_MARGIN", "0")) * units))
+changed_cells = []
+for line in open(os.environ["EDITS"]):
+    words = line.split()
+    if words and words[0] in ("eco_connect", "eco_disconnect"):
+        box = block.findInst(words[1]).getBBox()
+        changed_cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 if os.environ.get("KEEPOUTS") and os.path.exists(os.environ["KEEPOUTS"]):
     for line in open(os.environ["KEEPOUTS"]):
         words = line.split()
@@ -246,10 +257,14 @@ if os.environ.get("KEEPOUTS") and os.path.exists(os.environ["KEEPOUTS"]):
         layer = db_tech.findLayer(words[0])
         if layer is None:
             fail(f"unread keep-out: {line.strip()}")
-        box = [int(round(float(value) * block.getDbUnitsPerMicron())) for value in words[1:5]]
-        odb.dbObstruction_create(block, layer, *box)
+        box = [int(round(float(value) * units)) for value in words[1:5]]
+        over = any(box[0] <= cell[2] and cell[0] <= box[2] and box[1] <= cell[3] and cell[1] <= box[3]
+                   for cell in changed_cells)
+        grow = 0 if over else margin
+        narrow += over
+        odb.dbObstruction_create(block, layer, box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow)
         keepouts += 1
-note(f"keep-outs: {keepouts}")
+note(f"keep-outs: {keepouts}, {narrow} of them over changed cells without a margin")
 
 # ----------------------------------------------------------------------
 # Route
