@@ -527,7 +527,14 @@ reset_ctl   the mask at 1 and a ctl reset of 4 cycles while a stepped matrix
             where C is ctl edge Rc+4, masked up to C-1 and setting the bit
             from C. A CTRL write of SAT_MASK and a CTRL read wait at the
             port through a ctl reset of 4 cycles and are both taken at
-            Rc+L+4, where the read returns 0 and the write sets the mask
+            Rc+L+4, where the read returns 0 and the write sets the mask.
+            Then a write of 1, and one of 0, to SAT_MASK taken at ctl edge
+            Rc+3 of a ctl reset of 4 cycles, with a saturated beat taken at
+            core edges w-1 to w+3. The beat at w-1 follows the old mask,
+            those at w and w+1 the written value and those from w+2, which
+            is C, the cleared mask. No write response appears up to Rc+L+9,
+            CTRL reads 0 after the reset, and a saturated beat taken after
+            it sets the bit
 reset_core  the bit set, then the mask, then a core reset of 4 cycles while
             beats flow. A CTRL write and read are taken at the first ctl
             edge from R+L+4, where the read returns SAT_MASK. STATUS then
@@ -540,9 +547,17 @@ reset_both  the bit set, then the mask, then both resets together at 4
             sets the bit
 ==========  ==================================================================
 
+A write taken at ctl edge Rc+3, the last edge at which the port is open,
+acts as any other write and loses its response, because ``bvalid`` is 0
+from that edge (the specification, section 7.2). The record of SAT_MASK
+takes it as above, so the mask holds the written value at core edges w
+and w+1 and is cleared from w+2. After the reset the mask is 0 whichever
+value was written, so the write of 0 can be told from no write only by a
+beat at w or w+1, and is tested as a case of its own.
+
 The new steps work at every lane count. The watchdogs of reset_ctl,
-reset_both and axil were raised to 7,000, 13,000 and 16,000 core cycles,
-about four times their runs at four lanes (1,725, 3,235 and 3,855).
+reset_both and axil were raised to 11,000, 13,000 and 16,000 core cycles,
+about four times their runs at four lanes (2,669, 3,235 and 3,855).
 
 7.3 Results
 -----------
@@ -555,6 +570,13 @@ mutants caught over all modules and 19 of 20 in control logic. The bench
 check took 34 s, of which 0.44 s is simulation. The draw is C1's, number
 for number, with survivor 102 again, and it places no mutant in C2's
 lines.
+
+With the write of SAT_MASK at Rc+3 added to reset_ctl (7.2), the same
+checks passed again: 16 of 16 bench items with 2,048 cycles a group,
+lines 100% (704 of 704), branches 98.97% (287 of 290), and 30 of 30
+mutants caught over all modules and 19 of 20 in control logic, with
+survivor 102 as before. The bench check took 62 s, of which 0.42 s is
+simulation, and reset_ctl ended at core edge 2,705 at eight lanes.
 
 Sign-off draws its mutants from the text of each expression, so three
 more draws of the same check (``--only mutants --seed N``) were run to
@@ -589,7 +611,7 @@ survivors lie in logic that C2 does not change and that C1's bench tests
 in the same way, and the default draw, which is the one that sign-off
 judges, meets both bars.
 
-Since the draws place few mutants in C2's lines, nine faults were planted
+Since the draws place few mutants in C2's lines, ten faults were planted
 in copies of C2's RTL, and C1's RTL was run with ``REVISION`` set
 to 0xC2 alone, as a design without the mask. The table below gives the
 runs of C2's bench that failed, out of twelve.
@@ -609,10 +631,27 @@ mask gate left out of ``error_set``                   reset_core, reset_ctl,
                                                       axil
 mask gate one core_clk cycle late                     reset_ctl, axil
 mask gate one cycle late on a write of 1 alone        axil
+``sat_mask`` write ignored under the ctl port reset   reset_ctl
 ``REVISION`` 0xC3                                     all twelve
 C1's RTL with ``REVISION`` 0xC2 and no mask           reset_core, reset_ctl,
                                                       axil
 ====================================================  ==========================
+
+The write ignored under the ctl port reset leaves the mask as it was
+when the write is taken at Rc+3, and the other rows were run before that
+step was added to reset_ctl. This fault passed all twelve runs of the
+earlier bench. With the new step, reset_ctl failed at the beat taken at
+w of the write of 1, as below.
+
+::
+
+   BENCH FAIL reset_ctl: beat taken at edge w+0 of a write of 1 to SAT_MASK at ctl edge Rc+3: STATUS reads 00001003 at edge 1899, SATURATED expected 0 (core edge 1901, 1348000)
+
+A copy of the bench that runs the new step alone, once for each written
+value, failed on the same fault at w for the write of 0 (``STATUS reads
+00000003``, ``SATURATED expected 1``). On C1's RTL with ``REVISION`` set
+to 0xC2 it failed at w for the write of 1, and at w-1 for the write of 0,
+since the write of 1 made before that reset sets no mask in C1.
 
 C2's bench on C1's RTL, through a sign-off configuration in a scratch
 folder that names C1's RTL files with C2's bench (``--only design,bench``),
@@ -637,6 +676,11 @@ runs each, as did the frozen design; given a description without the top
 file, it stops with an error. All twelve runs of C2's bench
 also passed in the four-state simulator, given a file list with the
 run's plusargs.
+
+With the write at Rc+3, ``python3 tests/lanes/run.py --design
+build/c2/src/design.json`` passed 36 of 36 runs again, with reset_ctl
+ending at core edges 2,669, 2,691 and 2,991 at LANES = 4, 5 and 9. The
+reset_ctl run also passed in the four-state simulator.
 
 7.4 Open points
 ---------------

@@ -136,7 +136,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
          fail($sformatf("read taken after the ctl reset returned %h, not the ID", s_axil_rdata));
        end
        wait_ctl_cycles(1);
-@@ -2886,6 +2935,11 @@
+@@ -2886,6 +2935,15 @@
  
        progress("clear of SATURATED taken up to the last ctl edge before the ctl logic reset");
        clear_before_ctl_reset();
@@ -145,10 +145,14 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      mask_meets_ctl_reset();
 +      progress("SAT_MASK written and CTRL read in the first cycle after a ctl reset");
 +      mask_after_ctl_reset();
++      progress("SAT_MASK set at the last ctl edge before the ctl logic reset");
++      mask_write_before_ctl_reset(1'b1);
++      progress("SAT_MASK cleared at the last ctl edge before the ctl logic reset");
++      mask_write_before_ctl_reset(1'b0);
      endtask
  
      // SATURATED is set by group 0, then beats that never saturate run
-@@ -3112,6 +3166,9 @@
+@@ -3112,6 +3170,9 @@
        progress("START pulse against a core reset");
        start_sweep();
        run_case("partial_15");
@@ -158,7 +162,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      endtask
  
      // ====================================================================
-@@ -3286,7 +3343,7 @@
+@@ -3286,7 +3347,7 @@
        logic [31:0] id_value;
        logic [11:0] unmapped [11];
  
@@ -167,7 +171,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
  
        progress("reset values and field widths");
        expect_register(ADDR_CTRL, 32'h0, "CTRL after reset");
-@@ -3303,7 +3360,7 @@
+@@ -3303,7 +3364,7 @@
        expect_register(ADDR_ROWS, 32'h0000_FFFF, "ROWS width");
        expect_register(ADDR_COLS, 32'h0000_3FFF, "COLS width");
        expect_register(ADDR_ROW_BASE, 32'h0000_00FF, "ROW_BASE width");
@@ -176,7 +180,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
        expect_register(ADDR_ID, id_value, "ID is read-only");
        expect_register(ADDR_STATUS, 32'h0, "STATUS is read-only");
  
-@@ -3324,12 +3381,13 @@
+@@ -3324,12 +3385,13 @@
        axil_write(ADDR_ROW_BASE, 32'h0000_0042, 4'b0001);
        expect_register(ADDR_ROW_BASE, 32'h0000_0042, "ROW_BASE byte 0");
        axil_write(ADDR_CTRL, 32'h0000_0003, 4'b0000);
@@ -192,7 +196,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
  
        progress("address decoding");
        axil_write(ADDR_ROWS, 32'h0000_0123);
-@@ -3439,11 +3497,321 @@
+@@ -3439,11 +3501,413 @@
        wait_matrix_done(matrix);
        clear_saturated();
  
@@ -410,6 +414,98 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +      axil_write(ADDR_CTRL, 32'h0);
 +    endtask
 +
++    // A write of SAT_MASK taken at ctl edge Rc+3 of a ctl reset of four
++    // cycles, with a saturated beat taken at core edges w-1 to w+3. The
++    // write acts as any other, so the beats at w and w+1 follow the written
++    // value, and the ctl logic reset clears the mask at w+2, ctl edge Rc+4.
++    // The write's response must never appear, since the port closes at the
++    // same edge. After the reset CTRL reads 0 and a saturated beat sets
++    // SATURATED.
++    task automatic mask_write_before_ctl_reset(input bit mask);
++      int matrix;
++      bit covered [4];
++      start_saturating_matrix(10, matrix);
++      for (int delay = 0; delay < 5; delay++) begin
++        int taken;
++        int taken_edge;
++        int offset;
++        bit governing;
++        bit saturated;
++        next_saturated_beat();
++        set_sat_mask(!mask);
++        clear_saturated();
++        expect_saturated(1'b0, "before the write of SAT_MASK at the ctl reset");
++        drive_bready <= 1'b1;
++        wait_ctl_aligned();
++        taken      = results_taken;
++        taken_edge = -1;
++        fork
++          ctl_reset(4);
++          begin
++            repeat (2) @(posedge ctl_clk);
++            present_write(ADDR_CTRL, mask ? SAT_MASK : 32'h0);
++            for (int cycle = 0; cycle < 12; cycle++) begin
++              @(posedge ctl_clk);
++              if (taken_edge >= 0 && s_axil_bvalid !== 1'b0) begin
++                fail($sformatf("response to the write of SAT_MASK taken at ctl edge %0d seen at ctl edge %0d, Rc is %0d",
++                               taken_edge, ctl_edge, ctl_reset_edge));
++              end
++              if (taken_edge < 0 && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
++                taken_edge      = ctl_edge;
++                axil_write_edge = core_edge;
++                drive_awvalid <= 1'b0;
++                drive_wvalid  <= 1'b0;
++              end
++            end
++          end
++          begin
++            wait_core(4 + delay);
++            step_grants = 1;
++          end
++        join
++        wait_taken(taken);
++        wait_ctl_cycles(1);
++        if (taken_edge != ctl_reset_edge + 3) begin
++          fail($sformatf("write of %0d to SAT_MASK meant for ctl edge Rc+3 taken at ctl edge %0d, Rc is %0d",
++                         mask, taken_edge, ctl_reset_edge));
++        end
++
++        // old value up to w-1, written value at w and w+1, reset value after
++        offset = beat_taken_edge - axil_write_edge;
++        if (offset < 0) begin
++          governing = !mask;
++        end else if (offset < 2) begin
++          governing = mask;
++        end else begin
++          governing = 1'b0;
++        end
++        progress($sformatf("write of %0d to SAT_MASK at ctl edge Rc+3 (core edge %0d), saturated beat at %s", mask,
++                           axil_write_edge, edge_name("w", offset)));
++        expect_register(ADDR_CTRL, 32'h0, $sformatf("CTRL after a write of %0d to SAT_MASK at ctl edge Rc+3", mask));
++        expect_saturated(!governing, $sformatf("beat taken at edge %s of a write of %0d to SAT_MASK at ctl edge Rc+3",
++                                               edge_name("w", offset), mask));
++        if (offset >= -1 && offset <= 2) begin
++          covered[offset + 1] = 1'b1;
++        end
++
++        // a saturated beat after the reset is not masked
++        clear_saturated();
++        next_saturated_beat();
++        take_beat(saturated);
++        expect_saturated(1'b1, $sformatf("saturated beat after a write of %0d to SAT_MASK at ctl edge Rc+3", mask));
++      end
++      foreach (covered[index]) begin
++        if (!covered[index]) begin
++          fail($sformatf("no beat taken at edge %s of a write of %0d to SAT_MASK at ctl edge Rc+3",
++                         edge_name("w", index - 1), mask));
++        end
++      end
++      ready_mode = READY_ALWAYS;
++      wait_matrix_done(matrix);
++      clear_saturated();
++      expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the writes of SAT_MASK at the ctl resets");
++    endtask
++
 +    // A write and a read aimed at ctl edge target
 +    task automatic access_at(input int target, input logic [11:0] write_address, input logic [31:0] write_data,
 +                             input logic [11:0] read_address, output logic [31:0] value);
@@ -514,12 +610,12 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      // ==================================================================
      // Run
      // ==================================================================
-@@ -3479,13 +3847,13 @@
+@@ -3479,13 +3943,13 @@
          watchdog_limit = 54000;
          test_reset_core();
        end else if (test_name == "reset_ctl") begin
 -        watchdog_limit = 5000;
-+        watchdog_limit = 7000;
++        watchdog_limit = 11000;
          test_reset_ctl();
        end else if (test_name == "reset_both") begin
 -        watchdog_limit = 12000;
