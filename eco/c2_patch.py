@@ -49,7 +49,7 @@ class Patch:
     CELL = re.compile(r"set inst \[eco_inst \{?([^ }]+)\}? (\S+)\]$")
     PIN = re.compile(r"eco_connect \$inst (\S+) \{(.*)\}$")
     TARGET = re.compile(r"\$iterm connect \[eco_net \{(.*)\}\]$")
-    FIND = re.compile(r"set iterm \[\[\$block findInst \{(.*)\}\] findITerm D\]$")
+    FIND = re.compile(r"set iterm \[\[\$block findInst \{(.*)\}\] findITerm (\w+)\]$")
 
     def __init__(self, path):
         self.lines = Path(path).read_text().splitlines()
@@ -57,6 +57,7 @@ class Patch:
         self.order = []
         self.registers = []
         self.targets = {}
+        self.blocks = {}
         current = None
         for number, line in enumerate(self.lines):
             match = self.CELL.match(line)
@@ -78,6 +79,7 @@ class Patch:
                 if not target:
                     fail(f"unread change of {match.group(1)}")
                 self.targets[match.group(1)] = (target.group(1), number + 3)
+                self.blocks[match.group(1)] = number
                 current = None
 
 
@@ -362,6 +364,81 @@ def searched_form(args, cells, patch, name, register, old_d, sims):
     return None
 
 
+def point_form(cells, name, register, sims):
+    """The pins in the first three levels of C1's next-state logic of a
+    changed register whose net, ORed with the new register or ANDed with
+    its complement, gives the new next state. The nearest to the flop come
+    first, but those of the gate that drives the flop last, since a change
+    there lengthens the flop's own input path."""
+    new, old, new_value, old_value, mask = sims
+    plain = name.replace("\\", "")
+    old_d = old.insts[plain][1]["D"]
+    new_d = [pins["D"] for inst, (master, pins) in new.insts.items()
+             if c1_patch.base_name(inst) == c1_patch.base_name(plain) and "D" in pins][0]
+    reg_key = c1_patch.base_name(register.replace("\\", ""))
+    qn = [pins["QN"] for inst, (master, pins) in new.insts.items()
+          if c1_patch.base_name(inst) == reg_key and "QN" in pins][0]
+    target, enable = new_value[new_d], mask ^ new_value[qn]
+    drivers = combinational_drivers(old, cells)
+
+    # the pins within three gates of the flop, with their depth
+    candidates, frontier = [], [(old_d, 0)]
+    while frontier:
+        net, depth = frontier.pop(0)
+        if net not in drivers or depth == 3:
+            continue
+        inst = drivers[net]
+        master, pins = old.insts[inst]
+        for pin in cells[master]["inputs"]:
+            if pin in pins:
+                candidates.append((depth + 1, inst, pin))
+                frontier.append((pins[pin], depth + 1))
+
+    compiled = {}
+    def value(net, inst, pin, forced, memo):
+        if net in memo:
+            return memo[net]
+        if net not in drivers:
+            return old_value[net]
+        cell = drivers[net]
+        master, pins = old.insts[cell]
+        inputs = {}
+        for input_pin in cells[master]["inputs"]:
+            if input_pin not in pins:
+                continue
+            if cell == inst and input_pin == pin:
+                inputs[input_pin] = forced
+            else:
+                inputs[input_pin] = value(pins[input_pin], inst, pin, forced, memo)
+        out = [output for output in cells[master]["outputs"] if pins.get(output) == net][0]
+        key = (master, out)
+        if key not in compiled:
+            compiled[key] = c1_patch.compile_function(cells[master]["outputs"][out], cells[master]["inputs"])
+        memo[net] = compiled[key](inputs, mask)
+        return memo[net]
+
+    found = []
+    for depth, inst, pin in candidates:
+        net = old.insts[inst][1][pin]
+        for operation, forced in (("or", old_value[net] | enable), ("and not", old_value[net] & ~enable & mask)):
+            if value(old_d, inst, pin, forced, {}) == target:
+                found.append((depth == 1, depth, inst, pin, operation))
+    found.sort()
+    return found, drivers
+
+
+def old_state(old, cells, net, number):
+    """Gates and net that give C1's next state to a form. Where an inverter
+    drives it, the form reads the inverter's input through an inverter of
+    its own, so that the map can merge that inverter into the form's gate
+    and the path keeps one gate fewer."""
+    for inst, (master, pins) in old.insts.items():
+        if pins.get("Y") == net and master.startswith("INVx") and "A" in pins:
+            name = f"c2_eco_f{number}_old"
+            return {name: ("INVx1_ASAP7_75t_R", {"A": pins["A"], "Y": f"{name}_Y"})}, f"{name}_Y", pins["A"]
+    return {}, net, None
+
+
 def rewrite(args, cells):
     patch = Patch(args.tcl)
     new_outputs = {}
@@ -379,6 +456,7 @@ def rewrite(args, cells):
 
     # Replacements: gates to add, and the line that moves to their output
     replacements = []
+    extra_lines = {}
 
     sims = None
     for name in sorted(patch.targets):
@@ -393,6 +471,56 @@ def rewrite(args, cells):
                 old_value, _, _ = c1_patch.simulate(old, cells, held, 1)
                 sims = (new_netlist, old, new_value, old_value, mask)
             register = patch.registers[0]
+            reg_pins = patch.cells[register][1]
+
+            # First a pin inside C1's logic, so that the flop's own input
+            # path stays as it is
+            points, drivers = point_form(cells, name, register, sims)
+            placed = False
+            for _, depth, inst, pin, operation in points:
+                number = len(replacements)
+                net = old.insts[inst][1][pin]
+                out = f"c2_eco_p{number}_Y"
+                added = {f"c2_eco_p{number}_m": ("INVx1_ASAP7_75t_R", {"A": reg_pins["QN"], "Y": f"c2_eco_p{number}_m_Y"})}
+                if operation == "or":
+                    added[f"c2_eco_p{number}_or"] = (OR_MASTER, {"A": net, "B": f"c2_eco_p{number}_m_Y", "Y": out})
+                else:
+                    added[f"c2_eco_p{number}_keep"] = (AND_MASTERS[2], {"A": net, "B": reg_pins["QN"], "Y": out})
+                # the old logic from the pin to the flop, copied for the proof
+                proof = dict(added)
+                proof[register.replace("\\", "")] = ("DFFHQNx1_ASAP7_75t_R", {"QN": reg_pins["QN"], "D": "c2_form_unused"})
+                renamed = {}
+                def copy(net_name):
+                    if net_name not in drivers:
+                        return net_name
+                    cell = drivers[net_name]
+                    if cell in renamed:
+                        return renamed[cell]
+                    master, pins = old.insts[cell]
+                    inputs = {}
+                    for input_pin in cells[master]["inputs"]:
+                        if input_pin in pins:
+                            inputs[input_pin] = out if (cell == inst and input_pin == pin) else copy(pins[input_pin])
+                    if all(inputs[key] == pins[key] for key in inputs):
+                        return net_name
+                    output = [key for key in cells[master]["outputs"] if pins.get(key) == net_name][0]
+                    renamed[cell] = f"c2_proof_{len(renamed)}"
+                    proof[f"c2_proof_cell_{len(renamed)}"] = (master, {**inputs, output: renamed[cell]})
+                    return renamed[cell]
+                old_d = old.insts[name.replace("\\", "")][1]["D"]
+                checked = copy(old_d)
+                text = f"pin {pin} of {inst} read as {net} {operation} the new register"
+                if checked != old_d and prove_form(args, cells, name, proof, checked):
+                    line = patch.targets[name][1]
+                    replacements.append((added, line, f"$iterm connect [eco_net {{{out}}}]", out))
+                    extra_lines[patch.blocks[name]] = f"set iterm [[$block findInst {{{inst}}}] findITerm {pin}]"
+                    extra_lines[line + 1] = f"lappend ::eco_changed {{{inst}}}"
+                    note(f"form: {name} by {text}, {depth} levels from the flop, proved")
+                    placed = True
+                    break
+                note(f"form: {name} by {text} failed its proof")
+            if placed:
+                continue
             old_d = old.insts[name.replace("\\", "")][1]["D"]
             found = searched_form(args, cells, patch, name, register, old_d, sims)
             if found is None:
@@ -401,7 +529,8 @@ def rewrite(args, cells):
             positive, chosen = found
             number = len(replacements)
             reg_pins = patch.cells[register][1]
-            added = {f"c2_eco_f{number}_m": ("INVx1_ASAP7_75t_R", {"A": reg_pins["QN"], "Y": f"c2_eco_f{number}_m_Y"})}
+            added, state, before = old_state(old, cells, old_d, number)
+            added[f"c2_eco_f{number}_m"] = ("INVx1_ASAP7_75t_R", {"A": reg_pins["QN"], "Y": f"c2_eco_f{number}_m_Y"})
             inputs = [f"c2_eco_f{number}_m_Y"]
             for index, (net, polarity) in enumerate(chosen):
                 if polarity:
@@ -412,14 +541,16 @@ def rewrite(args, cells):
             term, out = f"c2_eco_f{number}_term", f"c2_eco_f{number}_Y"
             added[f"c2_eco_f{number}_and"] = (AND_MASTERS[len(inputs)], {**dict(zip("ABCD", inputs)), "Y": term})
             if positive:
-                added[f"c2_eco_f{number}_or"] = (OR_MASTER, {"A": old_d, "B": term, "Y": out})
+                added[f"c2_eco_f{number}_or"] = (OR_MASTER, {"A": state, "B": term, "Y": out})
             else:
                 added[f"c2_eco_f{number}_not"] = ("INVx1_ASAP7_75t_R", {"A": term, "Y": f"{term}_n"})
-                added[f"c2_eco_f{number}_keep"] = (AND_MASTERS[2], {"A": old_d, "B": f"{term}_n", "Y": out})
+                added[f"c2_eco_f{number}_keep"] = (AND_MASTERS[2], {"A": state, "B": f"{term}_n", "Y": out})
             proof = dict(added)
             proof[register.replace("\\", "")] = ("DFFHQNx1_ASAP7_75t_R", {"QN": reg_pins["QN"], "D": "c2_form_unused"})
             words = " and ".join(["the new register"] + [("not " if p else "") + n for n, p in chosen])
             text = f"{old_d} {'or' if positive else 'and not'} ({words})"
+            if before:
+                text += f", {old_d} read as the complement of {before}"
             if prove_form(args, cells, name, proof, out):
                 replacements.append((added, patch.targets[name][1], f"$iterm connect [eco_net {{{out}}}]", out))
                 note(f"form: {name} as {text}, found by simulation, proved")
@@ -452,8 +583,9 @@ def rewrite(args, cells):
         number = len(replacements)
         inputs = [enable] + terms
         term, out = f"c2_eco_f{number}_term", f"c2_eco_f{number}_Y"
-        added = {f"c2_eco_f{number}_and": (AND_MASTERS[len(inputs)], {**dict(zip("ABCD", inputs)), "Y": term}),
-                 f"c2_eco_f{number}_or": (OR_MASTER, {"A": old_d, "B": term, "Y": out})}
+        added, state, before = old_state(old, cells, old_d, number)
+        added[f"c2_eco_f{number}_and"] = (AND_MASTERS[len(inputs)], {**dict(zip("ABCD", inputs)), "Y": term})
+        added[f"c2_eco_f{number}_or"] = (OR_MASTER, {"A": state, "B": term, "Y": out})
         if prove_form(args, cells, name, {**gates, **added}, out):
             replacements.append((added, patch.targets[name][1], f"$iterm connect [eco_net {{{out}}}]", out))
             note(f"form: {name} as {old_d} or ({' and '.join(inputs)}), proved")
@@ -502,6 +634,8 @@ def rewrite(args, cells):
         for gate, (master, connections) in added.items():
             added_lines.append(f"set inst [eco_inst {gate} {master}]")
             added_lines += [f"eco_connect $inst {pin} {{{net}}}" for pin, net in connections.items()]
+        lines[line] = text
+    for line, text in extra_lines.items():
         lines[line] = text
     moved = {line for _, line, _, _ in replacements}
 
