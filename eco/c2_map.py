@@ -63,6 +63,9 @@ def evaluate(function, values):
 # Patch of the netlists' comparison
 # ----------------------------------------------------------------------
 
+pin_of = {}
+
+
 def read_patch(path):
     cells = {}
     registers = []
@@ -83,12 +86,13 @@ def read_patch(path):
             match = re.match(r"eco_connect \$inst (\S+) \{(.*)\}$", line)
             if match:
                 cells[current][1][match.group(1)] = match.group(2)
-            match = re.match(r"set iterm \[\[\$block findInst \{(.*)\}\] findITerm D\]$", line)
+            match = re.match(r"set iterm \[\[\$block findInst \{(.*)\}\] findITerm (\w+)\]$", line)
             if match:
                 target = re.match(r"\$iterm connect \[eco_net \{(.*)\}\]$", lines[index + 3])
                 if not target:
                     fail(f"unread change of {match.group(1)}")
                 changed[match.group(1)] = target.group(1)
+                pin_of[match.group(1)] = match.group(2)
                 index += 4
             match = re.match(r"dict set ::eco_clock_siblings \{(.*)\} \{(.*)\}$", line)
             if match:
@@ -109,6 +113,7 @@ class Layout:
         self.upper = set()
         self.pins = {}
         self.plain = {}
+        self.length = defaultdict(int)
         section = None
         net = None
         routed = False
@@ -159,20 +164,56 @@ class Layout:
                         self.upper.add(net)
                     if routed:
                         self.crowd(line)
+                        match = self.SEGMENT.search(line)
+                        if match:
+                            x1, y1 = int(match.group(2)), int(match.group(3))
+                            x2 = x1 if match.group(4) == "*" else int(match.group(4))
+                            y2 = y1 if match.group(5) == "*" else int(match.group(5))
+                            self.length[net] += abs(x2 - x1) + abs(y2 - y1)
         self.upper_vias = upper_vias
         self.net_of = {}
         for net, connections in self.nets.items():
             for inst, pin in connections:
                 self.net_of[(inst, pin)] = net
 
-        # Nets that a chain of buffers copies from each net
+        # Nets that carry the same value: a buffer's output and its input,
+        # and the outputs of cells of one master on the same input nets
         self.copies = defaultdict(list)
+        self.driver = {}
+        twins = defaultdict(list)
         for inst, master in self.masters.items():
+            output = self.net_of.get((inst, "Y"))
+            if output is None:
+                continue
+            self.driver[output] = master
             if re.match(r"BUFx\d", master):
                 source = self.net_of.get((inst, "A"))
-                copy = self.net_of.get((inst, "Y"))
-                if source and copy:
-                    self.copies[source].append(copy)
+                if source:
+                    self.copies[source].append(output)
+                    self.copies[output].append(source)
+            inputs = tuple(sorted((pin, net) for (other, pin), net in self.inputs_of(inst)))
+            if inputs and not inst.startswith("c1_spare_"):
+                twins[(master.split("_")[0], inputs)].append(output)
+        for outputs in twins.values():
+            for net in outputs:
+                self.copies[net] += [other for other in outputs if other != net]
+
+    def inputs_of(self, inst):
+        if not hasattr(self, "pins_of"):
+            self.pins_of = defaultdict(list)
+            for (other, pin), net in self.net_of.items():
+                self.pins_of[other].append(((other, pin), net))
+        return [entry for entry in self.pins_of.get(inst, []) if entry[0][1] not in ("Y", "QN", "Q", "H", "L")]
+
+    def strength(self, net):
+        # drive of the net's driver in x1 cells of RVT
+        master = self.driver.get(net, "")
+        match = re.search(r"x(\d+)(?:p(\d+))?", master)
+        if not match:
+            return 1.0
+        size = float(match.group(1)) + (float("0." + match.group(2)) if match.group(2) else 0.0)
+        flavour = 1.4 if master.endswith("_SL") else 1.2 if master.endswith("_L") else 1.0
+        return max(size, 0.5) * flavour
 
     def family(self, net):
         found = [net]
@@ -773,11 +814,17 @@ def main():
 
     # A net of C1 is read from the copy of it, behind C1's own buffers,
     # that passes nearest the spare
+    # A net of C1 is read from the copy of it that its driver carries best
+    # with the stub added: the copy's wiring, its pins at 2 um each and the
+    # stub, over the driver's strength
     def nearest_copy(net, point):
         if net not in layout.nets:
             return net
         choices = [member for member in layout.family(net) if nearest_pin(member, point) is not None]
-        return min(choices, key=lambda member: (distance(nearest_pin(member, point), point), member))
+        def load(member):
+            wiring = layout.length[member] + 2000 * len(layout.nets[member]) + distance(nearest_pin(member, point), point)
+            return wiring / layout.strength(member)
+        return min(choices, key=lambda member: (load(member), member))
 
     for gate in gates:
         spare, pins = placed[id(gate)]
@@ -793,12 +840,14 @@ def main():
         bit = outputs[cells[name][1]["D"]]
         connect(spare, "D", net_name(bit), f"D of {spare}")
     for name, target in changed.items():
+        pin = pin_of[name]
         name = layout.name(name)
-        old = layout.net_of.get((name, "D"))
+        old = layout.net_of.get((name, pin))
         bit = outputs[target]
-        edits.append(f"eco_disconnect {name} D")
-        touched(old, f"old D net of {name}")
-        connect(name, "D", net_name(bit), f"new D of {name}")
+        edits.append(f"eco_disconnect {name} {pin}")
+        touched(old, f"old {pin} net of {name}")
+        connect(name, pin, net_name(bit), f"new {pin} of {name}")
+
 
     # Repeaters on the patch's long nets: the loads beyond the reach of the
     # driver are taken over by a chain of spare buffers towards them
