@@ -241,10 +241,14 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),$(signoff_build_$(level)))
 	@cat $(foreach level,$(SIGNOFF_LEVELS),build/signoff_failed_$(level)) > build/signoff_failed
 	@if [ -s build/signoff_failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; exit 1; fi
 
+# Each level's peak resident memory goes to build/signoff_peak_LEVEL.txt,
+# which sets how many levels fit side by side
 signoff-level-%:
 	@: > build/signoff_failed_$*
-	signoff run signoff/$(signoff_config_$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	python3 scripts/peak_rss.py --out build/signoff_peak_$*.txt \
+	    signoff run signoff/$(signoff_config_$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    || echo $(signoff_config_$*) >> build/signoff_failed_$*
+	@cat build/signoff_peak_$*.txt
 	@$(MAKE) --no-print-directory $(own_checks_$*) || echo $(own_checks_$*) >> build/signoff_failed_$*
 
 signoff_quick: $(BUILD)/final/$(TOP).gds
