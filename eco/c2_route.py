@@ -11,6 +11,7 @@
 # written to a DEF, which eco/c2_splice.py merges into the start DEF.
 
 import os
+import re
 import sys
 
 import odb
@@ -52,9 +53,15 @@ start_nets = {net.getName() for net in block.getNets()}
 added = {}
 removed = {}
 
+reroute = set()
 for line in open(os.environ["EDITS"]):
     words = line.split()
     if not words or words[0].startswith("#"):
+        continue
+    if words[0] == "eco_reroute":
+        if block.findNet(words[1]) is None:
+            fail(f"no net {words[1]} to route again")
+        reroute.add(words[1])
         continue
     if words[0] not in ("eco_connect", "eco_disconnect"):
         fail(f"unread edit: {line.strip()}")
@@ -87,6 +94,40 @@ for name in list(added):
     if not added[name]:
         del added[name]
 removed = {name: pins for name, pins in removed.items() if pins}
+for name in reroute:
+    removed.setdefault(name, [])
+
+# A rule marker of an earlier round over a cell whose pins change, or that
+# stands on a net routed again, lies between new wiring and held wiring at
+# the cell's pins, where a keep-out can close the only way into a pin. The
+# held nets that it names are routed again instead, so that the router
+# judges the spacing itself. So is a net with a marker of minimum area,
+# which a keep-out cannot mend.
+units = block.getDbUnitsPerMicron()
+edited_cells = []
+for line in open(os.environ["EDITS"]):
+    words = line.split()
+    if words and words[0] in ("eco_connect", "eco_disconnect"):
+        box = block.findInst(words[1]).getBBox()
+        edited_cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+for name in list(removed):
+    for iterm in block.findNet(name).getITerms():
+        box = iterm.getInst().getBBox()
+        edited_cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+marker_nets = []
+if os.environ.get("KEEPOUTS") and os.path.exists(os.environ["KEEPOUTS"]):
+    for line in open(os.environ["KEEPOUTS"]):
+        words = line.split()
+        if not words:
+            continue
+        box = [int(round(float(value) * units)) for value in words[1:5]]
+        if "Min Area" in line or any(box[0] <= cell[2] and cell[0] <= box[2] and box[1] <= cell[3] and cell[1] <= box[3]
+                                     for cell in edited_cells):
+            for name in re.findall(r"net:(\S+)", line):
+                if block.findNet(name) is not None and name not in added:
+                    removed.setdefault(name, [])
+                    marker_nets.append(name)
+note(f"held nets named by markers at changed cells, routed again: {len(set(marker_nets))}")
 
 # ----------------------------------------------------------------------
 # Held wiring
@@ -177,15 +218,24 @@ for net in list(block.getNets()):
         # that the pins around the spare are cleared. Its wiring from V4 up
         # is kept, and each V4 via on it is a pin that the route must join,
         # so that no held wire is left open at its lower end.
+        # The M4 wires that a V4 via lands on stay with it, so that the
+        # landing keeps its area
+        points = [(shape[2], shape[3]) for shape in shapes
+                  if shape[0] == "via" and shape[1].getBottomLayer().getName() == top]
+        def near(shape, point):
+            return (shape[0] == "rect" and shape[1].getName() == top
+                    and shape[2] - 100 <= point[0] <= shape[4] + 100 and shape[3] - 100 <= point[1] <= shape[5] + 100)
+        def on_landing(shape):
+            return any(near(shape, point) for point in points)
         kept = []
         for shape in shapes:
-            if all(box[0] in lower_layers for box in layer_boxes(shape)):
+            if all(box[0] in lower_layers for box in layer_boxes(shape)) and not on_landing(shape):
                 write_cut(name, shape)
             else:
                 kept.append(shape)
         for shape in kept:
             if shape[0] == "via" and shape[1].getBottomLayer().getName() == top:
-                tap(net, [shape])
+                tap(net, [shape] + [other for other in kept if near(other, (shape[2], shape[3]))])
         if wire is not None:
             odb.dbWire_destroy(wire)
         rebuilt.append(name)
@@ -237,17 +287,16 @@ with open(f"{out_dir}/routed.txt", "w") as handle:
 # Places where an earlier round's splice broke a rule against held wiring
 # that the router does not judge against special nets, such as corner
 # spacing, are kept clear of new wiring, with a margin round the marker.
-# Over a cell whose pins the ECO changes the margin is left out, since
-# there it can close the only way into a pin.
+# Over a cell whose pins the ECO changes, or that stands on a net routed
+# again, the margin is left out, since there it can close the only way
+# into a pin.
 keepouts = 0
 narrow = 0
-units = block.getDbUnitsPerMicron()
 margin = int(round(float(os.environ.get("C2_KEEPOUT_MARGIN", "0")) * units))
-changed_cells = []
-for line in open(os.environ["EDITS"]):
-    words = line.split()
-    if words and words[0] in ("eco_connect", "eco_disconnect"):
-        box = block.findInst(words[1]).getBBox()
+changed_cells = list(edited_cells)
+for name in rebuilt:
+    for iterm in block.findNet(name).getITerms():
+        box = iterm.getInst().getBBox()
         changed_cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 if os.environ.get("KEEPOUTS") and os.path.exists(os.environ["KEEPOUTS"]):
     for line in open(os.environ["KEEPOUTS"]):
@@ -258,6 +307,9 @@ if os.environ.get("KEEPOUTS") and os.path.exists(os.environ["KEEPOUTS"]):
         if layer is None:
             fail(f"unread keep-out: {line.strip()}")
         box = [int(round(float(value) * units)) for value in words[1:5]]
+        if "Min Area" in line or any(box[0] <= cell[2] and cell[0] <= box[2] and box[1] <= cell[3] and cell[1] <= box[3]
+                                     for cell in edited_cells):
+            continue
         over = any(box[0] <= cell[2] and cell[0] <= box[2] and box[1] <= cell[3] and cell[1] <= box[3]
                    for cell in changed_cells)
         grow = 0 if over else margin

@@ -119,6 +119,14 @@ def lower(shape):
     return shape[1] in LOWER_LAYERS
 
 
+def landing(shape, via):
+    """Whether an M4 shape lies within 0.1 um of the point of a V4 via,
+    as the via's landing and its patches do."""
+    x, y = via[2], via[3]
+    x0, y0, x1, y1 = shape[2:6]
+    return min(x0, x1) - 100 <= x <= max(x0, x1) + 100 and min(y0, y1) - 100 <= y <= max(y0, y1) + 100
+
+
 def matches(shape, cut):
     if shape[0] == "via" or cut[0] == "via":
         return shape == cut
@@ -177,7 +185,7 @@ def main():
             owner[(inst, pin)] = entry.name
     for line in open(args.edits):
         words = line.split()
-        if not words or words[0].startswith("#"):
+        if not words or words[0].startswith("#") or words[0] == "eco_reroute":
             continue
         key = (words[1], words[2])
         if key in owner:
@@ -207,8 +215,11 @@ def main():
         entry.connections += [pair for pair in added.get(name, []) if pair not in entry.connections]
         taken = 0
         if kind == "rebuilt":
-            # Every statement below V4 goes, patches too, and each cut of
-            # the router's session must be among them
+            # Every statement below V4 goes, patches too, except the M4
+            # wires that a kept V4 via lands on, which the router's session
+            # held with the via; each of its cuts must be among those gone
+            vias = [shape_of(statement) for statement in entry.statements
+                    if shape_of(statement)[0] == "via" and shape_of(statement)[1] == "VIA45"]
             left = []
             pending = list(cuts.get(name, []))
             for statement in entry.statements:
@@ -216,8 +227,12 @@ def main():
                 if not lower(shape):
                     left.append(statement)
                     continue
-                taken += 1
                 hit = next((cut for cut in pending if matches(shape, cut)), None)
+                if hit is None and shape[0] != "via" and shape[1] == "M4" and any(
+                        landing(shape, via) for via in vias):
+                    left.append(statement)
+                    continue
+                taken += 1
                 if hit is not None:
                     pending.remove(hit)
             if pending:
