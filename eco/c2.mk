@@ -69,20 +69,23 @@ $(C2_DIR)/patch/patch.tcl $(C2_DIR)/patch/patch.rpt &: $(C2_DIR)/synth/$(TOP).v 
 	grep -E '^(added|changed|removed) registers|^resub|^proof round|^gates copied' $(C2_DIR)/patch/patch.rpt
 
 # Group 24 stands between the M3 supply straps beside the sequencer's
-# error register, where the router found no legal way to its pins with
-# the wiring around them held (the runs record, revision C2 ECO)
+# error register, where the router found no legal way to its pins with the
+# wiring around them held: run r33 stopped there, and run r44, with the
+# keep-out rounds, still held 12 to 35 violations after 46 of its 64
+# iterations. A spare in the most crowded wiring counts 20 um further off.
 C2_AVOID_GROUPS := 24
+C2_CROWDING_UM  := 20
 
 $(C2_DIR)/map/settings.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "C2_AVOID_GROUPS = $(C2_AVOID_GROUPS)" > $@.new
+	@echo "C2_AVOID_GROUPS = $(C2_AVOID_GROUPS) C2_CROWDING_UM = $(C2_CROWDING_UM)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(C2_DIR)/map/edits.tcl $(C2_DIR)/map/nets.txt $(C2_DIR)/map/map.rpt &: $(C2_DIR)/map/settings.txt $(C2_DIR)/patch/patch.tcl $(C2_START).def \
                                                                           eco/c2_map.py
 	@mkdir -p $(dir $@)
 	PYTHONHASHSEED=0 python3 eco/c2_map.py --patch $(C2_DIR)/patch/patch.tcl --def $(C2_START).def --lib $(FINAL_LIBS) \
-	    --avoid-groups $(C2_AVOID_GROUPS) \
+	    --avoid-groups $(C2_AVOID_GROUPS) --crowding-um $(C2_CROWDING_UM) \
 	    --work $(C2_DIR)/map/logic --tcl $(C2_DIR)/map/edits.tcl --nets $(C2_DIR)/map/nets.txt \
 	    --report $(C2_DIR)/map/map.rpt > $(C2_DIR)/map/map.log 2>&1 || { tail -5 $(C2_DIR)/map/map.log; exit 1; }
 	head -n 20 $(C2_DIR)/map/map.rpt

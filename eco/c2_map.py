@@ -910,6 +910,20 @@ def main():
             entry[2] = source
             entry[3] += ", behind repeaters"
 
+    # A new flop's weak output carries only its nearby loads: the scan link
+    # leaves from the repeater that stands at the flop, where one does
+    for name in registers:
+        out_net = register_out[cells[name][1]["QN"]]
+        first = [entry for entry in connections if entry[1] == "A" and entry[2] == out_net
+                 and used.get(entry[0]) == "repeater"]
+        flop = [inst for inst, role in used.items() if role == name][0]
+        if first and distance(place_of(first[0][0]), place_of(flop)) <= args.reach_um * 1000 / 2:
+            repeated = [entry[2] for entry in connections if entry[0] == first[0][0] and entry[1] == "Y"][0]
+            for entry in connections:
+                if entry[1] == "SI" and entry[2] == out_net:
+                    entry[2] = repeated
+                    entry[3] += f", behind repeater {first[0][0]}"
+
     for inst, pin, net, why in connections:
         edits.append(f"eco_connect {inst} {pin} {net}")
         touched(net, why)
