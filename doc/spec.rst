@@ -897,38 +897,72 @@ in at least 8 of the random values to be matched, against 32 for C1,
 because the read data bits lie behind register address decodes that are 1
 in few values. Every match that the patch uses is proved as before. With
 C1's bar the patch copied the whole read-data cones, 53 gates after
-mapping, and with this one it keeps C1's decodes and old next-state nets,
-27 gates.
+mapping, and with this one it keeps C1's decodes and old next-state nets.
+
+The patch then takes three forms that keep C1's own logic on the late
+paths, each kept only once proved equal to the new netlist's next state
+over the registers and ports that both netlists share:
+
+- A changed register that reads the new register through AND-OR gates
+  takes the form *old next state* OR (*new register* AND *terms*), the
+  terms being the other inputs of the products that the new register's
+  path enters. Read data bit 2 so becomes C1's next state OR (SAT_MASK
+  AND the read handshake AND the CTRL decode), and the read address
+  reaches the flop through C1's decode and two spares.
+- A changed register that reads it otherwise keeps its next-state logic
+  and has one pin within three gate levels of it read a new net, the old
+  net OR the new register or the old net AND its complement, found by
+  simulation. Pins of the gate that drives the flop are tried last, so
+  that the flop's own input path stays as it is. ``errors[4]`` so keeps
+  C1's gates, and the saturated-beat input of the gate two levels from
+  the flop (pin A1 of ``c1_eco_g53``, which reads ``sat_taken`` inverted)
+  reads that net OR SAT_MASK. Where no pin serves, the form *old next
+  state* OR, or AND NOT, (*new register* AND up to three nets of C1's
+  logic) is searched for in the same way.
+- The new register takes a copy of the next-state logic of the old
+  register whose logic it shares most in the new netlist, with that
+  register's output and data bit exchanged for its own: ``sat_mask``
+  copies ``keep_vector``'s, with write data bit 2 for bit 1.
+
+Bits 9, 14 and 15 are C1's next state OR the ID read, one gate on two of
+C1's nets as 9.5 allows.
 
 The patch's logic is mapped again onto the gate types of the spare groups
 (INV, NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22), and each gate is given
-a spare. A spare may also take a simpler function with inputs tied, the
-inputs tied low keeping their tie and those tied high taking the group's
-TIEHI, whose output is open in C1. The table below lists the forms.
+a spare. A spare may also take a simpler function with inputs tied low,
+which keep their tie, or with one input of the function driving two of
+its pins. No input is tied high: a TIEHI spare has no net in C1, and
+sign-off's frozen check counts one that gains an output net as an added
+cell. The table below lists the forms.
 
 =========  ==================================================================
 Function   Spares that can take it
 =========  ==================================================================
-INV        INVx1; NAND2x1 with B high; NOR2x1 with B low
+INV        INVx1; NAND2x1 with A and B joined; NOR2x1 with B low; AOI21x1
+           with A1 and A2 joined and B low; OAI21x1 with A1 and B joined
+           and A2 low; AOI22x1 with A1 and A2 joined and B1 and B2 low;
+           OAI22x1 with A1 and B1 joined and A2 and B2 low
 NAND2      NAND2x1; AOI21x1 with B low; AOI22x1 with B1 and B2 low
-NOR2       NOR2x1; OAI21x1 with B high; OAI22x1 with B1 high and B2 low
-AOI21      AOI21x1; AOI22x1 with B2 high
+NOR2       NOR2x1; OAI22x1 with A1 and B1 joined and A2 and B2 joined
+AOI21      AOI21x1; AOI22x1 with B1 and B2 joined
 OAI21      OAI21x1; OAI22x1 with B2 low
 AOI22      AOI22x1
 OAI22      OAI22x1
 =========  ==================================================================
 
-Each gate is placed near the registers that it feeds and the nets that it
-reads, and takes the nearest spare that can serve it, a spare in crowded
-wiring counting as further off. The cones of the new register are placed
-first, since their paths run from a port through C1's decodes. A gate
-whose loads lie far apart stays by what it reads. A net of C1 is read from
-the copy of it, behind C1's own buffers, that passes nearest the spare. A
-net whose loads lie more than 20 um from its driver, or from the nearest
-pin of a net of C1, gets spare buffers along its way, the first at the
-driver, where a free buffer stands within 10 um. Group 24 is left out,
-since the router found no legal way to its pins beside the sequencer's
-error register.
+Each gate is aimed at a point near the registers that it feeds and the
+nets that it reads. The gates that the fewest spare masters can take are
+placed first, each on the nearest spare to its aim that can serve it, a
+spare in crowded wiring counting as further off. Gates are then moved and
+swapped among the spares within 60 um while that shortens the estimated
+wiring: each new net's half perimeter, and for a net of C1 the stub from
+its nearest pin. A net of C1 is read from the copy of it, behind C1's own
+buffers, that passes nearest the spare. A net whose loads lie more than
+20 um from its driver, or from the nearest pin of a net of C1, gets spare
+buffers along its way, the first at the driver, where a free buffer
+stands within 10 um, and the next wherever more than 40 um is left. Group
+24 is left out, since the router found no legal way to its pins beside
+the sequencer's error register.
 
 The new register takes the spare scan flop nearest the registers' flops.
 It is clocked from the nearest ctl_clk leaf that clocks those flops and
@@ -948,7 +982,10 @@ again on M2 to M4, and its wiring from V4 up is kept and joined at every
 V4 via. Every other net keeps its wiring as it is. The router's session
 holds those nets as fixed wiring, and since it does not judge corner
 spacing against such wiring, the spliced layout is checked and routed
-again with keep-outs at any rule marker, up to six rounds.
+again with keep-outs at any rule marker, up to six rounds. A keep-out
+stands 0.05 um round its marker, or on the marker alone over a cell whose
+pins the ECO changes, where a wider one can close the only way into a
+pin.
 
 The patch's paths are timed at SS for setup and at FF for hold with the
 10 ps of uncertainty. The stage aims at 5 ps of setup and 3 ps of hold on
