@@ -190,7 +190,7 @@ c2: c1
 # Spare table
 # ----------------------------------------------------------------------
 
-C2_RUN ?= r33
+C2_RUN ?= r51
 
 # The committed table gives each group's free cells for the next fix
 c2-spare-table: $(C2_DIR)/$(TOP).def
