@@ -12,7 +12,7 @@
 # check starts from the reset (eqcheck_reset.yaml), as
 # LEC_C2_FROM_RESET=yes does for the netlist as it stands.
 LEC_C2_NETLIST ?= final
-LEC_C2_SWAP    ?= c1_spare_3_21 A1 B
+LEC_C2_SWAP    ?= c1_spare_5_22 A1 B
 LEC_C2_FROM_RESET ?= $(if $(filter swapped,$(LEC_C2_NETLIST)),yes,no)
 LEC_C2_NAME    := lec_$(LEC_C2_NETLIST)$(if $(filter yes,$(LEC_C2_FROM_RESET)),_reset)
 LEC_C2         := build/c2/$(LEC_C2_NAME)
