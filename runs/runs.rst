@@ -61,6 +61,14 @@ r34    ECO         -678.8   n/a       +3.4     n/a       0      n/a        n/a
 r35    ECO         -352.0   n/a       +3.4     n/a       0      n/a        n/a
 r36    ECO         -367.2   n/a       +3.4     n/a       0      n/a        n/a
 r37    ECO         n/a      n/a       n/a      n/a       2      n/a        n/a
+r38    ECO         n/a      n/a       n/a      n/a       n/a    n/a        n/a
+r39    ECO         +38.9    n/a       +25.0    n/a       12     n/a        n/a
+r40    ECO         -73.9    n/a       +23.7    n/a       8      n/a        n/a
+r41    ECO         -20.4    n/a       +26.4    n/a       4      n/a        n/a
+r44    ECO         n/a      n/a       n/a      n/a       n/a    n/a        n/a
+r45    ECO         +75.4    n/a       +24.2    n/a       13     n/a        n/a
+r50    ECO         n/a      n/a       n/a      n/a       2      n/a        n/a
+r51    ECO         +71.7    n/a       +23.2    n/a       0      n/a        n/a
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -97,12 +105,14 @@ cells. Runs r23 to r26 carry wrong matches of the netlist patch, which
 runs r27 on prove. Sign-off read run r31 at +7.0 ps setup and +4.4 ps
 hold, and run r32, C1's layout, at +5.6 ps and +0.6 ps.
 
-Runs r33 to r37 are revision C2, a metal-only ECO on run r32's routed
-database with its spare cells, and their figures are the ECO stage's own,
-with 10 ps of hold uncertainty. No cell is added, so area and cells are
-C1's. DRC counts the rule markers of the router's check on the spliced
-layout; runs r33 and r37 stopped in their router's session. None is closed, and
-none has had a whole sign-off.
+Runs r33 to r51 are revision C2, a metal-only ECO on run r32's routed
+database with its spare cells, and their figures are the ECO stage's own
+on the patch's paths, with 10 ps of hold uncertainty. No cell is added,
+so area and cells are C1's. DRC counts the rule markers of the router's
+check on the spliced layout, and a run that stopped in a later round is
+given with the figures of the round that was timed. Runs r42, r43 and r46
+to r49 stopped in their route rounds or were stopped by hand and are left
+out. Run r51 is C2's layout; its whole sign-off is in the C2 record.
 
 2 Records
 =========
@@ -149,7 +159,7 @@ c1_signoff.rst             the recorded sign-off of A0, B0, C0 and C1 from
                            C1's worst paths
 c2_eco.rst                 revision C2 by a metal-only ECO on C1, its map
                            onto the spares, the masks that it changes and
-                           the paths that it misses (runs r33 to r37)
+                           its timing and transitions (runs r33 to r51)
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
