@@ -381,3 +381,32 @@ Sign-off's own extraction read +5.6 ps setup and +0.6 ps hold for the
 same layout, the hold on a scan link inside the block. The register arrival
 of core_clk at SS is 514.6 to 551.8 ps (mean 531.1), and that of ctl_clk
 547.8 to 549.0 ps, within 0.2 ps of C0's means.
+
+9 Revision C2
+=============
+
+C2 is C1's routed database after a metal-only ECO (the specification,
+section 9.6). It adds ``SAT_MASK``, CTRL bit 2, which keeps a saturated
+beat from setting ``SATURATED`` while it is 1, and ``REVISION``, ID bits
+15 to 8, which read 0xC2 in C2 and 0x00 in A0 to C1 (the GEMV Slice
+Interface, sections 2.1 to 2.3). A write of CTRL writes START,
+KEEP_VECTOR and SAT_MASK together, so software that starts a matrix must
+restate the mask in the same write. The ports, the other registers, the
+latency and the throughput are C1's.
+
+No cell is added, removed, moved or resized, and V4 to M7 are unchanged,
+so the die, the macros, the grid and the pins are C1's. ``make
+own-checks-c2`` compares C2's pin table with C1's 673 pins and its supply
+shapes with C1's. The change takes 23 of C1's 1,350 spare cells, 19 of
+them in group 5 by the register block. ``runs/c2_spares.csv`` gives every
+group's free cells for a later fix; group 5 has only a scan flop and its
+TIEHI left.
+
+The mask's flop hangs on ``clknet_leaf_2_ctl_clk``, the leaf of the
+register block's own flops, and chain 15 grows from 81 to 82 flops. The
+clock trees are otherwise C1's. Sign-off of run r51 read +5.6 ps of setup
+and +0.6 ps of hold, C1's figures, 291.1 mW on the testbench's workload
+and a worst drop of 1.26%, as for C1 (the runs record, revision C2 ECO,
+section 6). Four nets exceed the 90 ps transition limit at SS, all inside
+the block, so C2 is not signed off and not released. Its views are not
+yet built.

@@ -907,8 +907,8 @@ over the registers and ports that both netlists share:
   takes the form *old next state* OR (*new register* AND *terms*), the
   terms being the other inputs of the products that the new register's
   path enters. Read data bit 2 so becomes C1's next state OR (SAT_MASK
-  AND the read handshake AND the CTRL decode), and the read address
-  reaches the flop through C1's decode and two spares.
+  AND the read handshake AND the CTRL decode). C1's next state reaches
+  the flop through two spares and the new term through four.
 - A changed register that reads it otherwise keeps its next-state logic
   and has one pin within three gate levels of it read a new net, the old
   net OR the new register or the old net AND its complement, found by
@@ -983,9 +983,11 @@ V4 via. Every other net keeps its wiring as it is. The router's session
 holds those nets as fixed wiring, and since it does not judge corner
 spacing against such wiring, the spliced layout is checked and routed
 again with keep-outs at any rule marker, up to six rounds. A keep-out
-stands 0.05 um round its marker, or on the marker alone over a cell whose
-pins the ECO changes, where a wider one can close the only way into a
-pin.
+stands 0.05 um round its marker. A marker at a cell whose pins the ECO
+changes, or that stands on a net routed again, and a marker of minimum
+area instead have the held nets that they name routed again, since a
+keep-out there can close the only way into a pin. A net routed again
+keeps the M4 wires on which its kept V4 vias land.
 
 The patch's paths are timed at SS for setup and at FF for hold with the
 10 ps of uncertainty. The stage aims at 5 ps of setup and 3 ps of hold on

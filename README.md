@@ -103,17 +103,18 @@ record, and the own checks passed again. `runs/c1_signoff.rst` records
 both runs. `signoff/pending` is empty.
 
 Revision C2, a metal-only ECO on C1 that adds `SAT_MASK` (CTRL bit 2) and
-`REVISION` (ID bits 15 to 8, 0xC2) with C1's spare cells, is not closed
-and not released. Its specification (section 4.6 of the specification,
-section 2.3 of the interface), RTL, model and bench patches and the ECO
-stage (`make c2`, section 9.6 of the specification) are in place. Its
-best run so far, r36 (`runs/c2_eco.rst`), changes only M1 to M4 and V1
-to V3 and leaves no rule marker, but misses setup at SS by 367.2 ps on
-the read data's bit 2 and leaves 30 nets over the 90 ps transition
-limit. Sign-off's routing check passed on it, and its frozen check found
-V4 to M7, the base layers and the placement unchanged. It has had no
-whole sign-off. `make signoff` now covers C2 as a
-fifth level and fails at C2's ECO stage until C2 closes;
+`REVISION` (ID bits 15 to 8, 0xC2) with C1's spare cells, is not signed
+off and not released. `make c2` builds it from C1's final database
+(section 9.6 of the specification); its layout is run r51
+(`runs/c2_eco.rst`), which the scripts of commit facc3f1 rebuild and which changes only M1 to M4
+and V1 to V3, takes 23 spares and adds, removes, moves and resizes no
+cell. Its whole sign-off passed 29 checks, with setup +5.6 ps and hold
++0.6 ps, C1's figures, and the frozen check's 14 items, and failed
+electrical on four nets over the 90 ps transition limit, worst 333 ps,
+which `signoff/pending` lists with their cause, and record, since C2 has
+no recorded run yet. C2's own checks passed 9 of 9. `make signoff` covers
+C2 as a fifth level, where the pending row leaves electrical open and
+record fails until a run with `--record`;
 `make signoff SIGNOFF_LEVELS="a0 b0 c0 c1"` signs off release 1.2's
 four revisions.
 
@@ -188,8 +189,11 @@ build folder, `make -j 4 gds b0 c0` took 6 minutes and wrote the released
 DEF of each, as did `-j 2` and `-j 8`. `-j 2` to `-j 8` are supported, and
 `-j 4` is enough, since at most three layouts can run at once. The
 sign-offs themselves run one after the other, whatever `-j` is given,
-unless `SIGNOFF_PARALLEL` is raised; two side by side have not yet been
-measured for memory, so 1 is the only supported value. `build/` may be a link to a
+unless `SIGNOFF_PARALLEL` is raised. One sign-off of C2 peaked at 25.86 GB
+of resident memory over its process tree (run r51, measured by
+`scripts/peak_rss.py`, which `make signoff` now runs round each level),
+so two side by side would pass the machine's 47 GB, and
+`SIGNOFF_PARALLEL=1` is the only supported value. `build/` may be a link to a
 cache folder. The sign-off runs of `make signoff` stand on a recipe line
 of their own, so `make -n signoff` lists them without running them.
 
