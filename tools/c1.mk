@@ -44,7 +44,7 @@ $(LEC_C1)/result.txt: tools/eqcheck_reset.yaml build/c1/$(TOP).odb $(C1_RTL) too
 	    grep -m1 "Verdict:" $(LEC_C1_DIR)/eqcheck.log > $@.new || { tail -5 $(LEC_C1_DIR)/eqcheck.log; exit 1; }; \
 	    cat $(LEC_C1_DIR)/exit.txt >> $@.new; \
 	    grep -q "exit 1" $@.new || { echo "lec_c1: the swapped copy gave no counterexample"; cat $@.new; exit 1; }; \
-	    grep -o '"why": "[^"]*"' $(LEC_C1_DIR)/eqcheck_report.json >> $@.new; \
+	    grep -o '"why": *"[^"]*"' $(LEC_C1_DIR)/eqcheck_report.json >> $@.new; \
 	    mv $@.new $@; cat $@, \
 	    cd $(LEC_C1_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
 	    grep -m1 "Verdict:" $(LEC_C1_DIR)/eqcheck.log | tee $@)

@@ -40,7 +40,7 @@ $(LEC_C2)/result.txt: tools/eqcheck_reset.yaml build/c2/$(TOP).odb $(C2_RTL) too
 	cat $(LEC_C2_DIR)/exit.txt >> $@.new
 	$(if $(filter swapped,$(LEC_C2_NETLIST)), \
 	    grep -q "exit 1" $@.new || { echo "lec_c2: the swapped copy gave no counterexample"; cat $@.new; exit 1; }; \
-	    grep -o '"why": "[^"]*"' $(LEC_C2_DIR)/eqcheck_report.json >> $@.new, \
+	    grep -o '"why": *"[^"]*"' $(LEC_C2_DIR)/eqcheck_report.json >> $@.new, \
 	    grep -q "exit 0" $@.new || { cat $@.new; exit 1; })
 	mv $@.new $@
 	cat $@
