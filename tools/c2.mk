@@ -6,7 +6,8 @@
 # Equivalence of C2's netlist and the C2-patched RTL, scan held off
 # ----------------------------------------------------------------------
 
-# Unused spares are left out of the compared copy. LEC_C2_NETLIST=swapped
+# Unused spares are left out of the compared copy, and a used spare flop
+# takes its register's name from the map. LEC_C2_NETLIST=swapped
 # compares a copy whose used spare LEC_C2_SWAP has two inputs traded,
 # which must fail with a counterexample, in a folder of its own. That
 # check starts from the reset (eqcheck_reset.yaml), as
@@ -21,11 +22,12 @@ LEC_C2_DIR      = $(realpath build/c2)/$(LEC_C2_NAME)
 lec_c2: $(LEC_C2)/result.txt
 
 $(LEC_C2)/result.txt: tools/eqcheck_reset.yaml build/c2/$(TOP).odb $(C2_RTL) tools/eqcheck.yaml scripts/remove_ports.py eco/strip_spares.py \
-                      eco/swap_pins.py
+                      eco/swap_pins.py eco/name_spare_flops.py
 	rm -rf $(LEC_C2) && mkdir -p $(LEC_C2)/inputs
 	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	    --remove-port scan_out -o $(LEC_C2_DIR)/inputs/ref.v $(C2_RTL) > $(LEC_C2)/ref.log 2>&1
-	python3 eco/strip_spares.py build/c2/$(TOP).v $(LEC_C2)/spareless.v
+	python3 eco/strip_spares.py build/c2/$(TOP).v $(LEC_C2)/stripped.v
+	python3 eco/name_spare_flops.py $(LEC_C2)/stripped.v $(LEC_C2)/spareless.v --map build/c2/map/map.rpt
 	$(if $(filter swapped,$(LEC_C2_NETLIST)), \
 	    python3 eco/swap_pins.py $(LEC_C2)/spareless.v $(LEC_C2)/compared.v \
 	        --inst $(word 1,$(LEC_C2_SWAP)) --pins $(wordlist 2,3,$(LEC_C2_SWAP)), \
