@@ -254,55 +254,53 @@ covers each. Items whose last column reads "open" are not yet closed.
 =====  ========  ==============================================  ====================================  ============================
 Item   Severity  Finding                                         Action                                Covered by
 =====  ========  ==============================================  ====================================  ============================
-C2-1   high      The patch missed setup at SS on both paths of   The map places the new register's     the stage's patch gate and
-                 the mask in run r34: -342.5 ps from             cones first, keeps a gate with far-   sign-off's slack check; open
-                 s_axil_awaddr[5] to the mask's D and -74.6 ps   apart loads by what it reads and
-                 from the mask to errors[4], against the         buffers far loads (run r36). The
-                 stage's +5 ps. The spares and their wires took  crossing now meets (+119 ps at SS).
-                 720 ps of the write path's 540, and the         The read-data path of bit 2 misses
-                 crossing loses 91 ps to skew between the two    by 367.2 ps, since C1's decode
-                 trees.                                          arrives 131 ps before the end of the
-                                                                 cycle.
-C2-2   high      117 pins exceeded the 90 ps transition limit    A C1 net is read from its buffered    sign-off's transition check;
-                 at SS and 29 at FF in run r34, where C1 had     copy nearest the spare, and loads     the stage's summary; open
-                 none. The worst were C1 nets that gained a far  beyond 20 um of a driver or of a C1
-                 pin, such as sat_taken's output read 92 um      net's nearest pin take spare buffers
-                 away, and x1 spares driving across the 36 um    where one is free within 10 um. Run
-                 group pitch.                                    r36 has 30 nets over 90 ps.
-C2-3   high      make lec_c2 could not run: the copy without     strip_spares keeps a tie cell whose   make lec_c2 and make lec_c2
-                 spares lost a TIELO whose net a used OAI22      net a kept spare reads, and fails if  LEC_C2_NETLIST=swapped; open
-                 still reads, and the planted swap named a       such a net lost its tie cell. The     until the final map
-                 spare that the map no longer used.              swap is to name a used gate of the
-                                                                 final map.
-C2-4   medium    Sign-off's frozen check failed on clock_tree    The except list names the mask's      sign-off's frozen check on
-                 for the used spare flop c1_spare_5_5, with the  flop, with its reason. cells_added    run r36 (12 of 13 items
-                 except list empty, and gave cells_added 2.      counts the two TIEHI spares that the  before the entry); the
-                                                                 map connects, since the check counts  list follows the final map
-                                                                 cells with a connected signal pin
-                                                                 (the runs record, revision C1 ECO,
-                                                                 section 6.2).
+C2-1   high      The patch missed setup at SS on both paths of   From run r38 the patch keeps C1's     sign-off's slack check on
+                 the mask in run r34: -342.5 ps from             logic on the late paths (forms of     run r51 (36 of 36 items)
+                 s_axil_awaddr[5] to the mask's D and -74.6 ps   the specification, section 9.6), and
+                 from the mask to errors[4], against the         the read data and mask logic sit in
+                 stage's +5 ps. The spares and their wires took  group 5. Run r51's patch meets +71.7
+                 720 ps of the write path's 540, and the         ps at SS; sign-off read +5.6 ps,
+                 crossing loses 91 ps to skew between the two    C1's figure.
+                 trees.
+C2-2   high      117 pins exceeded the 90 ps transition limit    A C1 net is read from the copy that   sign-off's electrical check;
+                 at SS and 29 at FF in run r34, where C1 had     its driver carries best, long nets    open, listed in
+                 none. The worst were C1 nets that gained a far  get buffer chains and the new flop's  signoff/pending with the
+                 pin, such as sat_taken's output read 92 um      scan link leaves from its repeater.   runs record, revision C2
+                 away, and x1 spares driving across the 36 um    Run r51 has 7 nets over 90 ps in the  ECO, section 6
+                 group pitch.                                    stage and 4 at sign-off, up to 333
+                                                                 ps on net226491.
+C2-3   high      make lec_c2 could not run: the copy without     strip_spares keeps a tie cell whose   make lec_c2 on run r51
+                 spares lost a TIELO whose net a used OAI22      net a kept spare reads. The swapped   (proved, 35 s) and make
+                 still reads, and the planted swap named a       copy trades pins A1 and B of          lec_c2
+                 spare that the map no longer used.              c1_spare_5_22, an OAI21 of read bit   LEC_C2_NETLIST=swapped
+                                                                 2 in the final map.                   (NOT-EQUIVALENT at
+                                                                                                       s_axil_rdata[2]); the
+                                                                                                       verification plan, section
+                                                                                                       7.4
+C2-4   medium    Sign-off's frozen check failed on clock_tree    The map uses no TIEHI spare from run  sign-off's frozen check on
+                 for the used spare flop c1_spare_5_5, with the  r39 on, and the except list names     run r51: 14 of 14 items, 0
+                 except list empty, and gave cells_added 2.      the mask's flop with its reason.      cells added, removed,
+                                                                                                       resized and moved
 C2-5   medium    The stage timed only paths through spare        The stage reports the whole design's  sign-off's slack and
                  outputs, so the new scan link, the rebuilt      setup and hold at each corner beside  transition checks; a gate on
                  link net of clear_pulse[4] and C1's paths on    the patch's paths and stops on the    every changed net is open
                  nets that gained a pin were judged only by the  patch's targets.
                  whole design's figures.
 C2-6   medium    The stage passed with the router checker's      Nets that lose a pin are routed       sign-off's routing check
-                 faults of form (137 dead ends, 18 overlaps, 2   again below V4 and joined at every    (opens trace), which
-                 opens and 2 ties in run r34). One open, at      V4 via, which took the faults of      passed all 6 items on run
-                 c1_spare_5_18/B2, was seen to be a via that     form to 52 in run r36. Sign-off's     r36; a trace of its own in
-                 does land on its pin.                           routing check remains the judge.      the stage is open
+                 faults of form (137 dead ends, 18 overlaps, 2   again below V4 and joined at every    (opens trace), which passed
+                 opens and 2 ties in run r34). One open, at      V4 via, which took the faults of      all 6 items on run r36; a
+                 c1_spare_5_18/B2, was seen to be a via that     form to 52 in run r36. Sign-off's     trace of its own in the
+                 does land on its pin.                           routing check remains the judge.      stage is open
 C2-7   medium    The specification said that the core reads the  Section 4.6 states that the mask is   bench run axil (w - 1 to w +
                  mask as it reads KEEP_VECTOR, which is sampled  read at every edge over a timed       3); sign-off's slack check
                  only when a matrix starts. The rule for edges   single-cycle path, on which the rule  for the path
                  w and w - 1 holds only while the 709 ps         rests.
                  crossing meets timing.
-C2-8   medium    The map spread over groups 5, 6, 14 and 23,     Cones of the new register go first,   map.rpt of each run; open
-                 the mask's D cone running about 130 um, with    and shared gates stay by their
-                 the true mask's inverter 35 um from the flop.   driver (run r36: groups 4, 5, 14 and
-                                                                 23). A patch of 27 gates still needs
-                                                                 about two groups near the read-data
-                                                                 flops, where only group 5 is within
-                                                                 30 um.
+C2-8   medium    The map spread over groups 5, 6, 14 and 23,     Gates with the fewest masters are     map.rpt of run r51; the runs
+                 the mask's D cone running about 130 um, with    placed first, then moved and swapped  record, revision C2 ECO,
+                 the true mask's inverter 35 um from the flop.   to shorten wiring. Run r51 uses       section 3
+                                                                 groups 5, 14 and 23, 19 of its 23
+                                                                 spares in group 5.
 C2-9   low       map.rpt counted gate types under their first    map.rpt counts the masters of the     map.rpt
                  master, not the spares used.                    spares used.
 C2-10  low       The specification listed fewer forms with tied  Section 9.6 gives every form in a     c2_map.py's check of each
@@ -314,12 +312,13 @@ C2-11  low       The interface still called SATURATED C1's       The interface's
                  table spoke of a lost transaction beside the    whose response has not been given.
                  new sentence on a write taken before the
                  reset.
-C2-12  low       Chain 15 grows from 81 to 82 flops and turns    To be given in the run record for     make check-scan on C2; open
-                 from inverted to true.                          the pattern set.
+C2-12  low       Chain 15 grows from 81 to 82 flops and turns    Chain 15 holds 82 flops in true       make check-scan on run r51
+                 from inverted to true.                          polarity in run r51, and shifts as    (16 of 16 chains)
+                                                                 delivered.
 C2-13  low       The old next-state drivers of s_axil_rdata[2]   The unloaded drivers stay, as a       mask_diff.py; sign-off's
-                 and errors[4] are left with no load, the        metal-only change must leave them.    frozen check; bench case
-                 splice does not check the layers of the         mask_diff.py fails on any change on   open
-                 router's wiring, and no bench run writes        a held layer. The bench case is
-                 SAT_MASK at the third ctl_clk edge of a ctl     open.
-                 reset.
+                 and errors[4] are left with no load, the        metal-only change must leave them.    frozen check; bench run
+                 splice does not check the layers of the         mask_diff.py fails on any change on   reset_ctl (verification
+                 router's wiring, and no bench run writes        a held layer. The bench writes        plan, section 7)
+                 SAT_MASK at the third ctl_clk edge of a ctl     SAT_MASK, 1 and 0, at the third
+                 reset.                                          ctl_clk edge of a ctl reset.
 =====  ========  ==============================================  ====================================  ============================

@@ -682,14 +682,34 @@ build/c2/src/design.json`` passed 36 of 36 runs again, with reset_ctl
 ending at core edges 2,669, 2,691 and 2,991 at LANES = 4, 5 and 9. The
 reset_ctl run also passed in the four-state simulator.
 
-7.4 Open points
----------------
+7.4 Equivalence and scan of C2's layout
+---------------------------------------
 
-C2's layout is not closed (the runs record, revision C2 ECO), so
-``make lec_c2``, its swapped copy and the scan shift through C2's chains
-have not been run on a final netlist. In run r34's netlist chain 15 grew
-from 81 to 82 flops and turned from inverted to true, and all 16 chains
-delivered in a shift run (the design review, C2-12).
+The equivalence check of C2's final netlist (run r51, unused spares left
+out, scan held off) proved it equal to the C2-patched RTL (``make
+lec_c2`` at commit ac685b6, 35 s). The used spare flop ``c1_spare_5_5``
+takes its register's name, ``u_axil_regs.sat_mask``, from the map's
+report in the compared copy. Without that name the same check was
+undecided: it found no partner for ``c1_spare_5_5`` and no relation
+between the registers.
+
+A copy of the netlist with inputs A1 and B of ``c1_spare_5_22`` traded,
+the OAI21 that drives read bit 2's flop, failed with a counterexample
+(``make lec_c2 LEC_C2_NETLIST=swapped``). From the reset the checker
+ended ``Verdict: NOT-EQUIVALENT (exit 1)``, "the designs differ at
+s_axil_rdata[2] in frame 17; suspect cell c1_spare_5_12", and wrote the
+frames as a trace, and in the usual mode (``LEC_C2_FROM_RESET=no``) it
+ended the same way at frame 11, suspect ``s_axil_rdata[2]``'s flop. The
+traces have not been replayed in the simulator.
+
+Sign-off's own equivalence of the final netlist with the synthesized one,
+its RTL check and its gate-level bench passed on run r51 (the runs
+record, revision C2 ECO, section 6). The scan shift through C2's chains
+(``check-scan``) delivered all 16 chains. Chain 15 holds 82 flops in
+true polarity, with the mask's flop after ``clear_pulse[4]``.
+
+7.5 Open points
+---------------
 
 Sign-off's default draw places no mutant in C2's lines, and the faults of
 7.3 are not planted by sign-off's faults check, so the mutant figures
