@@ -408,5 +408,14 @@ clock trees are otherwise C1's. Sign-off of run r51 read +5.6 ps of setup
 and +0.6 ps of hold, C1's figures, 291.1 mW on the testbench's workload
 and a worst drop of 1.26%, as for C1 (the runs record, revision C2 ECO,
 section 6). Four nets exceed the 90 ps transition limit at SS, all inside
-the block, so C2 is not signed off and not released. Its views are not
-yet built.
+the block, so C2 is not signed off and not released.
+
+``make views`` builds C2's views under ``build/views/c2/``, as section 5
+gives them for A0, with C1's 673 signal pins. The read-back of run r51's
+views timed func at -3.4 ps setup and +9.7 ps hold at SS, +87.4 and
++11.0 ps at TT and +122.5 and +3.4 ps at FF, with the flow's extraction
+and 10 ps of hold uncertainty, C1's figures but for 0.7 ps more hold at
+SS. The register arrival of core_clk at SS is C1's, 514.6 to 551.8 ps
+(mean 531.1). That of ctl_clk spans 547.9 to 553.6 ps (mean 549.1) over
+85 registers, the last being the mask's flop at the far end of its leaf,
+4.6 ps after C1's latest.
