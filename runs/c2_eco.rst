@@ -330,7 +330,11 @@ beside ``c1_eco_g53`` cannot be reached with the wiring around it held,
 and the tie nets of group 5 lost their joins and were routed again. A
 trial of group 24 with these changes (r56) still held 11 router
 violations after 10 iterations, shorts among group 24's tie nets and to
-VDD, and was stopped. None of these changes is committed.
+VDD, and was stopped. A hand-made patch that ORed the mask in at pin B
+of ``c1_eco_g53`` instead, reading the reset level from
+``rebuffer198312`` beside group 23, crashed the router with a
+segmentation fault in its first round while it routed ``net198295``
+again. None of these changes is committed.
 
 8 Open
 ======
