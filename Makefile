@@ -66,6 +66,7 @@ include scripts/ci.mk
 include eco/eco.mk
 include eco/c1.mk
 include eco/c2.mk
+include eco/c3.mk
 include tools/c1.mk
 include tools/c2.mk
 

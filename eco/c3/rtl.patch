@@ -1,0 +1,125 @@
+diff --git a/rtl/gemv_slice.sv b/rtl/gemv_slice.sv
+index 046c3d7..6157de4 100644
+--- a/rtl/gemv_slice.sv
++++ b/rtl/gemv_slice.sv
+@@ -133,6 +133,7 @@ module gemv_slice #(
+   logic             err_idx_last;
+   logic             sat_taken;
+   logic             vec_clear;
++  logic [10:0]      vector_beats;
+   logic             matrix_start;
+   logic [15:0]      rows;
+   logic [6:0]       last_beat;
+@@ -176,6 +177,7 @@ module gemv_slice #(
+     .sat_taken          (sat_taken),
+     .vec_ready          (vec_ready),
+     .vec_clear          (vec_clear),
++    .vector_beats       (vector_beats),
+     .matrix_start       (matrix_start),
+     .rows               (rows),
+     .last_beat          (last_beat),
+@@ -216,7 +218,7 @@ module gemv_slice #(
+     .s_act_tvalid (s_act_tvalid),
+     .s_act_tlast  (s_act_tlast),
+     .s_act_tready (s_act_tready),
+-    .vector_beats (cols_reg[13:3]),
++    .vector_beats (vector_beats),
+     .busy         (busy),
+     .busy_next    (busy_next),
+     .vec_clear    (vec_clear),
+diff --git a/rtl/sequencer.sv b/rtl/sequencer.sv
+index 7efbd51..8ff9fa9 100644
+--- a/rtl/sequencer.sv
++++ b/rtl/sequencer.sv
+@@ -24,6 +24,7 @@ module sequencer #(
+ 
+   input  logic             vec_ready,
+   output logic             vec_clear,
++  output logic [10:0]      vector_beats,
+ 
+   output logic             matrix_start,
+   output logic [15:0]      rows,
+@@ -82,11 +83,19 @@ module sequencer #(
+   // Matrix start and shape
+   // ====================================================================
+ 
+-  // A START is checked one cycle after its edge is found. The ctl_clk
+-  // registers cannot change before the next write, three ctl_clk cycles
+-  // after this one.
++  // A START is checked one cycle after its edge is found, and both the
++  // check and the capture read the shape registers as they stood at that
++  // edge. A ctl reset may clear them at that very edge, and a write while
++  // BUSY changes them for the next matrix only. The copy is not renewed
++  // while the START is going to find the slice busy, because the running
++  // matrix judges its vector against it.
+   logic        start_seen;
++  logic        start_take;
+   logic        shape_ok;
++  logic [15:0] start_rows;
++  logic [13:2] start_cols;
++  logic [7:0]  start_row_base;
++  logic        start_keep;
+   logic        matrix_go;
+   logic        keep;
+   logic [10:0] word_before_last;
+@@ -99,9 +108,18 @@ module sequencer #(
+     end
+   end
+ 
++  assign start_take = start_request & ~busy_next;
++
++  // shape copy
+   always_ff @(posedge clk) begin
+-    shape_ok <= (rows_reg != 16'd0) & (cols_reg[5:0] == 6'd0) & (cols_reg[13:6] != 8'd0)
+-              & ~(cols_reg[13] & (cols_reg[12:6] != 7'd0));
++    if (start_take) begin
++      shape_ok       <= (rows_reg != 16'd0) & (cols_reg[5:0] == 6'd0) & (cols_reg[13:6] != 8'd0)
++                      & ~(cols_reg[13] & (cols_reg[12:6] != 7'd0));
++      start_rows     <= rows_reg;
++      start_cols     <= cols_reg[13:2];
++      start_row_base <= row_base_reg;
++      start_keep     <= keep_reg;
++    end
+   end
+ 
+   assign matrix_go = start_seen & ~busy & shape_ok;
+@@ -109,13 +127,17 @@ module sequencer #(
+   // matrix capture
+   always_ff @(posedge clk) begin
+     if (matrix_go) begin
+-      rows             <= rows_reg;
+-      word_before_last <= 11'(cols_reg[13:2] - 12'd2);
+-      last_beat        <= 7'(cols_reg[13:6] - 8'd1);
+-      keep             <= keep_reg;
++      rows             <= start_rows;
++      word_before_last <= 11'(start_cols - 12'd2);
++      last_beat        <= 7'(start_cols[13:6] - 8'd1);
++      keep             <= start_keep;
+     end
+   end
+ 
++  // A started matrix's vector is judged against the COLS of its START,
++  // any other vector against the register.
++  assign vector_beats = (busy | matrix_go) ? start_cols[13:3] : cols_reg[13:3];
++
+   // ====================================================================
+   // Next group
+   // ====================================================================
+@@ -137,7 +159,7 @@ module sequencer #(
+   assign group_go = busy & ~all_started & vec_ready & half_full[half_next] & shadow_full
+                   & (in_flight != 2'd2) & (~run | at_last_word);
+ 
+-  assign rows_left_next = matrix_go ? rows_reg : rows_left - 16'(LANES);
++  assign rows_left_next = matrix_go ? start_rows : rows_left - 16'(LANES);
+ 
+   // The lane mask follows the row count one cycle late. Nothing reads it
+   // within two cycles of a matrix or group start.
+@@ -150,7 +172,7 @@ module sequencer #(
+       next_mask[i] <= rows_left > 16'(i);
+     end
+     if (matrix_go) begin
+-      table_base <= row_base_reg;
++      table_base <= start_row_base;
+     end else if (group_go) begin
+       table_base <= table_base + 8'(LANES);
+     end
