@@ -69,6 +69,7 @@ include eco/c2.mk
 include eco/c3.mk
 include tools/c1.mk
 include tools/c2.mk
+include tools/c3.mk
 
 export FLOW_DIR := flow
 export FLOORPLAN_PY
@@ -189,14 +190,15 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds_inputs.sha256
 	cat $(BUILD)/final/gds.log
 
 # Each GDS's digest with its dates zeroed, which two writes of one DEF
-# share. C1's and C2's GDS are read where they exist.
+# share. C1's, C2's and C3's GDS are read where they exist.
 GDS_DIGESTS   := build/flow/final/$(TOP).gds build/b0/$(TOP).gds build/c0/final/$(TOP).gds
 GDS_DIGEST_C1 := build/c1/$(TOP).gds
 GDS_DIGEST_C2 := build/c2/$(TOP).gds
+GDS_DIGEST_C3 := build/c3/$(TOP).gds
 
 gds-digests:
 	@python3 scripts/gds_digest.py $(GDS_DIGESTS)
-	@for gds in $(GDS_DIGEST_C1) $(GDS_DIGEST_C2); do \
+	@for gds in $(GDS_DIGEST_C1) $(GDS_DIGEST_C2) $(GDS_DIGEST_C3); do \
 	    if [ -f $$gds ]; then python3 scripts/gds_digest.py $$gds; else echo "gds-digests: no $$gds, skipped"; fi; \
 	done
 
@@ -210,31 +212,34 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 # A0 is built to GDS, B0 by its ECO, C0 by a make of its own, C1 by its
-# ECO on C0 and C2 by its metal-only ECO on C1. Each is then signed off
+# ECO on C0, C2 by its metal-only ECO on C1 and C3 by its ECO on C1. Each is then signed off
 # whole and its own checks follow, since the IR share reads the run's
 # report. SIGNOFF_PARALLEL levels are signed off side by side, whatever
 # -j the builds take. Every step runs, also after one has failed. The
 # sign-off runs stand on a line of their own, so that make -n lists them
 # without running them.
 SIGNOFF_PARALLEL ?= 1
-SIGNOFF_LEVELS   ?= a0 b0 c0 c1 c2
+SIGNOFF_LEVELS   ?= a0 b0 c0 c1 c2 c3
 
 signoff_build_a0  := $(BUILD)/final/$(TOP).gds
 signoff_build_b0  := b0
 signoff_build_c0  := c0
 signoff_build_c1  := c1
 signoff_build_c2  := c2
+signoff_build_c3  := c3
 
 signoff_config_a0 := $(TOP)
 signoff_config_b0 := $(TOP)_b0
 signoff_config_c0 := $(TOP)_c0
 signoff_config_c1 := $(TOP)_c1
 signoff_config_c2 := $(TOP)_c2
+signoff_config_c3 := $(TOP)_c3
 own_checks_a0     := own-checks
 own_checks_b0     := own-checks-b0
 own_checks_c0     := own-checks-c0
 own_checks_c1     := own-checks-c1
 own_checks_c2     := own-checks-c2
+own_checks_c3     := own-checks-c3
 
 signoff: $(foreach level,$(SIGNOFF_LEVELS),$(signoff_build_$(level)))
 	@mkdir -p build && rm -f build/signoff_failed $(foreach level,$(SIGNOFF_LEVELS),build/signoff_failed_$(level))

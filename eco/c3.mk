@@ -42,3 +42,169 @@ $(C3_DIR)/synth/$(TOP).v: $(C3_DIR)/synth/inputs.sha256
 	rm -rf $(C3_DIR)/synth/stages
 	$(call run_synth,$(C3_DIR)/synth)
 	grep -E '^(cells|registers|area|worst slack)' $(C3_DIR)/synth/synth.log
+
+# ----------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------
+
+C3_START     := $(C1_DIR)/$(TOP)
+C3_SDC_FUNC  := $(C1_SDC_FUNC)
+C3_SDC_SHIFT := $(C1_SDC_SHIFT)
+
+# C1's routed netlist without its spares, and the new gates and flops that
+# the new synthesis has beyond it, cut where one of C1's nets is proved to
+# carry the function
+$(C3_DIR)/patch/c1.v: $(C3_START).def flow/netlist.tcl eco/strip_spares.py
+	@mkdir -p $(dir $@)
+	DEF=$(C3_START).def NETLIST=$@.new openroad -exit -no_splash flow/netlist.tcl > $(C3_DIR)/patch/netlist.log 2>&1 \
+	    || { tail -5 $(C3_DIR)/patch/netlist.log; exit 1; }
+	python3 eco/strip_spares.py $@.new $@
+	rm $@.new
+
+$(C3_DIR)/patch/patch.tcl $(C3_DIR)/patch/patch.rpt &: $(C3_DIR)/synth/$(TOP).v $(C3_DIR)/patch/c1.v eco/c1_patch.py
+	PYTHONHASHSEED=0 python3 eco/c1_patch.py --new $(C3_DIR)/synth/$(TOP).v --old $(C3_DIR)/patch/c1.v --lib $(FINAL_LIBS) \
+	    --hold scan_en=0 --clock core_clk ctl_clk --prefix c3_eco --tcl $(C3_DIR)/patch/patch.tcl \
+	    --report $(C3_DIR)/patch/patch.rpt --work $(C3_DIR)/patch/proof \
+	    > $(C3_DIR)/patch/patch.log 2>&1 || { tail -5 $(C3_DIR)/patch/patch.log; exit 1; }
+	grep -E '^(added|changed|removed) registers|^resub|^proof round|^gates copied' $(C3_DIR)/patch/patch.rpt
+
+c3-patch: $(C3_DIR)/patch/patch.tcl
+
+.PHONY: c3-patch
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+# C1's repair settings: transition margin in percent of the 90 ps limit,
+# hold slack beyond the 10 ps uncertainty and setup slack in ps, and the
+# rounds of repair and routing after the patch's first route
+export C3_SLEW_MARGIN     = 5
+export C3_HOLD_MARGIN     = 3
+export C3_ROUNDS          = 4
+export C3_SETUP_MARGIN    = 5
+export C3_AREA_PER_PERIOD = 20
+
+# Share of C1's logic instances that the patch and its repair may add or
+# resize, in percent, as C1 had of C0's
+C3_CHANGE_BUDGET_PCT ?= 0.5
+
+C3_SETTINGS = C3_SLEW_MARGIN C3_HOLD_MARGIN C3_ROUNDS C3_SETUP_MARGIN C3_AREA_PER_PERIOD FILL_CELLS \
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+C3_OUTPUTS := $(addprefix $(C3_DIR)/$(TOP).,odb def v spef) $(C3_DIR)/summary.rpt $(C3_DIR)/eco.rpt
+
+$(C3_DIR)/inputs.sha256: $(C3_START).odb $(C3_START).spef $(C3_DIR)/patch/patch.tcl eco/c3.tcl \
+                         flow/load.tcl flow/clocks.tcl flow/report.tcl tools/tools.mk $(C1_SDC_FILES) FORCE
+	$(call stamp,$(C3_SETTINGS))
+
+# The router reports through no link, so the stage folder is the real one
+$(C3_OUTPUTS) &: $(C3_DIR)/inputs.sha256
+	STAGE_DIR=$(realpath $(C3_DIR)) DATABASE=$(C3_START).odb SPEF=$(C3_START).spef \
+	SDC_C3_FUNC=$(C3_SDC_FUNC) PATCH_TCL=$(C3_DIR)/patch/patch.tcl \
+	    $(call run_layout,eco/c3.tcl,$(C3_DIR)/c3.log)
+	cat $(C3_DIR)/summary.rpt
+
+c3-layout: $(C3_DIR)/$(TOP).odb
+
+.PHONY: c3-layout
+
+# ----------------------------------------------------------------------
+# GDS and changes
+# ----------------------------------------------------------------------
+
+$(C3_DIR)/gds.sha256: $(C3_DIR)/$(TOP).def flow/gds.py FORCE
+	$(call stamp,LEF_FILES CELL_GDS)
+
+$(C3_DIR)/$(TOP).gds: $(C3_DIR)/gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(C3_DIR)/$(TOP).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
+	    --allow-empty 'fakeram.*' --out $@.new > $(C3_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(C3_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(C3_DIR)/gds.log
+
+# Added cells by class: the patch's gates and flops, and the repair's
+# buffers and resized drivers. C1's spares are counted apart.
+C3_CLASSES := "patch flops=^(g_lane|u_)" "patch gates=^c3_eco_(g|r)" "patch inverters=^c3_eco_inv" \
+              "hold buffers=^hold" "repair buffers=^(rebuffer|split|load_slew|max_length|wire)"
+
+$(C3_DIR)/counts.rpt: $(C3_DIR)/$(TOP).def eco/count.py
+	python3 eco/count.py $(C3_START).def $(C3_DIR)/$(TOP).def --lef $(CHECK_LEFS) --start-name C1 \
+	    --apart c1_spare_ --classes $(C3_CLASSES) --allow-removed --budget-of-logic \
+	    --budget $(C3_CHANGE_BUDGET_PCT) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+c3: c1
+	$(MAKE) --no-print-directory $(C3_DIR)/$(TOP).gds $(C3_DIR)/counts.rpt
+
+.PHONY: c3
+
+# ----------------------------------------------------------------------
+# Own checks of C3
+# ----------------------------------------------------------------------
+
+C3_RUN ?= r57
+
+# C1's pins, pin order, supply shapes and spare groups stand unchanged in C3
+check-pin-order-c3:
+	@$(call need_file,check-pin-order-c3,$(C3_DIR)/$(TOP).def)
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_order.py $(C3_DIR)/$(TOP).def --run $(C3_RUN) --out $(CHECKS)/pin_order_c3.csv \
+	    --same-order-as doc/pin_order.csv
+	@tail -n +2 $(CHECKS)/pin_order_c3.csv > $(CHECKS)/pin_order_c3.body
+	@tail -n +2 doc/pin_order_c0.csv > $(CHECKS)/pin_order_c0.body
+	@cmp -s $(CHECKS)/pin_order_c3.body $(CHECKS)/pin_order_c0.body \
+	    && echo "check-pin-order-c3: $$(tail -n +2 $(CHECKS)/pin_order_c3.body | wc -l) pins where C1 has them" \
+	    || { echo "check-pin-order-c3: C3's pins differ from C1's (doc/pin_order_c0.csv)"; exit 1; }
+
+check-grid-c3:
+	@$(call need_file,check-grid-c3,$(C3_DIR)/$(TOP).def)
+	@python3 scripts/grid_equal.py $(C3_START).def $(C3_DIR)/$(TOP).def
+
+check-spares-c3:
+	@$(call need_file,check-spares-c3,$(C3_DIR)/$(TOP).def)
+	@mkdir -p $(CHECKS)
+	@python3 eco/spare_table.py $(C3_DIR)/$(TOP).def --max-distance $(C1_SPARE_REACH_LIMIT) --run $(C1_RUN) \
+	    --out $(CHECKS)/c3_spares.csv
+	@cmp -s $(CHECKS)/c3_spares.csv runs/c1_spares.csv \
+	    || { echo "check-spares-c3: C3's spare table differs from C1's (runs/c1_spares.csv)"; exit 1; }
+
+C3_SIGNOFF_REPORT ?= build/signoff/$(TOP)_c3/report.json
+C3_OWN_CHECKS     := check-latency check-scan check-vt check-hold-buffers check-clock-slew check-ir-share \
+                     check-pin-order-c3 check-grid-c3 check-spares-c3
+
+own-checks-c3:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(C3_OWN_CHECKS)" CHECKS=$(C3_DIR)/checks \
+	    CHECK_DEF=$(C3_DIR)/$(TOP).def CHECK_SPEF=$(C3_DIR)/$(TOP).spef RTL_FILES="$(C3_RTL)" \
+	    SDC_FUNC=$(C3_SDC_FUNC) SDC_SHIFT=$(C3_SDC_SHIFT) SIGNOFF_REPORT=$(C3_SIGNOFF_REPORT) \
+	    SCAN_ARGS="--spares c1_spare_"
+
+.PHONY: check-pin-order-c3 check-grid-c3 check-spares-c3 own-checks-c3
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# C3's layout with the patch's cells in red, the repair's buffers in
+# yellow and C1's spare groups in cyan
+$(C3_DIR)/marked.png: $(C3_DIR)/counts.rpt flow/image_cells.tcl eco/mark_image.py
+	@mkdir -p $(C3_DIR)/image
+	DEF=$(C3_DIR)/$(TOP).def IMAGE=$(C3_DIR)/image/full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/image_cells.tcl > $(C3_DIR)/image/image.log 2>&1
+	awk '$$1 == "#" && $$2 == "added" && $$3 !~ /^(rebuffer|hold|load_slew|split|max_length|wire)/ {print $$3}' \
+	    $(C3_DIR)/counts.rpt > $(C3_DIR)/image/patch.txt
+	awk '$$1 == "#" && $$2 == "added" && $$3 ~ /^(rebuffer|hold|load_slew|split|max_length|wire)/ {print $$3}' \
+	    $(C3_DIR)/counts.rpt > $(C3_DIR)/image/repair.txt
+	python3 eco/mark_image.py $(C3_DIR)/$(TOP).def $(C3_DIR)/image/full.png --out $@ \
+	    --mark cyan=c1_spare_ red=@$(C3_DIR)/image/patch.txt yellow=@$(C3_DIR)/image/repair.txt
+
+c3-picture: $(C3_DIR)/marked.png
+	cp $< runs/$(C3_RUN)_routed.png
+
+.PHONY: c3-picture

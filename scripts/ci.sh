@@ -56,6 +56,10 @@ step c1_function signoff run signoff/gemv_slice_c1.toml --only lock,design,bench
 step c2_sources make c2-src
 step c2_function signoff run signoff/gemv_slice_c2.toml --only lock,design,bench --out build/ci/c2_function
 
+# C3's patched RTL, model and bench, whose ECO on C1 runs in make signoff
+step c3_sources make c3-src
+step c3_function signoff run signoff/gemv_slice_c3.toml --only lock,design,bench --out build/ci/c3_function
+
 # Flow at full size, through detailed routing
 step flow make "$LAST_STAGE" THREADS="$THREADS"
 step flow_gate python3 scripts/flow_gate.py build/flow/final/summary.rpt \

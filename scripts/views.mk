@@ -1,5 +1,5 @@
 # ======================================================================
-# views.mk    hand-off views of revisions A0, B0, C0, C1 and C2
+# views.mk    hand-off views of revisions A0, B0, C0, C1, C2 and C3
 # ======================================================================
 
 VIEWS        := build/views
@@ -45,6 +45,9 @@ C1_INPUTS    := $(C1_DIR)/$(TOP).odb $(C1_DIR)/$(TOP).gds
 C2_SDC_FUNC  := $(C1_SDC_FUNC)
 C2_SDC_SHIFT := $(C1_SDC_SHIFT)
 C2_INPUTS    := $(C2_DIR)/$(TOP).odb $(C2_DIR)/$(TOP).gds
+
+# C3 comes from its ECO on C1, with C1's constraints
+C3_INPUTS    := $(C3_DIR)/$(TOP).odb $(C3_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------
 # Constraints of the timing models
@@ -127,8 +130,9 @@ $(eval $(call view_rules,b0,B0))
 $(eval $(call view_rules,c0,C0))
 $(eval $(call view_rules,c1,C1))
 $(eval $(call view_rules,c2,C2))
+$(eval $(call view_rules,c3,C3))
 
-views: views-a0 views-b0 views-c0 views-c1 views-c2
+views: views-a0 views-b0 views-c0 views-c1 views-c2 views-c3
 
 # ----------------------------------------------------------------------
 # Pin order
@@ -142,4 +146,4 @@ pin-order:
 	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --out doc/pin_order.csv
 	git diff --exit-code -- doc/pin_order.csv
 
-.PHONY: views-a0 views-b0 views-c0 views-c1 views-c2 pin-order
+.PHONY: views-a0 views-b0 views-c0 views-c1 views-c2 views-c3 pin-order
