@@ -155,10 +155,35 @@ Bit    Name           Access  Meaning
 10     ERR_VEC_LEN    W1C     activation tlast at the wrong count
 11     ERR_IDX_LAST   W1C     index tlast misplaced
 12     SATURATED      W1C     a result beat holding a saturated result was
-                              taken at the east port (revisions C1 and C2)
+                              taken at the east port (revisions C1 to C3)
 =====  =============  ======  ==================================================
 
-Revisions A0, B0 and C0 read 0 in bit 12. In C1 and C2, ``SATURATED`` is set
+The table below gives when a STATUS read sees a change of bits 0 to 11.
+Events and reads are counted in core_clk edges, a read from the edge at
+which its address is taken (``s_axil_arvalid`` and ``s_axil_arready``
+both high). A read taken before the edge given returns the value before
+the event. Reads are taken at ctl_clk edges, which fall on every second
+core_clk edge, so the first read that sees a change is the first one
+taken at or after that edge.
+
+========================================  ==========================  ==========
+Event, at core_clk edge                   Change                      First read
+========================================  ==========================  ==========
+START taken at w                          BUSY, ERR_START or          w + 4
+                                          ERR_SHAPE set
+Last result beat of a matrix taken at k   BUSY clear, and VEC_READY   k + 2
+                                          clear if the vector was
+                                          used up
+Complete vector's tlast beat taken at t   VEC_READY set               t + 2
+tlast beat at a wrong count taken at t    ERR_VEC_LEN set             t + 3
+Misplaced index tlast taken at t          ERR_IDX_LAST set            t + 3
+First edge with core_rst_n low, or high   CORE_RESET set or clear     a + 3
+again, at a
+Write of 1 to bits 8 to 11 taken at w     The bit clears at edge      w + 4
+                                          w + 2
+========================================  ==========================  ==========
+
+Revisions A0, B0 and C0 read 0 in bit 12. From C1 on, ``SATURATED`` is set
 after a beat is taken at a core_clk edge k (``m_res_tvalid`` and
 ``m_res_tready`` high) if any of its eight results was saturated, that is,
 rounded to 0x7BFF or 0xFBFF because the exact sum of its row's two FP32
@@ -188,6 +213,7 @@ B0          0x00      none
 C0          0x00      none
 C1          0x00      STATUS bit 12, SATURATED
 C2          0xC2      STATUS bit 12, SATURATED; CTRL bit 2, SAT_MASK
+C3          0x00      STATUS bit 12, SATURATED
 ==========  ========  =========================================================
 
 In C2, while CTRL bit 2 (``SAT_MASK``) is 1, a saturated beat taken at the
@@ -198,8 +224,8 @@ edge w. It governs every beat taken at core_clk edge w or later, 0 core_clk
 cycles after the write's ctl_clk edge, and a beat taken at edge w - 1 or
 earlier follows the old value. A ctl reset clears the mask at the fourth
 ctl_clk edge with ``ctl_rst_n`` low, and a core reset leaves it as it is.
-The specification, section 4.6, gives the rule in full. In A0 to C1, CTRL
-bit 2 reads 0 and ignores writes.
+The specification, section 4.6, gives the rule in full. In the other
+revisions CTRL bit 2 reads 0 and ignores writes.
 
 3 Transaction rules
 ===================
@@ -237,32 +263,62 @@ Index beat before START, or beyond the last    Waits at the port until the next
 index beat of the running matrix               START is captured.
 Index beat for a half still being read         Waits until the group that reads
                                                the half has issued its last read.
+First index beat of a group while the          Waits until that reload has
+previous group's reload is pending             finished.
 Two index beats for the same write channel     The second waits one cycle.
 in a row
 Vector beat while a started matrix holds a     Waits at the port until BUSY
-complete vector                                clears.
+complete vector                                clears. The first beat of a
+                                               vector that follows the matrix's
+                                               vector without a gap is taken in
+                                               the cycle after the tlast beat
+                                               and held in the port until BUSY
+                                               clears.
 Vector beat while idle, with a complete        Starts a new vector and clears
 vector kept                                    VEC_READY.
+Vector tlast while a started matrix waits for  Judged against the COLS of that
+its vector (from C3)                           matrix's START.
+Vector tlast while no matrix is started        Judged against COLS as the
+                                               register holds it once the tlast
+                                               beat is taken, 0 after a ctl
+                                               reset.
 START while BUSY                               Ignored; ERR_START set.
-START while the core domain is in reset        Ignored.
+START and the running matrix's last result     A START taken at ctl_clk edge w
+beat                                           starts the next matrix if the
+                                               beat is taken at core_clk edge
+                                               w + 1 or earlier, without
+                                               ERR_START. From edge w + 2 on it
+                                               is ignored and sets ERR_START.
+START while core_rst_n is low, or at the       Ignored. A START at the third
+first or second core_clk edge with it high     edge or later acts, although a
+again                                          STATUS read at the third edge
+                                               still returns CORE_RESET = 1.
 Write and read of one register in one cycle    The read returns the old value.
 Error bit or SATURATED set and cleared in one  The bit stays set.
 cycle
-Saturated beat taken and STATUS read (C1, C2)  The read sees the bit from two
-                                               core_clk edges after the beat
+Saturated beat taken and STATUS read           The read sees the bit from two
+(C1 to C3)                                     core_clk edges after the beat
                                                is taken, in C2 unless
                                                SAT_MASK governs the beat.
 Saturated beat taken and write of SAT_MASK     A beat taken at the write's own
 (C2)                                           edge or later follows the new
                                                value.
 Writes to ROWS, COLS, ROW_BASE or              Affect the next START only.
-KEEP_VECTOR while BUSY
+KEEP_VECTOR while BUSY (from C3)
 Write of SAT_MASK while BUSY (C2)              Acts at once, from the write's own
                                                edge, on the running matrix's
                                                beats.
 Core reset during a transfer on any stream     Beats inside the slice are lost;
                                                see the specification, section
                                                7.2.
-ctl reset during an AXI4-Lite transaction      The transaction is lost; the core
-                                               domain is unaffected.
+ctl reset during an AXI4-Lite transaction      The transaction is lost.
+ctl reset while BUSY (from C3)                 The running matrix completes
+                                               with the shape of its START. The
+                                               cleared registers affect the
+                                               next START only.
+START taken at the third ctl_clk edge with     Starts its matrix with the shape
+ctl_rst_n low (from C3)                        that the registers held.
 =============================================  =================================
+
+The rows marked from C3 hold from revision C3 on. A0 to C2 behave
+otherwise, as the GEMV Slice Specification, section 4.1, gives.

@@ -16,7 +16,9 @@ in an activation buffer, streams index rows through ping-pong index banks,
 and computes ``LANES`` rows at once. A lane owns one row at a time and takes
 four columns per cycle, so eight lanes perform 32 FP16 multiply-accumulates
 per cycle. A group of eight rows of an 8,192-column matrix takes 2,048
-cycles, and groups follow one another without a bubble.
+cycles. Groups of 128 columns or more follow one another without a bubble,
+and at 64 columns every second group starts one cycle late (two with
+``LANES`` = 9).
 
 The slice is one hardened level, ``gemv_slice``, built flat in ASAP7 at
 1.41 GHz. Its ports and registers are defined in the GEMV Slice Interface
@@ -123,10 +125,40 @@ words ``4b`` and ``4b + 1`` to address ``2b`` of macros 0 and 1, then words
 ``4b + 2`` and ``4b + 3`` to address ``2b + 1``.
 
 The unpacker has two write channels, one for even lanes and one for odd
-lanes. Each channel takes a beat in two cycles, so the north port sustains
-one beat per cycle while consecutive beats alternate channels. Where two
-consecutive beats need the same channel (odd R), ``s_idx_tready`` is held
-low for one cycle.
+lanes. Each channel takes a beat in two cycles. The north port takes one
+index beat per cycle while consecutive beats alternate channels, with the
+stalls below.
+
+- Where two consecutive beats need the same channel (odd R), the second
+  waits one cycle.
+- The first index beat of a group waits at the head of the stream while
+  the previous group's reload is pending (3.3), and the beats behind it
+  wait at the port. A beat for a half that is still being read waits as
+  4.2 gives.
+- ``s_idx_tready`` is raised ahead of a beat only while at least three
+  index beats of the started matrix remain. Otherwise, and while no matrix
+  is started, it rises only for a beat already held in the port's input
+  register, so such beats pass one every three cycles. The last one or two
+  index beats of a matrix can therefore take three cycles each.
+- As the last group of a matrix begins, no beat is taken at the second
+  core_clk edge after the last index beat of the group before it.
+- After any of these waits the port needs one or two more cycles to return
+  to one beat per cycle, because its ready is registered and its buffer
+  holds two beats.
+
+The table below gives the cycles at which the index beats of a matrix's
+last group are taken, counted from the first of them, with eight lanes.
+The tables are written first, and the index beats are presented every
+cycle from START.
+
+=============================  ==============================================
+Matrix                         Cycles of the last group's index beats
+=============================  ==============================================
+2 rows, 64 columns (R = 2)     0, 3
+3 rows, 512 columns (R = 3)    0, 1, 2, 3, 4, 6, 7, 8, 10, ..., 26, 27, 28, 31
+16 rows, 64 columns (R = 8)    0, 2, 5, 6, 7, 8, 9, 10
+16 rows, 128 columns (R = 8)   0, 2, 3, 4, ..., 16
+=============================  ==============================================
 
 3.3 Level tables
 ----------------
@@ -138,6 +170,9 @@ macro m holding levels ``4m`` to ``4m + 3`` at the table's address.
 A table beat (``s_idx_tuser[8]`` set) writes its 256 bits at address
 ``s_idx_tuser[7:0]`` in one cycle. For group g, lane i reloads its shadow
 file from address ``(ROW_BASE + g x LANES + i) mod 256``, one lane per cycle.
+Table beats pass the north port at the rate of index beats (3.2) while a
+started matrix has index beats left to take. Otherwise they pass one every
+three cycles.
 
 The ordering rules of tables and reloads are the stream order below.
 
@@ -153,6 +188,17 @@ The ordering rules of tables and reloads are the stream order below.
 A table therefore takes effect for every group whose first index beat
 follows it in the stream, and for no group whose first index beat precedes
 it. No reload waits for a stream beat, so the rules cannot deadlock.
+
+In a matrix of more than 256 rows, row n and row n + 256 share a table
+address. The table of a row beyond the 256th is placed just ahead of the
+first index beat of the group that uses it. This keeps the group rate of
+4.2 from 128 columns, and at 64 columns with up to six lanes. At 64
+columns a group that carries its tables takes 17 cycles with seven lanes,
+19 with eight and 21 with nine. A table placed at the earliest point that
+the rules allow, just after the first index beat of the group that last
+used its address, holds up the stream until that group's reload has
+finished. With eight lanes the group rate is then kept only from 192
+columns, and with nine from 256.
 
 The active file of a lane is loaded from its shadow file at the edge at
 which the new group's first index word enters the index word register. A
@@ -172,13 +218,22 @@ macros in the same cycle. A vector of 8,192 elements loads in 1,024 beats.
 The vector rules are the following.
 
 - Beats are counted from 0. The beat that carries ``s_act_tlast`` ends a
-  vector. If its count is ``COLS/8 - 1``, with ``COLS`` as the register
-  holds it at that moment, the vector is complete and ``VEC_READY`` is set.
-  At any other count the error bit ``ERR_VEC_LEN`` is set and ``VEC_READY``
-  stays clear. The count restarts at 0 after every ``tlast`` beat.
+  vector. If its count is ``COLS/8 - 1``, with ``COLS/8`` rounded down,
+  the vector is complete and ``VEC_READY`` is set. At any other count the
+  error bit ``ERR_VEC_LEN`` is set and ``VEC_READY`` stays clear. The count
+  restarts at 0 after every ``tlast`` beat.
+- A vector whose ``tlast`` beat is taken while a started matrix waits for
+  it is judged against the ``COLS`` of that matrix's START (4.1). Any other
+  vector is judged against ``COLS`` as the register holds it once its
+  ``tlast`` beat is taken. After a ctl reset (``COLS`` = 0) such a vector
+  therefore ends with ``ERR_VEC_LEN`` unless ``COLS`` is written again
+  before its ``tlast`` beat.
 - The first beat of a vector clears ``VEC_READY``.
-- While ``BUSY`` and ``VEC_READY`` are both set, the west port accepts no
-  beat. A started matrix thus never sees its vector change, and a vector
+- While ``BUSY`` and ``VEC_READY`` are both set, the west port takes no
+  beat, with one exception. When the next vector follows a started
+  matrix's vector without a gap, its first beat is taken in the cycle
+  after the ``tlast`` beat and held in the port's buffer until ``BUSY``
+  clears. A started matrix thus never sees its vector change, and a vector
   sent early for the next matrix waits at the port.
 - At the end of a matrix started with ``KEEP_VECTOR`` clear, ``VEC_READY``
   is cleared: the vector was used up. A matrix started with ``KEEP_VECTOR``
@@ -194,12 +249,23 @@ every lane through two pipeline stages of equal depth.
 4.1 Starting a matrix
 ---------------------
 
-Writing ``CTRL.START`` while the slice is idle captures ``ROWS``, ``COLS``,
-``ROW_BASE`` and ``CTRL.KEEP_VECTOR`` and sets ``BUSY``. Later writes to
-these registers affect only the next matrix. A START while ``BUSY`` sets
-``ERR_START`` and is otherwise ignored. A START with ``ROWS`` = 0, or with
-``COLS`` not a multiple of 64 in the range 64 to 8,192, sets ``ERR_SHAPE``
-and is ignored.
+A write of ``CTRL.START`` taken while the slice is idle starts a matrix
+and sets ``BUSY``. The matrix runs with the ``ROWS``, ``COLS``,
+``ROW_BASE`` and ``CTRL.KEEP_VECTOR`` that the registers hold once the
+START write has been taken. The slice copies them one ctl_clk edge after
+the write, when it finds the START in the core domain, and checks the
+shape from the same copy. Later writes to these registers, and a ctl
+reset, which clears them, affect the next START only. A START while
+``BUSY`` sets ``ERR_START`` alone, whatever its shape, and is otherwise
+ignored. A START with ``ROWS`` = 0, or with ``COLS`` not a multiple of 64
+in the range 64 to 8,192, sets ``ERR_SHAPE`` and is ignored.
+
+These rules, the vector length rule of 3.4 and the rule of 7.2 for a
+START during a ctl reset hold from revision C3 on. In A0 to C2 a START
+taken at the third ctl_clk edge with ``ctl_rst_n`` low captures a cleared
+shape (``ROWS`` = 0, ``COLS`` = 0) and its matrix never completes, and a
+ctl reset or a ``COLS`` write while ``BUSY`` makes a started matrix's
+vector fail its length check (``ERR_VEC_LEN``), so that the matrix waits.
 
 The north port accepts index beats only for a started matrix. After the
 last index beat of a matrix, index beats wait at the port until the next
@@ -220,12 +286,18 @@ Group g starts, with its first index read, when all of the following hold.
 - The reload of group g has finished.
 - The previous group, if any, has issued its last index read.
 - Fewer than two groups that have started have results still waiting to
-  leave the east port.
+  leave the east port. A group stops counting at the core_clk edge after
+  the one at which its last result beat is taken.
 
 The lanes never stall inside a group, so every stall falls on a group
-boundary. With tables and indices arriving ahead of need and the east port
-ready, group g+1 issues its first index read four cycles after group g's
-last one, and an 8-row group of 8,192 columns repeats every 2,048 cycles.
+boundary. With tables and indices arriving ahead of need (the tables of
+rows beyond the 256th placed as 3.3 gives) and the east port ready,
+groups of 128 columns or more follow one another without a bubble. Group
+g+1 then issues its first index read four cycles after group g's last
+one, and an 8-row group of 8,192 columns repeats every 2,048 cycles. At 64
+columns group g+2 waits for the last result beat of group g, so every
+second group starts one cycle late, and two with ``LANES`` = 9, whose
+groups give two result beats each.
 
 Group g accepts its index beats into half ``g mod 2`` only once group g-2
 has issued its last read from that half.
@@ -249,8 +321,9 @@ clear in the same cycle leave the bit set. The table below lists them.
 ==============  =========================================================
 Bit             Set when
 ==============  =========================================================
-ERR_START       START is written while ``BUSY`` is set
-ERR_SHAPE       START is written with a shape outside the ranges of 4.1
+ERR_START       START is written while ``BUSY`` is set, whatever its shape
+ERR_SHAPE       START is written while ``BUSY`` is clear, with a shape
+                outside the ranges of 4.1
 ERR_VEC_LEN     an activation ``tlast`` arrives at the wrong beat count
 ERR_IDX_LAST    an index beat has ``s_idx_tlast`` set and is not the last
                 index beat of the matrix, or the last one has it clear
@@ -359,11 +432,12 @@ B0          0x00        none
 C0          0x00        none
 C1          0x00        STATUS bit 12, ``SATURATED``
 C2          0xC2        CTRL bit 2, ``SAT_MASK``; ID bits 15 to 8
+C3          0x00        none beyond C1's
 ==========  ==========  ==============================================
 
-A0 to C1 read 0 in ID bits 15 to 8 and in CTRL bit 2, and ignore writes
-to CTRL bit 2. Software must therefore read ``REVISION`` before it relies
-on the mask.
+The other revisions read 0 in ID bits 15 to 8 and in CTRL bit 2, and
+ignore writes to CTRL bit 2. Software must therefore read ``REVISION``
+before it relies on the mask.
 
 5 Numerics
 ==========
@@ -535,8 +609,8 @@ Reset        Minimum low    Effect
 ===========  =============  ==================================================
 core_rst_n   4 core_clk     Clears the core domain: the matrix in progress,
              cycles         the stream port buffers, the result buffer,
-                            ``BUSY``, ``VEC_READY``, the error bits and, in
-                            C1, ``SATURATED``.
+                            ``BUSY``, ``VEC_READY``, the error bits and,
+                            from C1 on, ``SATURATED``.
                             Beats inside the slice are lost. Macro contents
                             are undefined afterwards, so the vector and the
                             tables must be sent again. ctl_clk registers keep
@@ -550,12 +624,16 @@ ctl_rst_n    4 ctl_clk      Clears the AXI4-Lite slave and the registers of
                             status and error bits keep their values.
 ===========  =============  ==================================================
 
-A START whose pulse overlaps a core reset, in any cycle, has no effect. A
+A START taken while ``core_rst_n`` is low has no effect. Counted from r,
+the first core_clk edge with ``core_rst_n`` high again, a START taken at
+edge r or r + 1 is also lost, and one taken at r + 2 or later acts,
+although a STATUS read taken at r + 2 still returns ``CORE_RESET`` = 1. A
 ctl reset cannot create a START or an error clear. The transaction that
 a ctl reset loses is one whose response has not been given: a write that
 the slave takes before the ctl reset clears the logic, up to the third
 ctl_clk edge with ``ctl_rst_n`` low, still acts as any other write, and
-only its response can be lost. In the first cycle
+only its response can be lost. A START taken at that third edge starts
+its matrix with the shape that the registers held. In the first cycle
 after a reset ends, its ports accept transfers as usual.
 
 At power-on every register holds an unknown value, and so do the port
