@@ -31,7 +31,7 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
      function automatic void rows_flagged(input bit saturated, output int rows [$]);
        rows.delete();
        for (int row = 0; row < case_rows; row++) begin
-@@ -2886,6 +2909,15 @@
+@@ -2886,6 +2909,21 @@
  
        progress("clear of SATURATED taken up to the last ctl edge before the ctl logic reset");
        clear_before_ctl_reset();
@@ -44,10 +44,16 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +
 +      progress("START taken up to the last ctl edge before the ctl logic reset");
 +      start_before_ctl_reset();
++
++      progress("START with KEEP_VECTOR taken at the last ctl edge before the ctl logic reset");
++      keep_vector_before_ctl_reset();
++
++      progress("ctl reset in a vector with no matrix started");
++      vector_idle_across_ctl_reset();
      endtask
  
      // SATURATED is set by group 0, then beats that never saturate run
-@@ -2967,6 +2999,179 @@
+@@ -2967,6 +3005,247 @@
        expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after the clear writes around the ctl resets");
      endtask
  
@@ -146,93 +152,161 @@ diff -ruN -x __pycache__ a/tb/gemv_slice_tb.sv b/tb/gemv_slice_tb.sv
 +    // reset.
 +    task automatic start_before_ctl_reset();
 +      for (int delay = 0; delay < 3; delay++) begin
-+        int        matrix;
-+        int        taken_edge;
-+        bit        reset_low;
-+        int        index_total;
-+        idx_beat_t beats [$];
-+        load_case("rounding");
-+        case_row_base = 8'h90 + 8 * delay;
-+        matrix = new_matrix();
-+        program_shape();
-+        mark_streams();
-+        queue_vector(matrix);
-+        for (int row = 0; row < case_rows; row++) begin
-+          idx_queue.push_back(table_beat(row, matrix));
-+        end
-+        wait_act_queue_empty();
-+        while (idx_tables_accepted - table_mark < case_rows) begin
-+          wait_core(1);
-+        end
-+        expect_status(32'hFFFF_FFFF, VEC_READY, "vector and tables in place before the ctl reset");
-+
-+        // START aimed at ctl edge Rc+1+delay
-+        drive_bready <= 1'b1;
-+        wait_ctl_aligned();
-+        taken_edge = -1;
-+        reset_low  = 1'b0;
-+        fork
-+          ctl_reset(4);
-+          begin
-+            repeat (delay) @(posedge ctl_clk);
-+            present_write(ADDR_CTRL, 32'h1);
-+            for (int cycle = 0; cycle < 8 && taken_edge < 0; cycle++) begin
-+              @(posedge ctl_clk);
-+              if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && s_axil_wvalid === 1'b1) begin
-+                taken_edge      = ctl_edge;
-+                reset_low       = (ctl_rst_n === 1'b0);
-+                axil_write_edge = core_edge;
-+                drive_awvalid <= 1'b0;
-+                drive_wvalid  <= 1'b0;
-+              end
-+            end
-+          end
-+        join
-+        matrix_start_edge[matrix] = axil_write_edge;
-+        if (taken_edge != ctl_reset_edge + 1 + delay || !reset_low) begin
-+          fail($sformatf("START meant for ctl edge Rc+%0d of the ctl reset taken at ctl edge %0d (ctl_rst_n %s), Rc is %0d",
-+                         delay + 1, taken_edge, reset_low ? "low" : "high", ctl_reset_edge));
-+        end
-+        wait_ctl_cycles(4);
-+        expect_register(ADDR_ROWS, 32'd0, "ROWS after a START at the ctl reset");
-+        expect_register(ADDR_COLS, 32'd0, "COLS after a START at the ctl reset");
-+        expect_register(ADDR_ROW_BASE, 32'd0, "ROW_BASE after a START at the ctl reset");
-+        expect_status(32'hFFFF_FFFF, BUSY | VEC_READY, $sformatf("START taken at ctl edge Rc+%0d", delay + 1));
-+
-+        // index beats after the reset
-+        index_total = 0;
-+        for (int group = 0; group < matrix_groups[matrix]; group++) begin
-+          index_beats(matrix, group, beats);
-+          foreach (beats[beat]) begin
-+            idx_queue.push_back(beats[beat]);
-+          end
-+          index_total += beats.size();
-+        end
-+        queue_expected(matrix);
-+        for (int cycle = 0; cycle < 400 && idx_index_accepted - index_mark < index_total; cycle++) begin
-+          wait_core(1);
-+        end
-+        if (idx_index_accepted - index_mark != index_total) begin
-+          fail($sformatf("START taken at ctl edge Rc+%0d: %0d of %0d index beats taken", delay + 1,
-+                         idx_index_accepted - index_mark, index_total));
-+        end
-+        wait_core(8);
-+        expect_status(ERRORS, 32'h0, $sformatf("index beats of the START taken at ctl edge Rc+%0d", delay + 1));
-+        wait_matrix_done(matrix);
++        int matrix;
++        start_across_ctl_reset(delay, 32'h1, "START", 8'h90 + 8 * delay, matrix);
 +        progress($sformatf("START taken at ctl edge Rc+%0d of a ctl reset: %s ran on its shape", delay + 1,
 +                           matrix_name[matrix]));
 +      end
 +    endtask
 +
++    // 8 rows of 64 columns, the CTRL write aimed at ctl edge Rc+1+delay
++    task automatic start_across_ctl_reset(input int delay, input logic [31:0] control, input string what,
++                                          input logic [7:0] row_base, output int matrix);
++      int        taken_edge;
++      bit        reset_low;
++      int        index_total;
++      idx_beat_t beats [$];
++      load_case("rounding");
++      case_row_base = int'(row_base);
++      matrix = new_matrix();
++      program_shape();
++      mark_streams();
++      queue_vector(matrix);
++      for (int row = 0; row < case_rows; row++) begin
++        idx_queue.push_back(table_beat(row, matrix));
++      end
++      wait_act_queue_empty();
++      while (idx_tables_accepted - table_mark < case_rows) begin
++        wait_core(1);
++      end
++      expect_status(32'hFFFF_FFFF, VEC_READY, "vector and tables in place before the ctl reset");
++
++      // write aimed at ctl edge Rc+1+delay
++      drive_bready <= 1'b1;
++      wait_ctl_aligned();
++      taken_edge = -1;
++      reset_low  = 1'b0;
++      fork
++        ctl_reset(4);
++        begin
++          repeat (delay) @(posedge ctl_clk);
++          present_write(ADDR_CTRL, control);
++          for (int cycle = 0; cycle < 8 && taken_edge < 0; cycle++) begin
++            @(posedge ctl_clk);
++            if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && s_axil_wvalid === 1'b1) begin
++              taken_edge      = ctl_edge;
++              reset_low       = (ctl_rst_n === 1'b0);
++              axil_write_edge = core_edge;
++              drive_awvalid <= 1'b0;
++              drive_wvalid  <= 1'b0;
++            end
++          end
++        end
++      join
++      matrix_start_edge[matrix] = axil_write_edge;
++      if (taken_edge != ctl_reset_edge + 1 + delay || !reset_low) begin
++        fail($sformatf("%s meant for ctl edge Rc+%0d of the ctl reset taken at ctl edge %0d (ctl_rst_n %s), Rc is %0d",
++                       what, delay + 1, taken_edge, reset_low ? "low" : "high", ctl_reset_edge));
++      end
++      wait_ctl_cycles(4);
++      expect_register(ADDR_ROWS, 32'd0, $sformatf("ROWS after a %s at the ctl reset", what));
++      expect_register(ADDR_COLS, 32'd0, $sformatf("COLS after a %s at the ctl reset", what));
++      expect_register(ADDR_ROW_BASE, 32'd0, $sformatf("ROW_BASE after a %s at the ctl reset", what));
++      expect_status(32'hFFFF_FFFF, BUSY | VEC_READY, $sformatf("%s taken at ctl edge Rc+%0d", what, delay + 1));
++
++      // index beats after the reset
++      index_total = 0;
++      for (int group = 0; group < matrix_groups[matrix]; group++) begin
++        index_beats(matrix, group, beats);
++        foreach (beats[beat]) begin
++          idx_queue.push_back(beats[beat]);
++        end
++        index_total += beats.size();
++      end
++      queue_expected(matrix);
++      for (int cycle = 0; cycle < 400 && idx_index_accepted - index_mark < index_total; cycle++) begin
++        wait_core(1);
++      end
++      if (idx_index_accepted - index_mark != index_total) begin
++        fail($sformatf("%s taken at ctl edge Rc+%0d: %0d of %0d index beats taken", what, delay + 1,
++                       idx_index_accepted - index_mark, index_total));
++      end
++      wait_core(8);
++      expect_status(ERRORS, 32'h0, $sformatf("index beats of the %s taken at ctl edge Rc+%0d", what, delay + 1));
++      wait_matrix_done(matrix);
++    endtask
++
++    // The START at Rc+3 keeps its vector although the reset clears
++    // KEEP_VECTOR at Rc+4. A second run of the same matrix then needs no
++    // new vector.
++    task automatic keep_vector_before_ctl_reset();
++      int first;
++      int second;
++      start_across_ctl_reset(2, 32'h3, "START with KEEP_VECTOR", 8'hA8, first);
++      expect_register(ADDR_CTRL, 32'd0, "CTRL after a START with KEEP_VECTOR at the ctl reset");
++      expect_status(32'hFFFF_FFFF, VEC_READY, "vector kept by a START with KEEP_VECTOR at ctl edge Rc+3");
++
++      // second run on the kept vector
++      second = new_matrix();
++      program_shape();
++      start_matrix(second, 1'b0);
++      queue_matrix_stream(second, TABLES_PER_GROUP);
++      queue_expected(second);
++      wait_matrix_done(second);
++      expect_status(VEC_READY, 32'h0, "kept vector used up by the second run");
++      progress($sformatf("START with KEEP_VECTOR at ctl edge Rc+3: %s ran twice on one vector", matrix_name[second]));
++    endtask
++
++    // With no matrix started, a vector is judged against COLS as it stands
++    // at its tlast beat. The ctl reset clears COLS halfway through it.
++    task automatic vector_idle_across_ctl_reset();
++      int matrix;
++      int reset_done_edge;
++      load_case("rounding");
++      case_row_base = 8'hB0;
++      matrix = new_matrix();
++      program_shape();
++      for (int beat = 0; beat < case_cols / 16; beat++) begin
++        act_queue.push_back(vector_beat(beat, matrix));
++      end
++      wait_act_queue_empty();
++      ctl_reset(4);
++      reset_done_edge = 2 * (ctl_reset_edge + 4) - 1;
++
++      // rest of the vector, COLS still 0
++      for (int beat = case_cols / 16; beat < case_cols / 8; beat++) begin
++        act_queue.push_back(vector_beat(beat, matrix));
++      end
++      wait_act_queue_empty();
++      if (act_tlast_edge[matrix] <= reset_done_edge) begin
++        fail($sformatf("tlast beat taken at edge %0d, before the ctl logic reset at edge %0d",
++                       act_tlast_edge[matrix], reset_done_edge));
++      end
++      expect_register(ADDR_COLS, 32'd0, "COLS after the ctl reset in an idle vector");
++      expect_status(32'hFFFF_FFFF, ERR_VEC_LEN, "vector ended on COLS cleared by a ctl reset");
++      axil_write(ADDR_STATUS, ERR_VEC_LEN);
++      expect_status(32'hFFFF_FFFF, 32'h0, "ERR_VEC_LEN cleared");
++
++      // whole vector after COLS is written again
++      program_shape();
++      queue_vector(matrix);
++      wait_act_queue_empty();
++      expect_status(32'hFFFF_FFFF, VEC_READY, "vector complete after COLS was written again");
++      start_matrix(matrix, 1'b0);
++      queue_matrix_stream(matrix, TABLES_PER_GROUP);
++      queue_expected(matrix);
++      wait_matrix_done(matrix);
++    endtask
++
      // ====================================================================
      // Test: both resets
      // ====================================================================
-@@ -3479,7 +3684,7 @@
+@@ -3479,7 +3758,7 @@
          watchdog_limit = 54000;
          test_reset_core();
        end else if (test_name == "reset_ctl") begin
 -        watchdog_limit = 5000;
-+        watchdog_limit = 10000;
++        watchdog_limit = 12000;
          test_reset_ctl();
        end else if (test_name == "reset_both") begin
          watchdog_limit = 12000;
