@@ -28,7 +28,7 @@ index 046c3d7..6157de4 100644
      .busy_next    (busy_next),
      .vec_clear    (vec_clear),
 diff --git a/rtl/sequencer.sv b/rtl/sequencer.sv
-index 7efbd51..8ff9fa9 100644
+index 7efbd51..1925019 100644
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
 @@ -24,6 +24,7 @@ module sequencer #(
@@ -39,7 +39,7 @@ index 7efbd51..8ff9fa9 100644
  
    output logic             matrix_start,
    output logic [15:0]      rows,
-@@ -82,11 +83,19 @@ module sequencer #(
+@@ -82,14 +83,20 @@ module sequencer #(
    // Matrix start and shape
    // ====================================================================
  
@@ -49,11 +49,8 @@ index 7efbd51..8ff9fa9 100644
 +  // A START is checked one cycle after its edge is found, and both the
 +  // check and the capture read the shape registers as they stood at that
 +  // edge. A ctl reset may clear them at that very edge, and a write while
-+  // BUSY changes them for the next matrix only. The copy is not renewed
-+  // while the START is going to find the slice busy, because the running
-+  // matrix judges its vector against it.
++  // BUSY changes them for the next matrix only.
    logic        start_seen;
-+  logic        start_take;
    logic        shape_ok;
 +  logic [15:0] start_rows;
 +  logic [13:2] start_cols;
@@ -62,17 +59,19 @@ index 7efbd51..8ff9fa9 100644
    logic        matrix_go;
    logic        keep;
    logic [10:0] word_before_last;
-@@ -99,9 +108,18 @@ module sequencer #(
++  logic [10:0] matrix_beats;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -99,9 +106,16 @@ module sequencer #(
      end
    end
  
-+  assign start_take = start_request & ~busy_next;
-+
 +  // shape copy
    always_ff @(posedge clk) begin
 -    shape_ok <= (rows_reg != 16'd0) & (cols_reg[5:0] == 6'd0) & (cols_reg[13:6] != 8'd0)
 -              & ~(cols_reg[13] & (cols_reg[12:6] != 7'd0));
-+    if (start_take) begin
++    if (start_request) begin
 +      shape_ok       <= (rows_reg != 16'd0) & (cols_reg[5:0] == 6'd0) & (cols_reg[13:6] != 8'd0)
 +                      & ~(cols_reg[13] & (cols_reg[12:6] != 7'd0));
 +      start_rows     <= rows_reg;
@@ -83,7 +82,7 @@ index 7efbd51..8ff9fa9 100644
    end
  
    assign matrix_go = start_seen & ~busy & shape_ok;
-@@ -109,13 +127,17 @@ module sequencer #(
+@@ -109,13 +123,21 @@ module sequencer #(
    // matrix capture
    always_ff @(posedge clk) begin
      if (matrix_go) begin
@@ -95,12 +94,16 @@ index 7efbd51..8ff9fa9 100644
 +      word_before_last <= 11'(start_cols - 12'd2);
 +      last_beat        <= 7'(start_cols[13:6] - 8'd1);
 +      keep             <= start_keep;
++      matrix_beats     <= start_cols[13:3];
      end
    end
  
 +  // A started matrix's vector is judged against the COLS of its START,
-+  // any other vector against the register.
-+  assign vector_beats = (busy | matrix_go) ? start_cols[13:3] : cols_reg[13:3];
++  // any other vector against the register. A START found while BUSY
++  // renews the copy, so the running matrix keeps its own count.
++  assign vector_beats = busy      ? matrix_beats
++                      : matrix_go ? start_cols[13:3]
++                      : cols_reg[13:3];
 +
    // ====================================================================
    // Next group
