@@ -282,6 +282,7 @@ early: $(BUILD)/place/$(TOP).odb
 include flow/c0/c0.mk
 
 include scripts/views.mk
+include scripts/offsets.mk
 
 clean:
 	rm -rf $(BUILD)

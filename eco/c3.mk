@@ -149,7 +149,7 @@ c3: c1
 # Own checks of C3
 # ----------------------------------------------------------------------
 
-C3_RUN ?= r57
+C3_RUN ?= r58
 
 # C1's pins, pin order, supply shapes and spare groups stand unchanged in C3
 check-pin-order-c3:
