@@ -1070,3 +1070,44 @@ keeps the M4 wires on which its kept V4 vias land.
 The patch's paths are timed at SS for setup and at FF for hold with the
 10 ps of uncertainty. The stage aims at 5 ps of setup and 3 ps of hold on
 them, since sign-off read C1's hold about 3 ps worse than the flow did.
+
+9.7 Revision C3 ECO
+-------------------
+
+Revision C3 is C1's routed database after a functional ECO that gives a
+started matrix the shape of its START (4.1) and judges its vector against
+that shape's ``COLS`` (3.4). C1's RTL, constraints and scripts stay as
+they are. The RTL change is a patch applied to a copy of C1's patched RTL,
+and the ECO takes its new logic from a synthesis of that copy with C1's
+settings, as C1's did from C0. C2's mask and revision field are not part
+of C3, and C3 uses none of C1's spare cells.
+
+The change adds 48 flops, all in the sequencer on core_clk. The table
+below lists them.
+
+========================  =====  ===================================================
+Register                  Count  Loaded from
+========================  =====  ===================================================
+``start_rows``            16     ``ROWS``, at the edge at which a START is found
+``start_cols``            12     ``COLS`` bits 13 to 2, at the same edge
+``start_row_base``        8      ``ROW_BASE``, at the same edge
+``start_keep``            1      ``KEEP_VECTOR``, at the same edge
+``matrix_beats``          11     ``start_cols`` bits 13 to 3, when the matrix starts
+========================  =====  ===================================================
+
+The shape check register ``shape_ok`` loads at the same edge as the copy,
+and the matrix's captured ``rows``, ``last_beat``, ``word_before_last``,
+``keep``, the row count and the table base load from the copy when the
+matrix starts, one core_clk cycle later, as in C1. The copy is renewed by
+every START that the core domain finds, also one that finds the slice
+busy, so the running matrix keeps its vector length in ``matrix_beats``.
+The activation buffer compares its beat count with ``matrix_beats`` while
+``BUSY`` is set, with the copy in the cycle in which the matrix starts, and
+with the ``COLS`` register otherwise. The ctl_clk registers reach the copy
+on the paths between the two clocks that reached the captured registers in
+C1, so the crossings of section 7.1 keep their form.
+
+The ECO places, clocks and stitches the new cells as C1's did (9.5). It
+may add or resize 0.5% of C1's logic cells (695 of 139,100), spares apart,
+and it removes the old D cones of the changed registers that the new gates
+replace.
