@@ -455,6 +455,26 @@ def main():
         old_d = old_value.get(old_registers[key][2]["D"])
         if new_d != old_d:
             changed.append(key)
+
+    # Random values rarely meet a wide compare, so a register whose D now
+    # reads a new register can keep its signature and still be changed.
+    # Each such register is proved unchanged or taken as changed.
+    added_outputs = set()
+    for key in added:
+        name, master, pins = new_registers[key]
+        added_outputs.update(net for pin, net in pins.items() if pin in cells[master]["outputs"])
+    suspects = []
+    for key in sorted(set(new_registers) & set(old_registers)):
+        if key in changed:
+            continue
+        _, sources = cone(new, new_drivers, new_registers[key][2]["D"], cells)
+        if added_outputs.intersection(sources):
+            suspects.append(key)
+    pairs = [(new_registers[key][2]["D"], old_registers[key][2]["D"], 0) for key in suspects]
+    differing = {pair[0] for pair in prove(pairs, new, old, new_drivers, old_drivers, cells, held, args.lib, args.work)}
+    changed = sorted(changed + [key for key in suspects if new_registers[key][2]["D"] in differing])
+    note(f"registers reading new registers with unchanged signatures: {len(suspects)}, "
+         f"{sum(new_registers[key][2]['D'] in differing for key in suspects)} of them proved changed")
     note(f"registers: {len(new_registers)} in the new netlist, {len(old_registers)} in the layout")
     note(f"added registers: {len(added)}")
     for key in added:
