@@ -216,6 +216,10 @@ C2          0xC2      STATUS bit 12, SATURATED; CTRL bit 2, SAT_MASK
 C3          0x00      STATUS bit 12, SATURATED
 ==========  ========  =========================================================
 
+C3 reads 0x00 as A0 to C1 do, so software cannot tell it from them by ID.
+Its mended rules of section 3.2 (the rows marked from C3) change no field
+and can be relied on only where the revision is known from the chip.
+
 In C2, while CTRL bit 2 (``SAT_MASK``) is 1, a saturated beat taken at the
 east port does not set ``SATURATED``. A write of 1 to STATUS bit 12 and a
 core reset still clear the bit. The mask takes its new value at the
@@ -277,11 +281,16 @@ complete vector                                clears. The first beat of a
 Vector beat while idle, with a complete        Starts a new vector and clears
 vector kept                                    VEC_READY.
 Vector tlast while a started matrix waits for  Judged against the COLS of that
-its vector (from C3)                           matrix's START.
+its vector, from the cycle in which the        matrix's START.
+matrix starts (from C3)
 Vector tlast while no matrix is started        Judged against COLS as the
-                                               register holds it once the tlast
-                                               beat is taken, 0 after a ctl
-                                               reset.
+                                               register holds it when the tlast
+                                               beat is counted, 0 after a ctl
+                                               reset. A beat held at the port
+                                               is counted after BUSY clears.
+START with a kept vector                       The kept vector serves the
+                                               matrix whatever its COLS, and is
+                                               not judged again.
 START while BUSY                               Ignored; ERR_START set.
 START and the running matrix's last result     A START taken at ctl_clk edge w
 beat                                           starts the next matrix if the

@@ -222,23 +222,27 @@ The vector rules are the following.
   the vector is complete and ``VEC_READY`` is set. At any other count the
   error bit ``ERR_VEC_LEN`` is set and ``VEC_READY`` stays clear. The count
   restarts at 0 after every ``tlast`` beat.
-- A vector whose ``tlast`` beat is taken while a started matrix waits for
-  it is judged against the ``COLS`` of that matrix's START (4.1). Any other
-  vector is judged against ``COLS`` as the register holds it once its
-  ``tlast`` beat is taken. After a ctl reset (``COLS`` = 0) such a vector
-  therefore ends with ``ERR_VEC_LEN`` unless ``COLS`` is written again
-  before its ``tlast`` beat.
+- A vector whose ``tlast`` beat is counted while a started matrix waits
+  for it, from the cycle in which the matrix starts (4.1), is judged
+  against the ``COLS`` of that matrix's START. Any other vector is judged
+  against ``COLS`` as the register holds it when its ``tlast`` beat is
+  counted. After a ctl reset (``COLS`` = 0) such a vector therefore ends
+  with ``ERR_VEC_LEN`` unless ``COLS`` is written again before its
+  ``tlast`` beat.
 - The first beat of a vector clears ``VEC_READY``.
 - While ``BUSY`` and ``VEC_READY`` are both set, the west port takes no
   beat, with one exception. When the next vector follows a started
   matrix's vector without a gap, its first beat is taken in the cycle
   after the ``tlast`` beat and held in the port's buffer until ``BUSY``
   clears. A started matrix thus never sees its vector change, and a vector
-  sent early for the next matrix waits at the port.
+  sent early for the next matrix waits at the port. A held beat is counted
+  when it leaves the buffer after ``BUSY`` clears, so a held ``tlast``
+  beat is judged against ``COLS`` as the register holds it then.
 - At the end of a matrix started with ``KEEP_VECTOR`` clear, ``VEC_READY``
   is cleared: the vector was used up. A matrix started with ``KEEP_VECTOR``
   set leaves it set, so the same vector serves the next matrix (query, key
-  and value projections, for example).
+  and value projections, for example). A kept vector is not judged again,
+  so it serves the next START whatever its ``COLS``.
 
 During a matrix one macro is read each cycle and the word is broadcast to
 every lane through two pipeline stages of equal depth.
