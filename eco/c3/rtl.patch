@@ -1,45 +1,86 @@
+diff --git a/rtl/act_buffer.sv b/rtl/act_buffer.sv
+index 1596e4d..0976171 100644
+--- a/rtl/act_buffer.sv
++++ b/rtl/act_buffer.sv
+@@ -14,6 +14,9 @@ module act_buffer (
+   output logic         s_act_tready,
+ 
+   input  logic [10:0]  vector_beats,
++  input  logic [10:0]  start_beats,
++  input  logic [10:0]  matrix_beats,
++  input  logic         matrix_go,
+   input  logic         busy,
+   input  logic         busy_next,
+   input  logic         vec_clear,
+@@ -96,10 +99,18 @@ module act_buffer (
+   // ====================================================================
+ 
+   logic [10:0] beat_count;
++  logic [11:0] beats_so_far;
+   logic        vector_done;
+   logic        vec_ready_next;
+ 
+-  assign vector_done = ({1'b0, beat_count} + 12'd1) == {1'b0, vector_beats};
++  // A started matrix's vector is judged against the COLS of its START, from
++  // the cycle in which the matrix starts, and any other vector against the
++  // register. BUSY arrives late from the sequencer, so it selects among
++  // the three compares rather than among their operands.
++  assign beats_so_far = {1'b0, beat_count} + 12'd1;
++  assign vector_done  = busy      ? (beats_so_far == {1'b0, matrix_beats})
++                      : matrix_go ? (beats_so_far == {1'b0, start_beats})
++                      : (beats_so_far == {1'b0, vector_beats});
+ 
+   always_comb begin
+     vec_ready_next = vec_ready;
 diff --git a/rtl/gemv_slice.sv b/rtl/gemv_slice.sv
-index 046c3d7..6157de4 100644
+index 046c3d7..62ae518 100644
 --- a/rtl/gemv_slice.sv
 +++ b/rtl/gemv_slice.sv
-@@ -133,6 +133,7 @@ module gemv_slice #(
+@@ -133,6 +133,9 @@ module gemv_slice #(
    logic             err_idx_last;
    logic             sat_taken;
    logic             vec_clear;
-+  logic [10:0]      vector_beats;
++  logic             matrix_go;
++  logic [10:0]      start_beats;
++  logic [10:0]      matrix_beats;
    logic             matrix_start;
    logic [15:0]      rows;
    logic [6:0]       last_beat;
-@@ -176,6 +177,7 @@ module gemv_slice #(
+@@ -176,6 +179,9 @@ module gemv_slice #(
      .sat_taken          (sat_taken),
      .vec_ready          (vec_ready),
      .vec_clear          (vec_clear),
-+    .vector_beats       (vector_beats),
++    .matrix_go          (matrix_go),
++    .start_beats        (start_beats),
++    .matrix_beats       (matrix_beats),
      .matrix_start       (matrix_start),
      .rows               (rows),
      .last_beat          (last_beat),
-@@ -216,7 +218,7 @@ module gemv_slice #(
-     .s_act_tvalid (s_act_tvalid),
+@@ -217,6 +223,9 @@ module gemv_slice #(
      .s_act_tlast  (s_act_tlast),
      .s_act_tready (s_act_tready),
--    .vector_beats (cols_reg[13:3]),
-+    .vector_beats (vector_beats),
+     .vector_beats (cols_reg[13:3]),
++    .start_beats  (start_beats),
++    .matrix_beats (matrix_beats),
++    .matrix_go    (matrix_go),
      .busy         (busy),
      .busy_next    (busy_next),
      .vec_clear    (vec_clear),
 diff --git a/rtl/sequencer.sv b/rtl/sequencer.sv
-index 7efbd51..1925019 100644
+index 7efbd51..6992f99 100644
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -24,6 +24,7 @@ module sequencer #(
+@@ -24,6 +24,9 @@ module sequencer #(
  
    input  logic             vec_ready,
    output logic             vec_clear,
-+  output logic [10:0]      vector_beats,
++  output logic             matrix_go,
++  output logic [10:0]      start_beats,
++  output logic [10:0]      matrix_beats,
  
    output logic             matrix_start,
    output logic [15:0]      rows,
-@@ -82,14 +83,20 @@ module sequencer #(
+@@ -82,12 +85,16 @@ module sequencer #(
    // Matrix start and shape
    // ====================================================================
  
@@ -52,17 +93,14 @@ index 7efbd51..1925019 100644
 +  // BUSY changes them for the next matrix only.
    logic        start_seen;
    logic        shape_ok;
+-  logic        matrix_go;
 +  logic [15:0] start_rows;
 +  logic [13:2] start_cols;
 +  logic [7:0]  start_row_base;
 +  logic        start_keep;
-   logic        matrix_go;
    logic        keep;
    logic [10:0] word_before_last;
-+  logic [10:0] matrix_beats;
  
-   always_ff @(posedge clk) begin
-     if (rst) begin
 @@ -99,9 +106,16 @@ module sequencer #(
      end
    end
@@ -82,7 +120,7 @@ index 7efbd51..1925019 100644
    end
  
    assign matrix_go = start_seen & ~busy & shape_ok;
-@@ -109,13 +123,21 @@ module sequencer #(
+@@ -109,13 +123,18 @@ module sequencer #(
    // matrix capture
    always_ff @(posedge clk) begin
      if (matrix_go) begin
@@ -98,17 +136,14 @@ index 7efbd51..1925019 100644
      end
    end
  
-+  // A started matrix's vector is judged against the COLS of its START,
-+  // any other vector against the register. A START found while BUSY
-+  // renews the copy, so the running matrix keeps its own count.
-+  assign vector_beats = busy      ? matrix_beats
-+                      : matrix_go ? start_cols[13:3]
-+                      : cols_reg[13:3];
++  // A START found while BUSY renews the copy, so the running matrix keeps
++  // its own vector length
++  assign start_beats = start_cols[13:3];
 +
    // ====================================================================
    // Next group
    // ====================================================================
-@@ -137,7 +159,7 @@ module sequencer #(
+@@ -137,7 +156,7 @@ module sequencer #(
    assign group_go = busy & ~all_started & vec_ready & half_full[half_next] & shadow_full
                    & (in_flight != 2'd2) & (~run | at_last_word);
  
@@ -117,7 +152,7 @@ index 7efbd51..1925019 100644
  
    // The lane mask follows the row count one cycle late. Nothing reads it
    // within two cycles of a matrix or group start.
-@@ -150,7 +172,7 @@ module sequencer #(
+@@ -150,7 +169,7 @@ module sequencer #(
        next_mask[i] <= rows_left > 16'(i);
      end
      if (matrix_go) begin
