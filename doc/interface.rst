@@ -280,9 +280,8 @@ complete vector                                clears. The first beat of a
                                                clears.
 Vector beat while idle, with a complete        Starts a new vector and clears
 vector kept                                    VEC_READY.
-Vector tlast while a started matrix waits for  Judged against the COLS of that
-its vector, from the cycle in which the        matrix's START.
-matrix starts (from C3)
+Vector tlast while BUSY, or in the cycle       Judged against the COLS of that
+after a START is found (from C3)               START.
 Vector tlast while no matrix is started        Judged against COLS as the
                                                register holds it when the tlast
                                                beat is counted, 0 after a ctl

@@ -222,11 +222,11 @@ The vector rules are the following.
   the vector is complete and ``VEC_READY`` is set. At any other count the
   error bit ``ERR_VEC_LEN`` is set and ``VEC_READY`` stays clear. The count
   restarts at 0 after every ``tlast`` beat.
-- A vector whose ``tlast`` beat is counted while a started matrix waits
-  for it, from the cycle in which the matrix starts (4.1), is judged
-  against the ``COLS`` of that matrix's START. Any other vector is judged
-  against ``COLS`` as the register holds it when its ``tlast`` beat is
-  counted. After a ctl reset (``COLS`` = 0) such a vector therefore ends
+- A vector whose ``tlast`` beat is counted while ``BUSY`` is set is
+  judged against the ``COLS`` of the running matrix's START (4.1), and one
+  counted in the cycle after a START is found, before ``BUSY`` sets,
+  against that START's ``COLS``. Any other vector is judged against
+  ``COLS`` as the register holds it when its ``tlast`` beat is counted. After a ctl reset (``COLS`` = 0) such a vector therefore ends
   with ``ERR_VEC_LEN`` unless ``COLS`` is written again before its
   ``tlast`` beat.
 - The first beat of a vector clears ``VEC_READY``.
@@ -1086,8 +1086,8 @@ and the ECO takes its new logic from a synthesis of that copy with C1's
 settings, as C1's did from C0. C2's mask and revision field are not part
 of C3, and C3 uses none of C1's spare cells.
 
-The change adds 48 flops, all in the sequencer on core_clk. The table
-below lists them.
+The change adds 50 flops on core_clk, 48 in the sequencer and two in the
+activation buffer. The table below lists them.
 
 ========================  =====  ===================================================
 Register                  Count  Loaded from
@@ -1097,6 +1097,9 @@ Register                  Count  Loaded from
 ``start_row_base``        8      ``ROW_BASE``, at the same edge
 ``start_keep``            1      ``KEEP_VECTOR``, at the same edge
 ``matrix_beats``          11     ``start_cols`` bits 13 to 3, when the matrix starts
+``busy_here``, buffer     1      ``busy_next``, as ``BUSY`` is
+``start_here``, buffer    1      the START's rising edge, as the sequencer's
+                                 ``start_seen`` is
 ========================  =====  ===================================================
 
 The shape check register ``shape_ok`` loads at the same edge as the copy,
@@ -1106,10 +1109,14 @@ matrix starts, one core_clk cycle later, as in C1. The copy is renewed by
 every START that the core domain finds, also one that finds the slice
 busy, so the running matrix keeps its vector length in ``matrix_beats``.
 The activation buffer compares its beat count with ``matrix_beats`` while
-``BUSY`` is set, with the copy in the cycle in which the matrix starts, and
-with the ``COLS`` register otherwise. The ctl_clk registers reach the copy
-on the paths between the two clocks that reached the captured registers in
-C1, so the crossings of section 7.1 keep their form.
+``BUSY`` is set, with the copy in the cycle after a START is found, and
+with the ``COLS`` register otherwise. It selects among the three compares
+with two flops of its own, ``busy_here`` and ``start_here``, copies of
+``BUSY`` and of the sequencer's flag of a START found, because ``BUSY``'s
+own net reaches the west port late in the cycle. The ctl_clk registers
+reach the copy on the paths between the two clocks that reached the
+captured registers in C1, so the crossings of section 7.1 keep their
+form.
 
 The ECO places, clocks and stitches the new cells as C1's did (9.5). It
 may add or resize 0.5% of C1's logic cells (695 of 139,100), spares apart,

@@ -1,0 +1,137 @@
+.. ======================================================================
+.. c3_eco.rst    revision C3 by a functional ECO on C1 (r57 to r61)
+.. ======================================================================
+
+==========================================
+Runs r57 to r61: Revision C3 by ECO on C1
+==========================================
+
+1 Cause
+=======
+
+Two faults of the frozen RTL hang a started matrix in every revision from
+A0 to C2. Its vector was judged against ``COLS`` as the register stood at
+the vector's ``tlast`` beat, so a ctl reset or a write of ``COLS`` while
+``BUSY`` set ``ERR_VEC_LEN`` and left ``VEC_READY`` clear (STATUS 0x401).
+And the sequencer checked a START's shape one core_clk edge after it found
+the START and captured it one edge later, from the registers that a ctl
+reset clears at the fourth ctl_clk edge, so a START taken at the third
+edge with ``ctl_rst_n`` low started a matrix of ROWS = 0 and COLS = 0
+that took every index beat with ``ERR_IDX_LAST``.
+
+Revision C3 mends both on C1's routed database (the specification,
+sections 4.1, 3.4 and 9.7). ``make c3`` synthesizes C1's patched RTL with
+``eco/c3/rtl.patch`` applied, compares it with C1's routed netlist
+(``eco/c1_patch.py``) and runs ``eco/c3.tcl``, C1's ECO script without
+the spare groups, on C1's final database.
+
+2 Runs
+======
+
+The table below gives the ECO's own figures at the end of each run, setup
+at SS and hold at FF with 10 ps of uncertainty, with C1 on the same
+extraction at -3.4 ps and +3.4 ps.
+
+=====  ========  ======  =========  =========  =======================================
+Run    Setup     Hold    Added      Changed    Change
+       (ps)      (ps)    instances  share
+=====  ========  ======  =========  =========  =======================================
+r57    -321.9    +3.4    n/a        n/a        first run; the copy's enable read
+                                               BUSY's next value
+r58    -3.9      +3.4    478        0.344%     the copy taken at every START found,
+                                               the length kept in ``matrix_beats``
+r59    -300.2    +3.4    871        0.626%     the activation buffer's three
+                                               registers patched too
+r60    -653.5    +3.4    n/a        n/a        BUSY selects among three compares
+r61    see 3     see 3   see 3      see 3      copies of BUSY and of the START flag
+                                               at the west port
+=====  ========  ======  =========  =========  =======================================
+
+Run r57's copy of the shape loaded on ``start_request & ~busy_next``, so
+that a START found while busy kept the running matrix's copy. ``busy_next``
+is a net of C1 that already reaches the west port's ready register, and
+the enable that the patch built on it fanned out to 38 flops:
+
+.. code-block:: text
+
+   u_sequencer.busy$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)     649.2 v
+   ...
+   load_slew230968/Y (BUFx5_ASAP7_75t_R)                   898.0 ^   20 loads
+   ...
+   c3_eco_g1/Y (INVx5_ASAP7_75t_L)                        1454.7 ^   38 loads
+   c3_eco_g9/Y (AO32x1_ASAP7_75t_R)                       1529.5 ^
+   u_sequencer.start_cols[12]$_DFFE_PP_/D                 1530.0 ^
+   slack (VIOLATED)                                       -321.9
+
+Setup repair changed nothing in three rounds. Run r58 takes the copy at
+every START that the core domain finds, whatever ``BUSY`` is, and keeps
+the started matrix's vector length in 11 flops of its own
+(``matrix_beats``), loaded when the matrix starts. Its worst path at SS
+was C1's, lane 7's saturation flag, at -3.9 ps against C1's -3.4 ps on the
+same extraction.
+
+Sign-off's equivalence check failed run r58: "3 of 17056 registers' next
+states differ from the synthesised netlist: u_act_buffer.err_vec_len,
+u_act_buffer.s_act_tready, u_act_buffer.vec_ready". The patch had judged
+a register changed when its D input's values over 3,072 random states
+differed, and random states almost never meet an 11-bit compare of the
+beat count, so the three registers kept C1's logic and ``matrix_beats``
+drove nothing but its own hold loop. The review of the plan found the same
+in simulation of r58's netlist (STATUS 0x401, the design review, C3-1).
+``make lec_c3`` on r58 ended undecided after 987 s ("no relation between
+the registers was found"). From run r59 the patch proves each register
+whose D input reads a new register and whose values did not change equal
+to its old D input, or takes it as changed. On C1's patch the step finds
+no such register and the patch is unchanged, and ``make c1`` rebuilt C1's
+final DEF to its released sha256 (``1bbddf19...``).
+
+Run r59 patched the three registers, and its worst path ran from the
+sequencer's ``busy`` over C1's buffered nets to the west port, then
+through the selection of the vector length and its compare to
+``vec_ready``:
+
+.. code-block:: text
+
+   u_sequencer.busy$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)     642.0 v
+   ...
+   load_slew231086/Y (BUFx12f_ASAP7_75t_SL)               1023.3 v   11 loads
+   c3_eco_g118/Y (OA332x1_ASAP7_75t_R)                    1093.5 v
+   c3_eco_g117/Y (XOR2x2_ASAP7_75t_R)                     1180.7 ^
+   c3_eco_g112/Y (AND4x1_ASAP7_75t_L)                     1247.0 ^
+   c3_eco_g101/Y (AND3x1_ASAP7_75t_L)                     1330.8 ^
+   ...
+   u_act_buffer.vec_ready$_DFF_P_/D                       1543.3 ^
+   slack (VIOLATED)                                       -299.4
+
+``BUSY`` reaches the west port about 380 ps after its clock, as in C1,
+where it only gated the pop. Repair added 535 buffers, which took the
+change to 0.626% of C1's logic cells, over the 0.5% budget, and run r59
+was not signed off. Run r60 compared the beat count with each of the
+three lengths, the register's, the START's copy and the matrix's, and let
+``BUSY`` and the start select among the three results. Synthesis still
+took ``BUSY`` in at the head of the cone, and the patch reached it over
+C1's net ``_150924_``, which fans out to 44 loads across the west strip,
+ahead of eight copied gates in RVT x1 cells:
+
+.. code-block:: text
+
+   u_sequencer.busy$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)     638.9 v
+   ...
+   _150924_/Y (OR2x2_ASAP7_75t_SL)                         885.2 ^    9 loads
+   load_slew231013/Y (BUFx5_ASAP7_75t_R)                   947.0 ^   16 loads
+   load_slew231015/Y (BUFx8_ASAP7_75t_R)                  1008.7 ^   19 loads
+   c3_eco_g104/Y (AND5x1_ASAP7_75t_R)                     1146.8 ^
+   ...
+   c3_eco_g135/Y (NOR2x1_ASAP7_75t_R)                     1747.6 ^
+   u_act_buffer.vec_ready$_DFF_P_/D                       1886.9 ^
+   slack (VIOLATED)                                       -647.9
+
+Run r61 keeps copies of ``BUSY`` and of the sequencer's flag of a START
+found one cycle ago in the activation buffer, loaded from ``busy_next``
+and the START's rising edge, which reach the buffer early in the cycle.
+The copies are registers of their own, so the patch finds no net of C1
+with their function and builds the length's select at the buffer. The
+rule changes only for a START that finds a bad shape: a vector whose
+``tlast`` beat is counted in the cycle after it is judged against the
+START's copy, which differs from the register only if a ctl reset cleared
+it at that edge.
