@@ -322,3 +322,44 @@ C2-13  low       The old next-state drivers of s_axil_rdata[2]   The unloaded dr
                  SAT_MASK at the third ctl_clk edge of a ctl     SAT_MASK, 1 and 0, at the third
                  reset.                                          ctl_clk edge of a ctl reset.
 =====  ========  ==============================================  ====================================  ============================
+
+8 Review of the C3 change
+=========================
+
+The plan of revision C3 (the specification, sections 3.4, 4.1, 7.2 and
+9.7, the interface, section 3.2, and the RTL patch) was reviewed
+independently on the trial layout of run r58. START, both resets, writes
+while ``BUSY``, the last result beat and the vector's ``tlast`` beat were
+worked in every order, cycle by cycle, on the patched RTL and on run r58's
+routed netlist, and the trial layout was timed. The RTL behaved as the
+plan states in the cases worked, apart from items C3-2 to C3-4. The table
+below lists the findings, with what was done and what covers each.
+
+=====  ========  ==============================================  ====================================  ============================
+Item   Severity  Finding                                         Action                                Covered by
+=====  ========  ==============================================  ====================================  ============================
+C3-1   high      Run r58's netlist judged a started matrix's     The patch proves each register whose  sign-off's equiv check; bench
+                 vector against the live COLS: after a COLS      D input reads a new register and      run reset_ctl on the netlist
+                 write or a ctl reset while BUSY it read STATUS  whose random values did not change,   (gatesim)
+                 0x401 and never cleared BUSY. The patch had     or takes it as changed (the runs
+                 left vec_ready, err_vec_len and s_act_tready    record, revision C3 ECO). From run
+                 on C1's logic, and matrix_beats drove nothing.  r59 the three registers are patched.
+C3-2   low       The specification stated the vector rule by     From run r62 the buffer holds the     the specification, section
+                 BUSY and the matrix's start, while the RTL      length in one register, which         3.4; no bench run counts a
+                 judges a tlast counted in the cycle after the   follows COLS one edge late and takes  tlast in that cycle
+                 START is found against the START's copy.        the START's copy while BUSY is set,
+                                                                 and the rule is stated so.
+C3-3   low       A beat held at the west port is counted when    Section 3.4 and the interface say     the specification, section
+                 it leaves the buffer after BUSY clears, so a    so.                                   3.4; not tested
+                 held tlast beat is judged against COLS as it
+                 stands then, not when it was taken.
+C3-4   low       A kept vector is not judged again against the   Section 3.4 and the interface say     the specification, section
+                 next START's COLS, which the documents did not  so. C1 behaves the same.              3.4; not tested
+                 say.
+C3-5   low       C3 reads REVISION 0x00, as A0 to C1 do, so      The interface, section 2.3, states    open: a revision field would
+                 software cannot tell whether the mended rules   it. No field was added, since the     be a new feature
+                 hold.                                           change mends faults only.
+C3-6   low       Run r58's worst path at SS read -3.9 ps in the  Sign-off's extraction decides, as     sign-off's slack check
+                 flow against C1's -3.4 ps, lane 7's flag,       for C1, whose sign-off read +5.6 ps.
+                 which the patch does not touch.
+=====  ========  ==============================================  ====================================  ============================

@@ -280,13 +280,14 @@ complete vector                                clears. The first beat of a
                                                clears.
 Vector beat while idle, with a complete        Starts a new vector and clears
 vector kept                                    VEC_READY.
-Vector tlast while BUSY, or in the cycle       Judged against the COLS of that
-after a START is found (from C3)               START.
-Vector tlast while no matrix is started        Judged against COLS as the
-                                               register holds it when the tlast
-                                               beat is counted, 0 after a ctl
-                                               reset. A beat held at the port
-                                               is counted after BUSY clears.
+Vector tlast while BUSY (from C3)              Judged against the COLS of the
+                                               running matrix's START.
+Vector tlast while BUSY is clear               Judged against COLS as the
+                                               register held it one core_clk
+                                               edge before the tlast beat is
+                                               counted, 0 after a ctl reset. A
+                                               beat held at the port is counted
+                                               after BUSY clears.
 START with a kept vector                       The kept vector serves the
                                                matrix whatever its COLS, and is
                                                not judged again.

@@ -223,10 +223,10 @@ The vector rules are the following.
   error bit ``ERR_VEC_LEN`` is set and ``VEC_READY`` stays clear. The count
   restarts at 0 after every ``tlast`` beat.
 - A vector whose ``tlast`` beat is counted while ``BUSY`` is set is
-  judged against the ``COLS`` of the running matrix's START (4.1), and one
-  counted in the cycle after a START is found, before ``BUSY`` sets,
-  against that START's ``COLS``. Any other vector is judged against
-  ``COLS`` as the register holds it when its ``tlast`` beat is counted. After a ctl reset (``COLS`` = 0) such a vector therefore ends
+  judged against the ``COLS`` of the running matrix's START (4.1). Any
+  other vector is judged against ``COLS`` as the register held it at the
+  core_clk edge before its ``tlast`` beat is counted, which in the cycle
+  in which a matrix starts is its START's ``COLS``. After a ctl reset (``COLS`` = 0) such a vector therefore ends
   with ``ERR_VEC_LEN`` unless ``COLS`` is written again before its
   ``tlast`` beat.
 - The first beat of a vector clears ``VEC_READY``.
@@ -1086,7 +1086,7 @@ and the ECO takes its new logic from a synthesis of that copy with C1's
 settings, as C1's did from C0. C2's mask and revision field are not part
 of C3, and C3 uses none of C1's spare cells.
 
-The change adds 50 flops on core_clk, 48 in the sequencer and two in the
+The change adds 48 flops on core_clk, 37 in the sequencer and 11 in the
 activation buffer. The table below lists them.
 
 ========================  =====  ===================================================
@@ -1096,10 +1096,9 @@ Register                  Count  Loaded from
 ``start_cols``            12     ``COLS`` bits 13 to 2, at the same edge
 ``start_row_base``        8      ``ROW_BASE``, at the same edge
 ``start_keep``            1      ``KEEP_VECTOR``, at the same edge
-``matrix_beats``          11     ``start_cols`` bits 13 to 3, when the matrix starts
-``busy_here``, buffer     1      ``busy_next``, as ``BUSY`` is
-``start_here``, buffer    1      the START's rising edge, as the sequencer's
-                                 ``start_seen`` is
+``vector_length``,        11     ``COLS`` bits 13 to 3 while ``BUSY`` stays clear,
+buffer                           ``start_cols`` bits 13 to 3 as a matrix starts,
+                                 held while ``BUSY`` stays set
 ========================  =====  ===================================================
 
 The shape check register ``shape_ok`` loads at the same edge as the copy,
@@ -1107,13 +1106,13 @@ and the matrix's captured ``rows``, ``last_beat``, ``word_before_last``,
 ``keep``, the row count and the table base load from the copy when the
 matrix starts, one core_clk cycle later, as in C1. The copy is renewed by
 every START that the core domain finds, also one that finds the slice
-busy, so the running matrix keeps its vector length in ``matrix_beats``.
-The activation buffer compares its beat count with ``matrix_beats`` while
-``BUSY`` is set, with the copy in the cycle after a START is found, and
-with the ``COLS`` register otherwise. It selects among the three compares
-with two flops of its own, ``busy_here`` and ``start_here``, copies of
-``BUSY`` and of the sequencer's flag of a START found, because ``BUSY``'s
-own net reaches the west port late in the cycle. The ctl_clk registers
+busy, so the running matrix keeps its vector length in the activation
+buffer's ``vector_length``. The buffer compares its beat count with that
+register alone, as C1 compared it with the ``COLS`` register. The
+register's sources are in the sequencer and the register block, and the
+compare sits in front of the west port's ready and status registers, so
+the ECO places it beside ``vec_ready`` and lets its D path take the
+cycle. The ctl_clk registers
 reach the copy on the paths between the two clocks that reached the
 captured registers in C1, so the crossings of section 7.1 keep their
 form.

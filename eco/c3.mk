@@ -85,11 +85,17 @@ export C3_ROUNDS          = 4
 export C3_SETUP_MARGIN    = 5
 export C3_AREA_PER_PERIOD = 20
 
+# The vector length register feeds the compare in front of the west port's
+# ready and status registers, which C1's layout already times within
+# 40 ps at SS, while its D inputs come from the sequencer and the
+# registers. It starts beside vec_ready rather than at its D driver.
+export C3_FLOP_ANCHORS = u_act_buffer.vector_length* u_act_buffer.vec_ready$$_DFF_P_
+
 # Share of C1's logic instances that the patch and its repair may add or
 # resize, in percent, as C1 had of C0's
 C3_CHANGE_BUDGET_PCT ?= 0.5
 
-C3_SETTINGS = C3_SLEW_MARGIN C3_HOLD_MARGIN C3_ROUNDS C3_SETUP_MARGIN C3_AREA_PER_PERIOD FILL_CELLS \
+C3_SETTINGS = C3_SLEW_MARGIN C3_HOLD_MARGIN C3_ROUNDS C3_SETUP_MARGIN C3_AREA_PER_PERIOD C3_FLOP_ANCHORS FILL_CELLS \
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------

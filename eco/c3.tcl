@@ -175,6 +175,12 @@ proc pin_location {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A flop that C3_FLOP_ANCHORS pairs with an existing register starts
+# beside it instead, where the flop feeds logic in front of a port register
+# whose D driver is far away
+set anchors {}
+if {[info exists ::env(C3_FLOP_ANCHORS)]} { set anchors $::env(C3_FLOP_ANCHORS) }
+
 set pending $::eco_cells
 for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
     set left {}
@@ -183,6 +189,18 @@ for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
         set x 0
         set y 0
         set count 0
+        set anchor ""
+        foreach {pattern other} $anchors {
+            if {[string match $pattern $name]} { set anchor $other }
+        }
+        if {$anchor ne ""} {
+            set peer [$block findInst $anchor]
+            if {$peer eq "NULL"} { error "c3: no anchor $anchor for $name" }
+            $inst setLocation {*}[$peer getLocation]
+            $inst setPlacementStatus PLACED
+            note "anchor: $name beside $anchor"
+            continue
+        }
         if {$name in $::eco_registers} {
             set driver [[[$inst findITerm D] getNet] getFirstOutput]
             if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "NONE"} {

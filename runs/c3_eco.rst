@@ -1,9 +1,9 @@
 .. ======================================================================
-.. c3_eco.rst    revision C3 by a functional ECO on C1 (r57 to r61)
+.. c3_eco.rst    revision C3 by a functional ECO on C1 (r57 to r62)
 .. ======================================================================
 
 ==========================================
-Runs r57 to r61: Revision C3 by ECO on C1
+Runs r57 to r62: Revision C3 by ECO on C1
 ==========================================
 
 1 Cause
@@ -43,8 +43,9 @@ r58    -3.9      +3.4    478        0.344%     the copy taken at every START fou
 r59    -300.2    +3.4    871        0.626%     the activation buffer's three
                                                registers patched too
 r60    -653.5    +3.4    n/a        n/a        BUSY selects among three compares
-r61    see 3     see 3   see 3      see 3      copies of BUSY and of the START flag
+r61    -297.7    +3.4    806        0.579%     copies of BUSY and of the START flag
                                                at the west port
+r62    see 3     see 3   see 3      see 3      one length register beside vec_ready
 =====  ========  ======  =========  =========  =======================================
 
 Run r57's copy of the shape loaded on ``start_request & ~busy_next``, so
@@ -135,3 +136,33 @@ rule changes only for a START that finds a bad shape: a vector whose
 ``tlast`` beat is counted in the cycle after it is judged against the
 START's copy, which differs from the register only if a ctl reset cleared
 it at that edge.
+
+Run r61's copies started at their D drivers, as every new flop does, so
+``busy_here`` stood in the sequencer and its output crossed to the west
+port over ten repeaters before the select. The compares themselves, seven
+copied gates, stood between their far operands and the buffer, with a
+repeater at every hop, and the path from the beat count, which C1's
+compare already served with 24 ps of slack, missed by 219 ps:
+
+.. code-block:: text
+
+   u_act_buffer.busy_here$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)  685.1 v
+   ...
+   rebuffer231161/Y (INVx2_ASAP7_75t_L)                     941.3 v   ten repeaters
+   c3_eco_g135/Y (AO221x1_ASAP7_75t_R)                     1011.8 v
+   ...
+   c3_eco_g139/Y (NOR2x1_ASAP7_75t_L)                      1454.5 ^
+   u_act_buffer.vec_ready$_DFF_P_/D                        1532.8 ^
+   slack (VIOLATED)                                        -297.1
+
+Run r62 holds the length that a ``tlast`` beat is judged against in one
+register of the activation buffer, ``vector_length``. It follows the
+``COLS`` register one core_clk edge late while ``BUSY`` stays clear, takes
+the START's copy as the matrix starts and holds it while ``BUSY`` stays
+set, so the compare reads one local register, as C1's read the ``COLS``
+register. The register starts beside ``vec_ready``
+(``C3_FLOP_ANCHORS``), and only its D path, one select, crosses from the
+sequencer and the register block. The rule differs from C1's only for a
+write of ``COLS`` in the core_clk cycle before a ``tlast`` beat while no
+matrix is started.
+
