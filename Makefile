@@ -11,6 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Revision laid out: A0 by default, or C0 (REV=c0), which is laid out
 # from the same RTL on its own outline with its own settings, scripts and
 # constraints under build/c0. B0 is A0's layout after an ECO (eco/eco.mk).
+# C3 (REV=c3) is laid out with C0's settings from its patched RTL, which
+# eco/c3.mk names by DESIGN, under build/c3/flow.
 REV       ?= a0
 
 # Stage scripts and constraints of A0, which C0's settings replace where
@@ -32,14 +34,21 @@ FLOW_CONFIG := flow/config.mk
 else ifeq ($(REV),c0)
 BUILD       := build/c0
 FLOW_CONFIG := flow/c0/config.mk
+else ifeq ($(REV),c3)
+BUILD       := build/c3/flow
+FLOW_CONFIG := flow/c0/config.mk
 else
-$(error REV is a0 or c0, not $(REV))
+$(error REV is a0, c0 or c3, not $(REV))
 endif
 include $(FLOW_CONFIG)
 SYNTH_DIR := $(BUILD)/synth
 
 TOP       := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+
+# The frozen RTL and its description, from which every patched copy is made
+FROZEN_DESIGN := design.json
+FROZEN_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FROZEN_DESIGN))
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/gemv_slice_common.sdc
 
 # Slow corner Liberty of the synthesized netlist, LVT and RVT, macro last
@@ -274,7 +283,7 @@ check_floorplan: $(BUILD)/place/$(TOP).odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def \
 	    --floorplan $(BUILD)/floorplan/$(TOP).def --stitched --config $(FLOW_CONFIG)
 
-SIGNOFF_CONFIG := signoff/$(TOP)$(if $(filter c0,$(REV)),_c0).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(if $(filter c0 c3,$(REV)),_$(REV)).toml
 
 early: $(BUILD)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early

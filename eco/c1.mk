@@ -13,13 +13,13 @@ C1_PATCHES := eco/c1/rtl.patch eco/c1/model.patch eco/c1/tb.patch
 # RTL, model and testbench stay as frozen. C1's copies are made under its
 # build folder, patched, and the model's cases written again from the
 # patched model.
-C1_SOURCES := $(RTL_FILES) $(wildcard model/*.py) tb/gemv_slice_tb.sv $(wildcard tb/models/*.sv) \
-              $(DESIGN) eco/c1_design.py
+C1_SOURCES := $(FROZEN_RTL) $(wildcard model/*.py) tb/gemv_slice_tb.sv $(wildcard tb/models/*.sv) \
+              $(FROZEN_DESIGN) eco/c1_design.py
 
 $(C1_SRC)/inputs.sha256: $(C1_SOURCES) $(C1_PATCHES) FORCE
 	$(call stamp,)
 
-C1_RTL := $(addprefix $(C1_SRC)/,$(RTL_FILES))
+C1_RTL := $(addprefix $(C1_SRC)/,$(FROZEN_RTL))
 
 $(C1_SRC)/design.json $(C1_RTL) &: $(C1_SRC)/inputs.sha256
 	rm -rf $(C1_SRC)/rtl $(C1_SRC)/model $(C1_SRC)/tb $(C1_SRC)/tests
@@ -27,7 +27,7 @@ $(C1_SRC)/design.json $(C1_RTL) &: $(C1_SRC)/inputs.sha256
 	cp -r rtl model tb $(C1_SRC)/
 	$(foreach patch,$(C1_PATCHES),patch -s -p1 -d $(C1_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	python3 $(C1_SRC)/model/gen_cases.py $(C1_SRC)/tests/cases
-	python3 eco/c1_design.py $(DESIGN) --src $(C1_SRC) --out $(C1_SRC)/design.json
+	python3 eco/c1_design.py $(FROZEN_DESIGN) --src $(C1_SRC) --out $(C1_SRC)/design.json
 
 c1-src: $(C1_SRC)/design.json
 

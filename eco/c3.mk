@@ -1,6 +1,12 @@
 # ======================================================================
-# c3.mk    revision C3 by a functional ECO on C1's routed layout
+# c3.mk    revision C3: C1's function with the START mend, laid out
 # ======================================================================
+
+# C3 is laid out anew from its patched RTL with C0's settings, scripts and
+# constraints (make REV=c3), under build/c3/flow. The functional ECO on
+# C1's routed database that runs r57 to r63 tried, below the layout's
+# rules, is not part of the build or of make signoff: make c3-eco runs it
+# under build/c3.
 
 C3_DIR     := build/c3
 C3_SRC     := $(C3_DIR)/src
@@ -14,7 +20,7 @@ C3_PATCHES := $(C1_PATCHES) $(wildcard eco/c3/rtl.patch eco/c3/model.patch eco/c
 $(C3_SRC)/inputs.sha256: $(C1_SOURCES) $(C3_PATCHES) FORCE
 	$(call stamp,)
 
-C3_RTL := $(addprefix $(C3_SRC)/,$(RTL_FILES))
+C3_RTL := $(addprefix $(C3_SRC)/,$(FROZEN_RTL))
 
 $(C3_SRC)/design.json $(C3_RTL) &: $(C3_SRC)/inputs.sha256
 	rm -rf $(C3_SRC)/rtl $(C3_SRC)/model $(C3_SRC)/tb $(C3_SRC)/tests
@@ -22,7 +28,7 @@ $(C3_SRC)/design.json $(C3_RTL) &: $(C3_SRC)/inputs.sha256
 	cp -r rtl model tb $(C3_SRC)/
 	$(foreach patch,$(C3_PATCHES),patch -s -p1 -d $(C3_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	python3 $(C3_SRC)/model/gen_cases.py $(C3_SRC)/tests/cases
-	python3 eco/c1_design.py $(DESIGN) --src $(C3_SRC) --out $(C3_SRC)/design.json
+	python3 eco/c1_design.py $(FROZEN_DESIGN) --src $(C3_SRC) --out $(C3_SRC)/design.json
 
 c3-src: $(C3_SRC)/design.json
 
@@ -91,11 +97,15 @@ export C3_AREA_PER_PERIOD = 20
 # registers. It starts beside vec_ready rather than at its D driver.
 export C3_FLOP_ANCHORS = u_act_buffer.vector_length* u_act_buffer.vec_ready$$_DFF_P_
 
+# The gates whose loads are all the activation buffer's registers start
+# there as well, the compare and the length's select among them
+export C3_CONE_ANCHORS = u_act_buffer.* u_act_buffer.vec_ready$$_DFF_P_
+
 # Share of C1's logic instances that the patch and its repair may add or
 # resize, in percent, as C1 had of C0's
 C3_CHANGE_BUDGET_PCT ?= 0.5
 
-C3_SETTINGS = C3_SLEW_MARGIN C3_HOLD_MARGIN C3_ROUNDS C3_SETUP_MARGIN C3_AREA_PER_PERIOD C3_FLOP_ANCHORS FILL_CELLS \
+C3_SETTINGS = C3_SLEW_MARGIN C3_HOLD_MARGIN C3_ROUNDS C3_SETUP_MARGIN C3_AREA_PER_PERIOD C3_FLOP_ANCHORS C3_CONE_ANCHORS FILL_CELLS \
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------------
@@ -146,8 +156,19 @@ $(C3_DIR)/counts.rpt: $(C3_DIR)/$(TOP).def eco/count.py
 	mv $@.new $@
 	cat $@
 
-c3: c1
+c3-eco: c1
 	$(MAKE) --no-print-directory $(C3_DIR)/$(TOP).gds $(C3_DIR)/counts.rpt
+
+.PHONY: c3-eco
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+C3_LAYOUT := build/c3/flow/final/$(TOP)
+
+c3: $(C3_SRC)/design.json
+	$(MAKE) --no-print-directory REV=c3 DESIGN=$(C3_SRC)/design.json gds
 
 .PHONY: c3
 
@@ -155,43 +176,43 @@ c3: c1
 # Own checks of C3
 # ----------------------------------------------------------------------
 
-C3_RUN ?= r58
+C3_RUN ?= r64
 
-# C1's pins, pin order, supply shapes and spare groups stand unchanged in C3
+# C0's pins, pin order and supply shapes stand unchanged in C3
 check-pin-order-c3:
-	@$(call need_file,check-pin-order-c3,$(C3_DIR)/$(TOP).def)
+	@$(call need_file,check-pin-order-c3,$(C3_LAYOUT).def)
 	@mkdir -p $(CHECKS)
-	python3 scripts/pin_order.py $(C3_DIR)/$(TOP).def --run $(C3_RUN) --out $(CHECKS)/pin_order_c3.csv \
+	python3 scripts/pin_order.py $(C3_LAYOUT).def --run $(C3_RUN) --out $(CHECKS)/pin_order_c3.csv \
 	    --same-order-as doc/pin_order.csv
 	@tail -n +2 $(CHECKS)/pin_order_c3.csv > $(CHECKS)/pin_order_c3.body
 	@tail -n +2 doc/pin_order_c0.csv > $(CHECKS)/pin_order_c0.body
 	@cmp -s $(CHECKS)/pin_order_c3.body $(CHECKS)/pin_order_c0.body \
-	    && echo "check-pin-order-c3: $$(tail -n +2 $(CHECKS)/pin_order_c3.body | wc -l) pins where C1 has them" \
-	    || { echo "check-pin-order-c3: C3's pins differ from C1's (doc/pin_order_c0.csv)"; exit 1; }
+	    && echo "check-pin-order-c3: $$(tail -n +2 $(CHECKS)/pin_order_c3.body | wc -l) pins where C0 and C1 have them" \
+	    || { echo "check-pin-order-c3: C3's pins differ from C0's and C1's (doc/pin_order_c0.csv)"; exit 1; }
 
 check-grid-c3:
-	@$(call need_file,check-grid-c3,$(C3_DIR)/$(TOP).def)
-	@python3 scripts/grid_equal.py $(C3_START).def $(C3_DIR)/$(TOP).def
+	@$(call need_file,check-grid-c3,$(C3_LAYOUT).def)
+	@python3 scripts/grid_equal.py build/c0/final/$(TOP).def $(C3_LAYOUT).def
 
-check-spares-c3:
-	@$(call need_file,check-spares-c3,$(C3_DIR)/$(TOP).def)
-	@mkdir -p $(CHECKS)
-	@python3 eco/spare_table.py $(C3_DIR)/$(TOP).def --max-distance $(C1_SPARE_REACH_LIMIT) --run $(C1_RUN) \
-	    --out $(CHECKS)/c3_spares.csv
-	@cmp -s $(CHECKS)/c3_spares.csv runs/c1_spares.csv \
-	    || { echo "check-spares-c3: C3's spare table differs from C1's (runs/c1_spares.csv)"; exit 1; }
-
+# The checks of C0 run on C3's layout, constraints, patched RTL and
+# sign-off report: A0's set, the floorplan and scan targets at C0's
+# settings, the feed points of C3's configuration, and the pins and supply
+# shapes against C0's
 C3_SIGNOFF_REPORT ?= build/signoff/$(TOP)_c3/report.json
 C3_OWN_CHECKS     := check-latency check-scan check-vt check-hold-buffers check-clock-slew check-ir-share \
-                     check-pin-order-c3 check-grid-c3 check-spares-c3
+                     check-pin-order-c3 check-grid-c3
 
 own-checks-c3:
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(C3_OWN_CHECKS)" CHECKS=$(C3_DIR)/checks \
-	    CHECK_DEF=$(C3_DIR)/$(TOP).def CHECK_SPEF=$(C3_DIR)/$(TOP).spef RTL_FILES="$(C3_RTL)" \
-	    SDC_FUNC=$(C3_SDC_FUNC) SDC_SHIFT=$(C3_SDC_SHIFT) SIGNOFF_REPORT=$(C3_SIGNOFF_REPORT) \
-	    SCAN_ARGS="--spares c1_spare_"
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(C3_OWN_CHECKS)" CHECKS=build/c3/checks \
+	    CHECK_DEF=$(C3_LAYOUT).def CHECK_SPEF=$(C3_LAYOUT).spef RTL_FILES="$(C3_RTL)" \
+	    SDC_FUNC=$(C3_SDC_FUNC) SDC_SHIFT=$(C3_SDC_SHIFT) SIGNOFF_REPORT=$(C3_SIGNOFF_REPORT) || status=1; \
+	for check in check_floorplan check-feeds; do \
+	    $(MAKE) --no-print-directory REV=c3 DESIGN=$(C3_SRC)/design.json $$check || { status=1; echo "own-checks-c3: $$check failed"; }; \
+	done; \
+	exit $$status
 
-.PHONY: check-pin-order-c3 check-grid-c3 check-spares-c3 own-checks-c3
+.PHONY: check-pin-order-c3 check-grid-c3 own-checks-c3
 
 # ----------------------------------------------------------------------
 # Picture

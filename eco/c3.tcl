@@ -59,6 +59,10 @@ proc figures {label} {
             [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
     }
     note [format "%-24s %d nets over the transition limit" $label [dict size [slew_misses $::slew_limit]]]
+    foreach path [lrange [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 5 -endpoint_path_count 1] 0 4] {
+        note [format "%-24s worst: %7.1f ps from %s to %s" $label [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 
 proc masters {} {
@@ -181,7 +185,59 @@ proc pin_location {iterm} {
 set anchors {}
 if {[info exists ::env(C3_FLOP_ANCHORS)]} { set anchors $::env(C3_FLOP_ANCHORS) }
 
-set pending $::eco_cells
+# A new gate whose every load is a register that C3_CONE_ANCHORS names, a
+# flop anchored above or another such gate starts beside that anchor too,
+# so that the logic in front of a port register stays at the port
+set cone_anchor [dict create]
+if {[info exists ::env(C3_CONE_ANCHORS)]} {
+    foreach {pattern other} $::env(C3_CONE_ANCHORS) {
+        foreach name $::eco_cells { if {[string match $pattern $name]} { dict set cone_anchor $name $other } }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string match $pattern $name] && [$inst getPlacementStatus] ne "NONE"} { dict set cone_anchor $name $other }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach name $::eco_cells {
+            if {[dict exists $cone_anchor $name] || $name in $::eco_registers} continue
+            set target ""
+            set loads 0
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    set peer [[$load getInst] getName]
+                    if {![dict exists $cone_anchor $peer]} {
+                        set target ""
+                        break
+                    }
+                    set target [dict get $cone_anchor $peer]
+                }
+                if {$target eq ""} break
+            }
+            if {$loads && $target ne ""} {
+                dict set cone_anchor $name $target
+                set grown 1
+            }
+        }
+    }
+    foreach name $::eco_cells {
+        if {![dict exists $cone_anchor $name] || $name in $::eco_registers} continue
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] ne "NONE"} continue
+        $inst setLocation {*}[[$block findInst [dict get $cone_anchor $name]] getLocation]
+        $inst setPlacementStatus PLACED
+        note "cone: $name beside [dict get $cone_anchor $name]"
+    }
+}
+
+set pending {}
+foreach name $::eco_cells {
+    if {[[$block findInst $name] getPlacementStatus] eq "NONE"} { lappend pending $name }
+}
 for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
     set left {}
     foreach name $pending {

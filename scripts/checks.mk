@@ -4,6 +4,8 @@
 
 ifeq ($(REV),c0)
 CHECKS        := build/c0/checks
+else ifeq ($(REV),c3)
+CHECKS        := build/c3/checks
 else
 CHECKS        := build/checks
 endif
@@ -15,7 +17,7 @@ CHECK_DEF     ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CHECK_SPEF    ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).spef
 CHECK_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-SIGNOFF_REPORT ?= build/signoff/$(TOP)$(if $(filter c0,$(REV)),_c0)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(TOP)$(if $(filter c0 c3,$(REV)),_$(REV))/report.json
 
 # Limits
 LATENCY_LIMIT       ?= 16

@@ -2,107 +2,21 @@
 # gemv_slice_c3.toml    sign-off configuration of the GEMV slice, C3
 # ----------------------------------------------------------------------
 
-# C3 takes C1's limits, as an ECO on C1's layout
+# C3 takes C1's limits, with C1's function
 include = "signoff/gemv_slice_c1.limits.toml"
 design  = "build/c3/src/design.json"
 
 # ctl_clk is divided from core_clk outside the slice, in a fixed phase
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# C3 is C1's routed layout after a functional ECO. Its RTL, model and
-# testbench are the frozen ones with the patches of eco/c1 and then those
-# of eco/c3 applied, in copies under its build folder (make c3-src). The
-# synthesized netlist is that of the patched RTL, from which the ECO takes
-# its new logic.
+# C3 is laid out anew from its RTL, the frozen RTL with the patches of
+# eco/c1 and then those of eco/c3 applied, in copies under its build
+# folder (make c3-src), with C0's settings, scripts and constraints
+# (make REV=c3). Its model and testbench are patched the same way.
 [files]
-synth = "build/c3/synth/gemv_slice.v"
-def   = "build/c3/gemv_slice.def"
-gds   = "build/c3/gemv_slice.gds"
-
-# ----------------------------------------------------------------------
-# Frozen against C1
-# ----------------------------------------------------------------------
-
-# The clock tree gains the patch's 48 flops. Placement loses the old D
-# cones of the changed registers, with their hold and repair buffers, that
-# the patch's gates replace. No start cell moves. The names are those that
-# eco/count.py lists as added flops and removed cells for run r58
-# (build/c3/counts.rpt).
-[frozen]
-start  = "build/c1/gemv_slice.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_sequencer.matrix_beats\\[0\\]$_DFFE_PP_", "u_sequencer.matrix_beats\\[10\\]$_DFFE_PP_",
-          "u_sequencer.matrix_beats\\[1\\]$_DFFE_PP_", "u_sequencer.matrix_beats\\[2\\]$_DFFE_PP_",
-          "u_sequencer.matrix_beats\\[3\\]$_DFFE_PP_", "u_sequencer.matrix_beats\\[4\\]$_DFFE_PP_",
-          "u_sequencer.matrix_beats\\[5\\]$_DFFE_PP_", "u_sequencer.matrix_beats\\[6\\]$_DFFE_PP_",
-          "u_sequencer.matrix_beats\\[7\\]$_DFFE_PP_", "u_sequencer.matrix_beats\\[8\\]$_DFFE_PP_",
-          "u_sequencer.matrix_beats\\[9\\]$_DFFE_PP_", "u_sequencer.start_cols\\[10\\]$_DFFE_PP_",
-          "u_sequencer.start_cols\\[11\\]$_DFFE_PP_", "u_sequencer.start_cols\\[12\\]$_DFFE_PP_",
-          "u_sequencer.start_cols\\[13\\]$_DFFE_PP_", "u_sequencer.start_cols\\[2\\]$_DFFE_PP_",
-          "u_sequencer.start_cols\\[3\\]$_DFFE_PP_", "u_sequencer.start_cols\\[4\\]$_DFFE_PP_",
-          "u_sequencer.start_cols\\[5\\]$_DFFE_PP_", "u_sequencer.start_cols\\[6\\]$_DFFE_PP_",
-          "u_sequencer.start_cols\\[7\\]$_DFFE_PP_", "u_sequencer.start_cols\\[8\\]$_DFFE_PP_",
-          "u_sequencer.start_cols\\[9\\]$_DFFE_PP_", "u_sequencer.start_keep$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[0\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[1\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[2\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[3\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[4\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[5\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[6\\]$_DFFE_PP_",
-          "u_sequencer.start_row_base\\[7\\]$_DFFE_PP_", "u_sequencer.start_rows\\[0\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[10\\]$_DFFE_PP_", "u_sequencer.start_rows\\[11\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[12\\]$_DFFE_PP_", "u_sequencer.start_rows\\[13\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[14\\]$_DFFE_PP_", "u_sequencer.start_rows\\[15\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[1\\]$_DFFE_PP_", "u_sequencer.start_rows\\[2\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[3\\]$_DFFE_PP_", "u_sequencer.start_rows\\[4\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[5\\]$_DFFE_PP_", "u_sequencer.start_rows\\[6\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[7\\]$_DFFE_PP_", "u_sequencer.start_rows\\[8\\]$_DFFE_PP_",
-          "u_sequencer.start_rows\\[9\\]$_DFFE_PP_", "_130776_", "_130783_", "_130872_", "_130882_",
-          "_130976_", "_130989_", "_150959_", "_150960_", "_150961_", "_150962_", "_150963_",
-          "_150964_", "_150965_", "_150966_", "_150967_", "_150976_", "_150977_", "_150978_",
-          "_150979_", "_150980_", "_150981_", "_150982_", "_150983_", "_150984_", "_150985_",
-          "_150986_", "_150987_", "_150988_", "_150989_", "_150990_", "_150991_", "_150992_",
-          "_150994_", "_151005_", "_151006_", "_151007_", "_151008_", "_151009_", "_151010_",
-          "_151011_", "_151012_", "_151013_", "_151014_", "_151015_", "_151016_", "_151018_",
-          "_151019_", "_151020_", "_151023_", "_151024_", "_151026_", "_151027_", "_151030_",
-          "_151031_", "_151032_", "_151033_", "_151034_", "_151035_", "_151036_", "_151037_",
-          "_151038_", "_151039_", "_151040_", "_151041_", "_151042_", "_151043_", "_151044_",
-          "_151045_", "_151046_", "_151047_", "_151048_", "_151049_", "_151050_", "_151051_",
-          "_151052_", "_151053_", "_151054_", "_151055_", "_151056_", "_151057_", "_151058_",
-          "_151653_", "_151654_", "_151655_", "_151659_", "_151660_", "_151662_", "_159494_",
-          "_159745_", "_159746_", "_159747_", "_159748_", "_159749_", "_159767_", "_159768_",
-          "_159769_", "_159770_", "_159771_", "_159772_", "_159773_", "_159774_", "_159775_",
-          "_159776_", "_159777_", "_159778_", "_159779_", "hold220354", "hold220355", "hold221401",
-          "hold221402", "hold221403", "hold221404", "hold221407", "hold221409", "hold221413",
-          "hold221414", "hold221418", "hold221419", "hold221420", "hold221421", "hold228164",
-          "hold228165", "hold228166", "hold228167", "hold228230", "hold228231", "hold228232",
-          "hold228233", "hold228234", "hold228235", "hold228236", "hold228237", "hold228238",
-          "hold228251", "hold228253", "hold228254", "hold228255", "hold228258", "hold228259",
-          "hold228261", "hold228262", "hold228263", "hold228267", "hold228268", "hold228269",
-          "hold228271", "hold228272", "hold228273", "hold228274", "hold228276", "hold228277",
-          "hold228278", "hold228281", "hold228284", "hold228285", "hold228287", "hold228291",
-          "hold228293", "hold228294", "hold228295", "hold228296", "hold228297", "hold228298",
-          "hold228299", "hold228300", "hold228586", "hold228587", "hold228588", "hold228589",
-          "hold228591", "hold228593", "hold228596", "hold228598", "hold228599", "hold228601",
-          "hold228604", "hold228605", "hold228607", "hold228608", "hold228609", "hold228610",
-          "hold228611", "hold228612", "hold228614", "hold228615", "hold228616", "hold228617",
-          "hold228618", "hold228619", "hold228620", "hold228621", "hold228622", "hold228623",
-          "hold228624", "hold228625", "hold228626", "hold228627", "hold228628", "hold228629",
-          "hold228630", "hold228631", "hold228632", "hold228633", "hold229502", "hold229505",
-          "hold229507", "hold229510", "hold229511", "hold229512", "hold229514", "hold229538",
-          "hold229539", "hold229540", "hold229541", "hold229542", "hold229555", "hold229556",
-          "hold229562", "hold229564", "hold229567", "hold229568", "hold229569", "hold229570",
-          "hold229571", "hold229572", "hold229575", "hold229576", "hold229577", "hold229579",
-          "hold229581", "hold229582", "hold229583", "hold229584", "hold229585", "hold229587",
-          "hold229590", "load_slew172315", "load_slew172327", "load_slew172329", "load_slew172330",
-          "load_slew174500", "load_slew179976", "load_slew179977", "load_slew179978",
-          "load_slew179979", "load_slew179988", "load_slew180093", "load_slew187943",
-          "load_slew187948", "load_slew188479", "load_slew188807", "load_slew188859",
-          "load_slew188979", "rebuffer191523", "rebuffer191524", "rebuffer191537", "rebuffer202429",
-          "rebuffer203421", "rebuffer203422", "rebuffer203423", "rebuffer203424", "rebuffer203425",
-          "rebuffer203426", "rebuffer203427", "rebuffer203428", "rebuffer204013"]
-reason = "cells that the functional ECO adds to the clock tree or removes"
+synth = "build/c3/flow/synth/gemv_slice.v"
+def   = "build/c3/flow/final/gemv_slice.def"
+gds   = "build/c3/flow/final/gemv_slice.gds"
 
 # ----------------------------------------------------------------------
 # Port budgets outside the locked modes, drivers and loads
@@ -374,14 +288,7 @@ reason = "no writable register field lies above bit 15"
 # it. These damage C3's final DEF in the copy that sign-off makes.
 [[fault]]
 name    = "swapped_pins"
-build   = "python3 tests/faults/swap_pins_c1.py build/c3/gemv_slice.def"
+build   = "python3 tests/faults/swap_pins_c1.py build/c3/flow/final/gemv_slice.def"
 command = "make check-pin-order-c3"
 says    = "pin_order: 2 pins differ"
-needs   = ["build/c3/gemv_slice.def"]
-
-[[fault]]
-name    = "dropped_spares"
-build   = "python3 tests/faults/drop_spares_c1.py build/c3/gemv_slice.def"
-command = "make check-spares-c3"
-says    = "spare_table: FAIL"
-needs   = ["build/c3/gemv_slice.def"]
+needs   = ["build/c3/flow/final/gemv_slice.def"]

@@ -6,7 +6,7 @@
 # constraints are those that flow/c0/config.mk names, and its stages, with
 # their stamps, stand under build/c0. A0's stage inputs are left as they
 # are, so A0's stamps do not change with C0.
-C0_FINAL := build/c0/final
+C0_FINAL := $(if $(filter c3,$(REV)),build/c3/flow/final,build/c0/final)
 
 c0:
 	$(MAKE) --no-print-directory REV=c0 gds
@@ -56,10 +56,10 @@ c0-feeds:
 check-feeds:
 	@mkdir -p $(CHECKS)
 	@python3 flow/feeds.py $(C0_FINAL)/$(TOP).def --pitch $(FEED_PITCH) --first $(FEED_FIRST) > $(CHECKS)/feeds.txt
-	@sed -n '/^sources\.VDD = \[/,/^]$$/p;/^sources\.VSS = \[/,/^]$$/p' signoff/$(TOP)_c0.toml > $(CHECKS)/feeds_toml.txt
+	@sed -n '/^sources\.VDD = \[/,/^]$$/p;/^sources\.VSS = \[/,/^]$$/p' $(SIGNOFF_CONFIG) > $(CHECKS)/feeds_toml.txt
 	@test -s $(CHECKS)/feeds.txt || { echo "check-feeds: no feed points from $(C0_FINAL)/$(TOP).def"; exit 1; }
 	@diff -q $(CHECKS)/feeds.txt $(CHECKS)/feeds_toml.txt > /dev/null \
-	    && echo "check-feeds: $$(grep -o '"M7"' $(CHECKS)/feeds.txt | wc -l) feed points equal to signoff/$(TOP)_c0.toml" \
-	    || { echo "check-feeds: the feed points of signoff/$(TOP)_c0.toml differ from the layout's (make c0-feeds)"; exit 1; }
+	    && echo "check-feeds: $$(grep -o '"M7"' $(CHECKS)/feeds.txt | wc -l) feed points equal to $(SIGNOFF_CONFIG)" \
+	    || { echo "check-feeds: the feed points of $(SIGNOFF_CONFIG) differ from the layout's (make c0-feeds)"; exit 1; }
 
 .PHONY: c0 lec-c0 own-checks-c0 check-pin-order c0-feeds check-feeds
