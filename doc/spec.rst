@@ -1075,16 +1075,16 @@ The patch's paths are timed at SS for setup and at FF for hold with the
 10 ps of uncertainty. The stage aims at 5 ps of setup and 3 ps of hold on
 them, since sign-off read C1's hold about 3 ps worse than the flow did.
 
-9.7 Revision C3 ECO
--------------------
+9.7 Revision C3 layout
+----------------------
 
-Revision C3 is C1's routed database after a functional ECO that gives a
-started matrix the shape of its START (4.1) and judges its vector against
-that shape's ``COLS`` (3.4). C1's RTL, constraints and scripts stay as
-they are. The RTL change is a patch applied to a copy of C1's patched RTL,
-and the ECO takes its new logic from a synthesis of that copy with C1's
-settings, as C1's did from C0. C2's mask and revision field are not part
-of C3, and C3 uses none of C1's spare cells.
+Revision C3 gives a started matrix the shape of its START (4.1) and judges
+its vector against that shape's ``COLS`` (3.4), on top of C1's function.
+Its RTL is C1's patched RTL with a second patch applied to the copy, and
+it is laid out anew with C0's floorplan, settings, scripts and
+constraints, so its outline, macros, pins and supply grid are C0's. It
+holds none of C1's spare cells, which C1's ECO added. C2's mask and
+revision field are not part of C3.
 
 The change adds 48 flops on core_clk, 37 in the sequencer and 11 in the
 activation buffer. The table below lists them.
@@ -1108,16 +1108,7 @@ matrix starts, one core_clk cycle later, as in C1. The copy is renewed by
 every START that the core domain finds, also one that finds the slice
 busy, so the running matrix keeps its vector length in the activation
 buffer's ``vector_length``. The buffer compares its beat count with that
-register alone, as C1 compared it with the ``COLS`` register. The
-register's sources are in the sequencer and the register block, and the
-compare sits in front of the west port's ready and status registers, so
-the ECO places it beside ``vec_ready`` and lets its D path take the
-cycle. The ctl_clk registers
-reach the copy on the paths between the two clocks that reached the
-captured registers in C1, so the crossings of section 7.1 keep their
-form.
-
-The ECO places, clocks and stitches the new cells as C1's did (9.5). It
-may add or resize 0.5% of C1's logic cells (695 of 139,100), spares apart,
-and it removes the old D cones of the changed registers that the new gates
-replace.
+register alone, as C1 compared it with the ``COLS`` register, in front of
+the west port's ready and status registers. The ctl_clk registers reach
+the copy on the paths between the two clocks that reached the captured
+registers in C1, so the crossings of section 7.1 keep their form.

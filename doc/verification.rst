@@ -714,3 +714,72 @@ true polarity, with the mask's flop after ``clear_pulse[4]``.
 Sign-off's default draw places no mutant in C2's lines, and the faults of
 7.3 are not planted by sign-off's faults check, so the mutant figures
 alone do not show that the mask is tested.
+
+8 Revision C3
+=============
+
+Revision C3 gives a started matrix the shape of its START and judges its
+vector against that shape's ``COLS`` (the specification, sections 3.4,
+4.1 and 7.2). Its RTL and testbench are C1's patched copies with C3's
+patches applied on top, in copies that ``make c3-src`` writes under C3's
+build folder. The model holds no register, so C3 has no model patch and
+its cases are C1's.
+
+8.1 Testbench
+-------------
+
+C3's bench patch was written from the specification by an engineer who
+did not write the RTL. It adds the five cases below to the run
+``reset_ctl``, whose watchdog was raised from 5,000 to 12,000 core_clk
+cycles for them. With eight lanes the run grows from 1,389 to 2,757 core
+edges, and it passes at four and nine lanes in 2,895 and 2,825.
+
+====  ================================================================
+Case  What it checks
+====  ================================================================
+A     16 rows of 128 columns started with no vector in the buffer, a ctl
+      reset of 4 cycles after the vector's beat 8, the rest of the
+      vector after it: the tlast beat comes after the registers clear,
+      COLS reads 0, STATUS reads BUSY and VEC_READY with no error, every
+      result beat is right and BUSY clears
+B     the same matrix without a reset, with ROWS 8, COLS 64 and a new
+      ROW_BASE written after beat 8: the same checks, then a START with
+      no new writes runs the 64-column matrix
+C     a START taken at ctl edge Rc+1, Rc+2 and Rc+3 of a ctl reset of 4
+      cycles, the bench asserting the edge and ``ctl_rst_n`` low there,
+      after an 8-row vector and its tables: the registers read 0 after
+      the reset, every index beat is taken within 400 cycles with no
+      error bit, the results are right and BUSY clears
+D     case C at Rc+3 with CTRL = 3: the matrix keeps its vector although
+      CTRL reads 0, and a second START with KEEP_VECTOR clear runs on it
+      and uses it up
+E     no matrix started, a vector's first four beats, a ctl reset, then
+      its last four: STATUS reads ERR_VEC_LEN alone, since COLS reads 0;
+      the bit clears by its W1C and a whole vector after COLS is written
+      again completes and serves a matrix
+====  ================================================================
+
+8.2 Results
+-----------
+
+On C1's RTL with C3's bench patch, case A failed with "vector of a
+started matrix ended after a ctl reset: STATUS reads 00000401, expected
+00000003". With the earlier cases taken out of a scratch copy, B failed
+the same way, C passed at Rc+1 and Rc+2 and failed at Rc+3 with "index
+beats of the START taken at ctl edge Rc+3: STATUS reads 00000803", D
+failed at the same step, and E passed, since the rule that it holds is
+C1's too. On C3's RTL sign-off's bench check passed its 16 items. Case D
+stops on C1 before its check of the kept vector, so that check was shown
+to fail only on a scratch copy of C3 that takes KEEP_VECTOR from the
+register when the matrix starts. Other scratch copies of C3, each with one
+fault, failed B (a COLS write while BUSY dropped), C (the table base
+taken from ROW_BASE when the matrix starts) and E (a vector judged
+against COLS at its first beat, or COLS kept through a ctl reset).
+
+8.3 Open points
+---------------
+
+No case counts a ``tlast`` beat in the cycle in which a matrix starts,
+a ``tlast`` beat held at the west port across BUSY, or a kept vector
+against the next START's COLS. Case E reads ERR_VEC_LEN at least 12
+cycles after the tlast beat, not at its first edge.

@@ -1,10 +1,10 @@
 .. ======================================================================
-.. c3_eco.rst    revision C3 by a functional ECO on C1 (r57 to r62)
+.. c3_eco.rst    revision C3, ECO trials on C1 and a new layout (r57 to r64)
 .. ======================================================================
 
-==========================================
-Runs r57 to r62: Revision C3 by ECO on C1
-==========================================
+===================================================
+Runs r57 to r64: Revision C3, ECO on C1, new layout
+===================================================
 
 1 Cause
 =======
@@ -19,11 +19,13 @@ reset clears at the fourth ctl_clk edge, so a START taken at the third
 edge with ``ctl_rst_n`` low started a matrix of ROWS = 0 and COLS = 0
 that took every index beat with ``ERR_IDX_LAST``.
 
-Revision C3 mends both on C1's routed database (the specification,
-sections 4.1, 3.4 and 9.7). ``make c3`` synthesizes C1's patched RTL with
+Revision C3 mends both on top of C1's function (the specification,
+sections 4.1, 3.4 and 9.7). Runs r57 to r63 tried it as a functional ECO
+on C1's routed database: ``make c3-eco`` synthesizes C1's patched RTL with
 ``eco/c3/rtl.patch`` applied, compares it with C1's routed netlist
 (``eco/c1_patch.py``) and runs ``eco/c3.tcl``, C1's ECO script without
-the spare groups, on C1's final database.
+the spare groups, on C1's final database. None closed setup, and run r64
+lays C3 out anew with C0's flow (``make c3``).
 
 2 Runs
 ======
@@ -45,7 +47,9 @@ r59    -300.2    +3.4    871        0.626%     the activation buffer's three
 r60    -653.5    +3.4    n/a        n/a        BUSY selects among three compares
 r61    -297.7    +3.4    806        0.579%     copies of BUSY and of the START flag
                                                at the west port
-r62    see 3     see 3   see 3      see 3      one length register beside vec_ready
+r62    -419.4    +3.2    n/a        n/a        one length register beside vec_ready
+r63    -206.7    +3.4    n/a        n/a        the length's select and compare beside
+                                               vec_ready too
 =====  ========  ======  =========  =========  =======================================
 
 Run r57's copy of the shape loaded on ``start_request & ~busy_next``, so
@@ -165,4 +169,48 @@ register. The register starts beside ``vec_ready``
 sequencer and the register block. The rule differs from C1's only for a
 write of ``COLS`` in the core_clk cycle before a ``tlast`` beat while no
 matrix is started.
+
+Run r62's register met its compare, but its D path now carried the end of
+a matrix from the east strip to the west port in one cycle: from
+``u_result_packer.group_done`` through the matrix end and ``BUSY``'s next
+value, which the patch built afresh in copied gates between the two
+ports, it missed by 418.8 ps. Its compare still stood away from the
+buffer, since each copied gate starts at the mean of its pins and those of
+the select reach the sequencer, and the path from ``vector_length`` to
+``vec_ready`` missed by 311.6 ps. Run r63 also started every copied gate
+whose loads are all the buffer's registers beside ``vec_ready``
+(``C3_CONE_ANCHORS``). The buffer's paths came to -107.2 ps, but the
+legalization of those 45 gates moved the sequencer's copied cones, whose
+paths from ``in_flight`` to ``rows_left`` and from ``start_cols`` to
+``word_before_last`` missed by 206.7 and 137.1 ps, where run r58 had met
+them. Setup repair changed nothing in the last three rounds of runs r59
+to r63.
+
+3 New layout
+============
+
+The patch rebuilds the sequencer's capture and the buffer's compare from
+copied x1 gates on paths that C1's placement had timed within 40 ps, and
+every run above left one of them 100 to 650 ps short. Run r64 therefore
+lays C3 out anew from its patched RTL with C0's floorplan, settings,
+scripts and constraints (``make c3``, which runs the flow with ``REV=c3``
+under ``build/c3/flow``). Synthesis gave 98,073 cells. The table below
+gives the flow's figures of run r64 against C0's run r22 (the runs
+table), setup at SS and hold with 10 ps of uncertainty.
+
+============================  ==========  ==========
+Figure                        r22 (C0)    r64 (C3)
+============================  ==========  ==========
+Setup WNS, final, SS          +11.3 ps    -2.0 ps
+Hold WNS, final               +5.4 ps     +5.8 ps
+Global route overflow         0           0
+Router violations             0           0
+Logic cells                   137,395     137,656
+Cell area                     19,329 um2  19,149 um2
+Hold buffers, share of area   1.52%       1.55%
+============================  ==========  ==========
+
+The flow's worst paths at SS are west port inputs, ``s_act_tdata[97]``
+into ``port_data[97]`` at -2.0 ps, on its own extraction. C3 holds none of
+C1's spare cells. Its sign-off is in section 4.
 

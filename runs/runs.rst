@@ -71,6 +71,12 @@ r50    ECO         n/a      n/a       n/a      n/a       2      n/a        n/a
 r51    ECO         +71.7    n/a       +23.2    n/a       0      n/a        n/a
 r57    ECO         -321.9   n/a       +3.4     n/a       0      n/a        n/a
 r58    ECO         -3.9     n/a       +3.4     n/a       0      n/a        n/a
+r59    ECO         -300.2   n/a       +3.4     n/a       0      n/a        n/a
+r60    ECO         -653.5   n/a       +3.4     n/a       0      n/a        n/a
+r61    ECO         -297.7   n/a       +3.4     n/a       0      n/a        n/a
+r62    ECO         -419.4   n/a       +3.2     n/a       0      n/a        n/a
+r63    ECO         -206.7   n/a       +3.4     n/a       0      n/a        n/a
+r64    final       -2.0     -2.9      +5.8     0         0      19,149     137,656
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -116,11 +122,10 @@ given with the figures of the round that was timed. Runs r42, r43 and r46
 to r49 stopped in their route rounds or were stopped by hand and are left
 out. Run r51 is C2's layout; its whole sign-off is in the C2 record.
 
-Runs r57 and r58 are revision C3, a functional ECO on run r32's routed
-database, with the ECO's own figures as for C1. Run r57's shape copy took
-its enable from BUSY's next value and missed setup at SS, and run r58,
-with the copy taken at every START, is C3's layout. Its worst path at SS
-is C1's (lane 7's saturation flag).
+Runs r57 to r63 are trials of revision C3 as a functional ECO on run
+r32's routed database, with the ECO's own figures as for C1. None met
+setup at SS, and run r58 failed sign-off's equivalence check. Run r64
+lays C3 out anew with C0's flow, which is C3's layout.
 
 2 Records
 =========
@@ -168,10 +173,10 @@ c1_signoff.rst             the recorded sign-off of A0, B0, C0 and C1 from
 c2_eco.rst                 revision C2 by a metal-only ECO on C1, its map
                            onto the spares, the masks that it changes and
                            its timing and transitions (runs r33 to r51)
-c3_eco.rst                 revision C3 by a functional ECO on C1, the
-                           copy of a START's shape, its sign-off and the
-                           clock offsets that each revision allows (runs
-                           r57 and r58)
+c3_eco.rst                 revision C3: the ECO trials on C1 and why
+                           none closed, the new layout, its sign-off and
+                           the clock offsets that each revision allows
+                           (runs r57 to r64)
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
