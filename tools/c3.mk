@@ -1,13 +1,14 @@
 # ======================================================================
-# c3.mk    equivalence of C3's netlist, by the tools of tools.mk
+# c3.mk    equivalence of C3's ECO trial, by the tools of tools.mk
 # ======================================================================
 
 # ----------------------------------------------------------------------
 # Equivalence of C3's netlist and the patched RTL, scan held off
 # ----------------------------------------------------------------------
 
-# C3's netlist comes from its ECO. C1's spare cells, whose outputs are
-# open, are left out of the compared copy. LEC_C3_RTL=c1 proves it against
+# The netlist of C3's ECO trial on C1 (make c3-eco) comes from that ECO;
+# C3's layout is checked by make REV=c3 lec lec_final. C1's spare cells,
+# whose outputs are open, are left out of the compared copy. LEC_C3_RTL=c1 proves it against
 # C1's patched RTL instead, which must fail, in a folder of its own.
 # LEC_C3_NETLIST=swapped compares a copy whose patch gate LEC_C3_SWAP has
 # two inputs traded, which must fail with a counterexample. That check
@@ -15,7 +16,7 @@
 # for the netlist as it stands.
 LEC_C3_RTL     ?= patched
 LEC_C3_NETLIST ?= final
-LEC_C3_SWAP    ?= c3_eco_g1 A B
+LEC_C3_SWAP    ?= c3_eco_g0 A1 B1
 LEC_C3_FROM_RESET ?= $(if $(filter swapped,$(LEC_C3_NETLIST)),yes,no)
 LEC_C3_NAME    := lec_$(LEC_C3_RTL)$(if $(filter swapped,$(LEC_C3_NETLIST)),_swapped)$(if $(filter yes,$(LEC_C3_FROM_RESET)),_reset)
 LEC_C3         := build/c3/$(LEC_C3_NAME)
