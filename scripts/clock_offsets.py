@@ -12,12 +12,13 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("folder", help="sign-off run of --only slack with the crossing reports beside it")
 parser.add_argument("--revision", required=True)
+parser.add_argument("--modes", nargs="+", default=["func"])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 folder = Path(args.folder)
 CORNERS = ("SS", "TT", "FF")
-MODES = ("func", "shift")
+MODES = tuple(args.modes)
 LINE = re.compile(r"^(\w+)\s+(max|min)\s+(\S+)\s+(-?[0-9.]+)\s+(\S+) -> (\S+)$")
 
 

@@ -8,7 +8,13 @@
 # core_clk's that keeps every crossing met is derived from it.
 OFFSETS         := build/offsets
 OFFSET_CORNERS  := SS TT FF
-OFFSET_MODES    := func shift
+# Shift mode's data paths and clock arrivals are func's: scan_en selects
+# SI, whose hold checks func times too, and opens the clock gates, which
+# moves no arrival, and its setup has 9 ns more. OpenSTA passes no edge
+# through a clock gate whose SE is held at 1, so a shift session of its
+# own leaves the gated registers untimed (17.76 ps of hold at SS on C0,
+# where sign-off reads 15.31 ps). The offsets are therefore read in func.
+OFFSET_MODES    := func
 OFFSET_REVISIONS := a0 b0 c0 c1 c3
 
 offset_def_a0 := build/flow/final/$(TOP).def
@@ -37,7 +43,7 @@ $(OFFSETS)/$(1)/crossing_%.txt: $(OFFSETS)/$(1)/report.json scripts/crossing_sla
 
 $(OFFSETS)/$(1)/offsets.txt: $(foreach mode,$(OFFSET_MODES),$(foreach corner,$(OFFSET_CORNERS),$(OFFSETS)/$(1)/crossing_$(mode)_$(corner).txt)) \
                              scripts/clock_offsets.py
-	python3 scripts/clock_offsets.py $(OFFSETS)/$(1) --revision $(call uc,$(1)) --out $$@
+	python3 scripts/clock_offsets.py $(OFFSETS)/$(1) --revision $(call uc,$(1)) --modes $(OFFSET_MODES) --out $$@
 
 clock-offsets-$(1): $(OFFSETS)/$(1)/offsets.txt
 endef
