@@ -92,6 +92,18 @@ step c0_equivalence make lec-c0
 step c0_own_checks make own-checks-c0 \
     C0_OWN_CHECKS="check-pin-order check-feeds check-scan check-vt check-hold-buffers check-clock-slew"
 
+# C3's flow on C0's outline from its patched RTL, with the same gate,
+# early sign-off, floorplan targets, equivalence and own checks
+C3_LAYOUT_ARGS="REV=c3 DESIGN=build/c3/src/design.json"
+step c3 make c3
+step c3_gate python3 scripts/flow_gate.py --revision c3 build/c3/flow/final/summary.rpt \
+    build/c3/flow/route/route.rpt signoff/pending
+step c3_early make $C3_LAYOUT_ARGS early
+step c3_floorplan_targets make $C3_LAYOUT_ARGS check_floorplan
+step c3_equivalence make $C3_LAYOUT_ARGS lec lec_final
+step c3_own_checks make own-checks-c3 \
+    C3_OWN_CHECKS="check-scan check-vt check-hold-buffers check-clock-slew check-pin-order-c3 check-grid-c3"
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -32,7 +32,7 @@ B0_RULES = [
     ("hold buffer share of area",    "max", 7,   "flow:hold_buffers"),
     ("router violations after fill", "max", 0,   "flow:router_violations"),
 ]
-# C0: its own layout to B0's limits, and its route report
+# C0 and C3: their own layouts to B0's limits, and their route reports
 C0_RULES = [
     ("setup WNS, slow",              "min", 0.0, "flow:setup_slow"),
     ("setup WNS, fast",              "min", 0.0, "flow:setup_fast"),
@@ -76,15 +76,16 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser(description="fails a layout run on misses that pending omits")
-    parser.add_argument("--revision", choices=["a0", "b0", "c0"], default="a0")
+    parser.add_argument("--revision", choices=["a0", "b0", "c0", "c3"], default="a0")
     parser.add_argument("summary", help="the final summary")
     parser.add_argument("second", help="the route report (A0, C0) or the counts against A0 (B0)")
     parser.add_argument("pending")
     options = parser.parse_args()
     if options.revision == "a0":
         design, checks = "gemv_slice", ((options.summary, RULES), (options.second, ROUTE_RULES))
-    elif options.revision == "c0":
-        design, checks = "gemv_slice_c0", ((options.summary, C0_RULES), (options.second, ROUTE_RULES))
+    elif options.revision in ("c0", "c3"):
+        design = f"gemv_slice_{options.revision}"
+        checks = ((options.summary, C0_RULES), (options.second, ROUTE_RULES))
     else:
         design, checks = "gemv_slice_b0", ((options.summary, B0_RULES), (options.second, B0_COUNT_RULES))
     listed = pending_keys(options.pending)
