@@ -46,8 +46,12 @@ C2_SDC_FUNC  := $(C1_SDC_FUNC)
 C2_SDC_SHIFT := $(C1_SDC_SHIFT)
 C2_INPUTS    := $(C2_DIR)/$(TOP).odb $(C2_DIR)/$(TOP).gds
 
-# C3 comes from its ECO on C1, with C1's constraints
-C3_INPUTS    := $(C3_DIR)/$(TOP).odb $(C3_DIR)/$(TOP).gds
+# C3 is taken as it stands from its own layout, as C0 is, with C0's
+# constraints
+C3L_DIR       := build/c3/flow/final
+C3L_SDC_FUNC  := constraints/gemv_slice_b0_func.sdc
+C3L_SDC_SHIFT := constraints/gemv_slice_b0_shift.sdc
+C3L_INPUTS    :=
 
 # ----------------------------------------------------------------------
 # Constraints of the timing models
@@ -130,7 +134,7 @@ $(eval $(call view_rules,b0,B0))
 $(eval $(call view_rules,c0,C0))
 $(eval $(call view_rules,c1,C1))
 $(eval $(call view_rules,c2,C2))
-$(eval $(call view_rules,c3,C3))
+$(eval $(call view_rules,c3,C3L))
 
 views: views-a0 views-b0 views-c0 views-c1 views-c2 views-c3
 
