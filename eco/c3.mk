@@ -165,10 +165,55 @@ c3-eco: c1
 # Layout
 # ----------------------------------------------------------------------
 
-C3_LAYOUT := build/c3/flow/final/$(TOP)
+C3_FLOW := build/c3/flow/final/$(TOP)
+
+# Setup repair on the routed database. Sign-off's extraction read the west
+# port's input paths of run r64 7.9 ps worse than the flow's (-9.9 ps
+# against -2.0 ps at SS), so the repair aims 14 ps above zero on the
+# flow's, with the ECO script's rounds and no patch.
+C3_FIX_DIR          := build/c3/fix
+C3_FIX_SETUP_MARGIN := 14
+C3_FIX_ROUNDS       := 3
+
+# The setup repair leaves these paths as they are, since each carries the
+# hold buffers that the flow's hold repair put on the west port's inputs,
+# whose hold slack is 38 to 42 ps at FF in the sign-off of run r64. The
+# last hold buffer of such a path goes where the hold slack is at least
+# 30 ps at every corner.
+C3_FIX_UNBUFFER_PORTS   := s_act_t*
+C3_FIX_UNBUFFER_HOLD_PS := 30
+C3_FIX_OUTPUTS      := $(addprefix $(C3_FIX_DIR)/$(TOP).,odb def v spef) $(C3_FIX_DIR)/summary.rpt $(C3_FIX_DIR)/eco.rpt
+
+$(C3_FIX_DIR)/inputs.sha256: $(C3_FLOW).odb $(C3_FLOW).spef eco/c3.tcl eco/c3/no_patch.tcl \
+                             flow/load.tcl flow/clocks.tcl flow/report.tcl tools/tools.mk $(C1_SDC_FILES) FORCE
+	$(call stamp,C3_FIX_SETUP_MARGIN C3_FIX_ROUNDS C3_FIX_UNBUFFER_PORTS C3_FIX_UNBUFFER_HOLD_PS C3_SLEW_MARGIN C3_HOLD_MARGIN C3_AREA_PER_PERIOD FILL_CELLS \
+	             MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(C3_FIX_OUTPUTS) &: $(C3_FIX_DIR)/inputs.sha256
+	env -u C3_FLOP_ANCHORS -u C3_CONE_ANCHORS STAGE_DIR=$(realpath $(C3_FIX_DIR)) DATABASE=$(C3_FLOW).odb \
+	    SPEF=$(C3_FLOW).spef SDC_C3_FUNC=$(C3_SDC_FUNC) PATCH_TCL=eco/c3/no_patch.tcl \
+	    C3_SETUP_MARGIN=$(C3_FIX_SETUP_MARGIN) C3_ROUNDS=$(C3_FIX_ROUNDS) \
+	    C3_UNBUFFER_PORTS='$(C3_FIX_UNBUFFER_PORTS)' C3_UNBUFFER_HOLD_PS=$(C3_FIX_UNBUFFER_HOLD_PS) \
+	    $(call run_layout,eco/c3.tcl,$(C3_FIX_DIR)/fix.log)
+	cat $(C3_FIX_DIR)/summary.rpt
+
+$(C3_FIX_DIR)/gds.sha256: $(C3_FIX_DIR)/$(TOP).def flow/gds.py FORCE
+	$(call stamp,LEF_FILES CELL_GDS)
+
+$(C3_FIX_DIR)/$(TOP).gds: $(C3_FIX_DIR)/gds.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(C3_FIX_DIR)/$(TOP).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --cells $(CELL_GDS) \
+	    --allow-empty 'fakeram.*' --out $@.new > $(C3_FIX_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(C3_FIX_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(C3_FIX_DIR)/gds.log
+
+C3_LAYOUT := $(C3_FIX_DIR)/$(TOP)
 
 c3: $(C3_SRC)/design.json
 	$(MAKE) --no-print-directory REV=c3 DESIGN=$(C3_SRC)/design.json gds
+	@mkdir -p $(C3_FIX_DIR)
+	$(MAKE) --no-print-directory $(C3_FIX_DIR)/$(TOP).gds
 
 .PHONY: c3
 

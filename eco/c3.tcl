@@ -479,6 +479,45 @@ for {set round 1} {$round <= $::env(C3_ROUNDS)} {incr round} {
     if {[dict size $misses]} {
         repair_design -slew_margin $::env(C3_SLEW_MARGIN) -cap_margin 0
     }
+    # A path from a port that C3_UNBUFFER_PORTS names, short of the setup
+    # margin, loses the last hold buffer on it where the endpoint keeps
+    # C3_UNBUFFER_HOLD_PS of hold slack at every corner. Hold repair below
+    # restores any that the removal leaves short.
+    set unbuffered_next {}
+    if {[info exists ::env(C3_UNBUFFER_PORTS)]} {
+        foreach path [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $::env(C3_SETUP_MARGIN)] {
+            set start [get_property $path startpoint]
+            if {![get_property $start is_port] || ![string match $::env(C3_UNBUFFER_PORTS) [get_full_name $start]]} continue
+            set end [get_property $path endpoint]
+            set hold 1e9
+            foreach corner $::corners {
+                foreach min_path [find_timing_paths -path_delay min -scene $corner -to $end] {
+                    set hold [expr {min($hold, [get_property $min_path slack])}]
+                }
+            }
+            if {$hold < $::env(C3_UNBUFFER_HOLD_PS)} continue
+            set last ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set cell [$pin instance]
+                if {[string match HB* [get_property $cell ref_name]]} { set last [get_full_name $cell] }
+            }
+            set buffer [$block findInst $last]
+            if {$last eq "" || $buffer eq "NULL"} continue
+            foreach iterm [$buffer getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] ne $buffer} { lappend unbuffered_next [[$other getInst] getName] }
+                }
+            }
+            remove_buffers $last
+            note [format "unbuffer: %s on the path to %s, setup %.1f ps, hold %.1f ps" $last [get_full_name $end] \
+                [get_property $path slack] $hold]
+        }
+    }
     if {[worst_slack -max -scene slow] < $::env(C3_SETUP_MARGIN)} {
         unset_dont_use *_ASAP7_75t_SL
         set_opt_config -area_per_period $::env(C3_AREA_PER_PERIOD)
@@ -490,6 +529,7 @@ for {set round 1} {$round <= $::env(C3_ROUNDS)} {incr round} {
     }
     set changed [changed_cells $before]
     foreach name $changed { [$block findInst $name] setPlacementStatus PLACED }
+    foreach name [lsort -unique $unbuffered_next] { if {[$block findInst $name] ne "NULL"} { lappend changed $name } }
     detailed_placement
     check_placement
     route_changed $changed "round $round"

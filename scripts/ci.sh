@@ -96,7 +96,7 @@ step c0_own_checks make own-checks-c0 \
 # early sign-off, floorplan targets, equivalence and own checks
 C3_LAYOUT_ARGS="REV=c3 DESIGN=build/c3/src/design.json"
 step c3 make c3
-step c3_gate python3 scripts/flow_gate.py --revision c3 build/c3/flow/final/summary.rpt \
+step c3_gate python3 scripts/flow_gate.py --revision c3 build/c3/fix/summary.rpt \
     build/c3/flow/route/route.rpt signoff/pending
 step c3_early make $C3_LAYOUT_ARGS early
 step c3_floorplan_targets make $C3_LAYOUT_ARGS check_floorplan

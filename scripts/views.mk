@@ -46,9 +46,8 @@ C2_SDC_FUNC  := $(C1_SDC_FUNC)
 C2_SDC_SHIFT := $(C1_SDC_SHIFT)
 C2_INPUTS    := $(C2_DIR)/$(TOP).odb $(C2_DIR)/$(TOP).gds
 
-# C3 is taken as it stands from its own layout, as C0 is, with C0's
-# constraints
-C3L_DIR       := build/c3/flow/final
+# C3 is taken from its repaired layout, with C0's constraints
+C3L_DIR       := build/c3/fix
 C3L_SDC_FUNC  := constraints/gemv_slice_b0_func.sdc
 C3L_SDC_SHIFT := constraints/gemv_slice_b0_shift.sdc
 C3L_INPUTS    :=

@@ -12,11 +12,12 @@ related_clocks = [["core_clk", "ctl_clk"]]
 # C3 is laid out anew from its RTL, the frozen RTL with the patches of
 # eco/c1 and then those of eco/c3 applied, in copies under its build
 # folder (make c3-src), with C0's settings, scripts and constraints
-# (make REV=c3). Its model and testbench are patched the same way.
+# (make REV=c3), and its setup repaired on the routed database
+# (build/c3/fix). Its model and testbench are patched the same way.
 [files]
 synth = "build/c3/flow/synth/gemv_slice.v"
-def   = "build/c3/flow/final/gemv_slice.def"
-gds   = "build/c3/flow/final/gemv_slice.gds"
+def   = "build/c3/fix/gemv_slice.def"
+gds   = "build/c3/fix/gemv_slice.gds"
 
 # ----------------------------------------------------------------------
 # Port budgets outside the locked modes, drivers and loads
@@ -288,7 +289,7 @@ reason = "no writable register field lies above bit 15"
 # it. These damage C3's final DEF in the copy that sign-off makes.
 [[fault]]
 name    = "swapped_pins"
-build   = "python3 tests/faults/swap_pins_c1.py build/c3/flow/final/gemv_slice.def"
+build   = "python3 tests/faults/swap_pins_c1.py build/c3/fix/gemv_slice.def"
 command = "make check-pin-order-c3"
 says    = "pin_order: 2 pins differ"
-needs   = ["build/c3/flow/final/gemv_slice.def"]
+needs   = ["build/c3/fix/gemv_slice.def"]
