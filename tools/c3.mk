@@ -6,14 +6,16 @@
 # Equivalence of C3's netlist and the patched RTL, scan held off
 # ----------------------------------------------------------------------
 
-# The netlist of C3's ECO trial on C1 (make c3-eco) comes from that ECO;
-# C3's layout is checked by make REV=c3 lec lec_final. C1's spare cells,
-# whose outputs are open, are left out of the compared copy. LEC_C3_RTL=c1 proves it against
+# C3's netlist comes from the setup repair of its layout (build/c3/fix).
+# LEC_C3_LAYOUT=build/c3/gemv_slice checks the netlist of the ECO trial on
+# C1 (make c3-eco) instead, whose C1 spare cells, with open outputs, are
+# left out of the compared copy. LEC_C3_RTL=c1 proves it against
 # C1's patched RTL instead, which must fail, in a folder of its own.
 # LEC_C3_NETLIST=swapped compares a copy whose patch gate LEC_C3_SWAP has
 # two inputs traded, which must fail with a counterexample. That check
 # starts from the reset (eqcheck_reset.yaml), as LEC_C3_FROM_RESET=yes does
 # for the netlist as it stands.
+LEC_C3_LAYOUT  ?= build/c3/fix/$(TOP)
 LEC_C3_RTL     ?= patched
 LEC_C3_NETLIST ?= final
 LEC_C3_SWAP    ?= c3_eco_g0 A1 B1
@@ -25,12 +27,12 @@ LEC_C3_REF      = $(if $(filter c1,$(LEC_C3_RTL)),$(C1_RTL),$(C3_RTL))
 
 lec_c3: $(LEC_C3)/result.txt
 
-$(LEC_C3)/result.txt: tools/eqcheck_reset.yaml build/c3/$(TOP).odb $(C3_RTL) tools/eqcheck.yaml scripts/remove_ports.py eco/strip_spares.py \
+$(LEC_C3)/result.txt: tools/eqcheck_reset.yaml $(LEC_C3_LAYOUT).odb $(C3_RTL) tools/eqcheck.yaml scripts/remove_ports.py eco/strip_spares.py \
                       eco/swap_pins.py
 	rm -rf $(LEC_C3) && mkdir -p $(LEC_C3)/inputs
 	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	    --remove-port scan_out -o $(LEC_C3_DIR)/inputs/ref.v $(LEC_C3_REF) > $(LEC_C3)/ref.log 2>&1
-	python3 eco/strip_spares.py build/c3/$(TOP).v $(LEC_C3)/spareless.v
+	python3 eco/strip_spares.py $(LEC_C3_LAYOUT).v $(LEC_C3)/spareless.v
 	$(if $(filter swapped,$(LEC_C3_NETLIST)), \
 	    python3 eco/swap_pins.py $(LEC_C3)/spareless.v $(LEC_C3)/compared.v \
 	        --inst $(word 1,$(LEC_C3_SWAP)) --pins $(wordlist 2,3,$(LEC_C3_SWAP)), \
