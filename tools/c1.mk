@@ -47,6 +47,6 @@ $(LEC_C1)/result.txt: tools/eqcheck_reset.yaml build/c1/$(TOP).odb $(C1_RTL) too
 	    grep -o '"why": *"[^"]*"' $(LEC_C1_DIR)/eqcheck_report.json >> $@.new; \
 	    mv $@.new $@; cat $@, \
 	    cd $(LEC_C1_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
-	    grep -m1 "Verdict:" $(LEC_C1_DIR)/eqcheck.log | tee $@)
+	    grep -m1 "Verdict:" $(LEC_C1_DIR)/eqcheck.log | tee $(abspath $@))
 
 .PHONY: lec_c1

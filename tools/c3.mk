@@ -32,7 +32,7 @@ $(LEC_C3)/result.txt: tools/eqcheck_reset.yaml $(LEC_C3_LAYOUT).odb $(C3_RTL) to
 	rm -rf $(LEC_C3) && mkdir -p $(LEC_C3)/inputs
 	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	    --remove-port scan_out -o $(LEC_C3_DIR)/inputs/ref.v $(LEC_C3_REF) > $(LEC_C3)/ref.log 2>&1
-	python3 eco/strip_spares.py $(LEC_C3_LAYOUT).v $(LEC_C3)/spareless.v
+	$(if $(filter build/c3/$(TOP),$(LEC_C3_LAYOUT)),python3 eco/strip_spares.py,cp) $(LEC_C3_LAYOUT).v $(LEC_C3)/spareless.v
 	$(if $(filter swapped,$(LEC_C3_NETLIST)), \
 	    python3 eco/swap_pins.py $(LEC_C3)/spareless.v $(LEC_C3)/compared.v \
 	        --inst $(word 1,$(LEC_C3_SWAP)) --pins $(wordlist 2,3,$(LEC_C3_SWAP)), \
@@ -50,6 +50,6 @@ $(LEC_C3)/result.txt: tools/eqcheck_reset.yaml $(LEC_C3_LAYOUT).odb $(C3_RTL) to
 	    grep -o '"why": *"[^"]*"' $(LEC_C3_DIR)/eqcheck_report.json >> $@.new; \
 	    mv $@.new $@; cat $@, \
 	    cd $(LEC_C3_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
-	    grep -m1 "Verdict:" $(LEC_C3_DIR)/eqcheck.log | tee $@)
+	    grep -m1 "Verdict:" $(LEC_C3_DIR)/eqcheck.log | tee $(abspath $@))
 
 .PHONY: lec_c3
