@@ -49,9 +49,38 @@ are left out of it (section 4).
 
 ``ctl_clk`` must be divided from ``core_clk`` at the top level, with its
 rising edges on every second rising edge of ``core_clk`` at the pins. The
-two trees inside the block are balanced to each other, so the top level
-must deliver both clocks to the pins with the same insertion delay. The
-paths between them are timed as single-cycle paths of 709 ps.
+two trees inside the block are balanced to each other, and the paths
+between them are timed as single-cycle paths of 709 ps. The block's
+sign-off takes both clocks ideal at their pins with the same edge, that
+is with no offset between the two pin arrivals.
+
+The table below gives how far ``ctl_clk``'s pin arrival may fall after
+(late) or before (early) ``core_clk``'s before a path between the two
+clocks misses, in ps, at each corner. A late ``ctl_clk`` takes from the
+setup slack of the paths into core_clk and from the hold slack of the
+paths into ctl_clk, and an early one from the other two. The figures are
+the worst of these slacks in func mode, with each revision's uncertainty,
+read by ``make clock-offsets`` on the parasitics of a sign-off run of
+each revision's final layout, one corner a session. That session's worst
+setup and hold slack equalled the run's own at every corner. Shift mode's
+paths between the clocks are func's, with 9.3 ns more for setup.
+
+==========  ============  ============  ============
+Revision    SS            TT            FF
+            late / early  late / early  late / early
+==========  ============  ============  ============
+A0          44.0 / 124.7  69.3 / 74.0   60.0 / 38.9
+B0          44.0 / 124.8  64.3 / 69.0   55.0 / 33.9
+C0          39.3 / 106.6  81.4 / 57.2   62.5 / 27.6
+C1          39.4 / 64.5   81.0 / 25.1   62.0 / 1.4
+C3          @C3SS@        @C3TT@        @C3FF@
+==========  ============  ============  ============
+
+A late ``ctl_clk`` is bound at SS by setup from the ``COLS`` register to
+the west port's ready register, and at TT and FF by hold from the
+sequencer's error bits into the read data register. An early one is
+bound by hold from the shape registers into the core domain, and in C1 at
+FF by ``clear_pulse[4]`` into ``pulse_sync[5]``, which leaves 1.4 ps.
 
 The table below gives the mean clock arrival at the registers, from the
 clock pins, in the sign-off of run r16.
@@ -324,8 +353,8 @@ The mean register arrival of core_clk is 531 ps at SS, 394 ps at TT and
 314 ps at FF, about 20 ps earlier than A0's, and that of ctl_clk 548, 396
 and 306 ps. Sign-off read the mean arrivals of core_clk at 546, 404 and
 322 ps, and ctl_clk 4.0 ps after it at SS and 6.8 and 14.8 ps ahead of it
-at TT and FF. The top level must deliver both clock pins of C0 with the
-same insertion delay, as for A0.
+at TT and FF. The offset between the two clock pins that C0 allows is in
+section 3.
 
 The supply pins are on M7 at A0's pitch of 10.8 um, and the sign-off drop
 analysis takes the same M8 straps every 21.6 um for each net, which gives

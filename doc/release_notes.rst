@@ -1,10 +1,18 @@
 .. ======================================================================
-.. release_notes.rst    releases 1.0, 1.1 and 1.2 of the GEMV slice
+.. release_notes.rst    releases 1.0 to 1.2 of the GEMV slice, and C3
 .. ======================================================================
 
 ==============================
 GEMV Slice Release Notes
 ==============================
+
+Revision C3 follows release 1.2 and is not part of a release yet. It
+carries C1's function with the START mend of the specification, sections
+3.4, 4.1 and 7.2, and is laid out anew on C0's floorplan (section 9.7).
+Its sign-off is in the runs record, revision C3. It holds none of C1's
+spare cells, and it reads REVISION 0x00 as A0 to C1 do, so software
+cannot tell it from them. The known limits of release 1.0 list the faults
+that it mends, which A0 to C2 keep.
 
 1 Release 1.2
 =============
@@ -185,3 +193,13 @@ follows:
   structures that shared the trunk were tried and did not keep the lead.
 - Two mutants survive, both in outputs that the interface leaves
   undefined while their valid is low.
+- A started matrix can hang with BUSY set. Its vector is judged against
+  COLS as the register holds it when the tlast beat is taken, so a ctl
+  reset or a write of COLS while BUSY, before the vector has ended, sets
+  ERR_VEC_LEN and leaves VEC_READY clear, and the matrix waits until COLS
+  is written back and the whole vector is sent again, or the core is
+  reset. A START taken at the third ctl_clk edge with ``ctl_rst_n`` low
+  captures the cleared registers (ROWS = 0, COLS = 0), takes every index
+  beat with ERR_IDX_LAST and gives no result until a core reset. Both
+  hold in every revision from A0 to C2 and are mended in C3 (the
+  specification, sections 3.4, 4.1 and 7.2).

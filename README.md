@@ -9,7 +9,10 @@ in ASAP7 at 1.41 GHz with 44 SRAM macros, as revision A0, as revision
 B0, which an ECO re-closes to tighter hold and transition limits, and as
 revision C0, laid out to B0's limits on a 7% smaller outline. Revision
 C1, for release 1.2, adds a sticky saturation status bit and spare cells
-to C0's routed database by a functional ECO. The
+to C0's routed database by a functional ECO. Revision C3 carries C1's
+function with a mend that keeps a started matrix on the shape of its
+START through a ctl reset or register writes, laid out anew on C0's
+floorplan. The
 specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes are in `doc/integration.rst` and
 the release notes in `doc/release_notes.rst`.
@@ -19,6 +22,8 @@ the release notes in `doc/release_notes.rst`.
 ![Routed layout of run r22, C0](runs/r22_routed.png)
 
 ![Cells of run r32, C1: the ECO's cells in red, its repair buffers in yellow, the spare groups in cyan](runs/r32_routed.png)
+
+![Routed layout of run r64, C3](runs/r64_routed.png)
 
 ## Targets and results
 
@@ -158,9 +163,10 @@ through detailed routing, early sign-off on the placed layout, the
 floorplan, scan, SLVT, hold-buffer and clock-slew checks, the equivalence
 of the synthesized and the routed netlists with the RTL, B0's ECO with
 its gate, equivalence and own checks, C0's flow at full size with its
-gate, early sign-off, floorplan targets, equivalence and own checks, and
-C1's and C2's patched RTL, model and testbench under sign-off's design
-and bench checks.
+gate, early sign-off, floorplan targets, equivalence and own checks, C3's
+flow and setup repair with the same steps, and C1's, C2's and C3's
+patched RTL, model and testbench under sign-off's design and bench
+checks.
 
 | Command | Result |
 |---|---|
@@ -170,12 +176,15 @@ and bench checks.
 | `make own-checks-c0`, `make lec-c0` | the own checks of C0 and the equivalence of its netlists with the RTL |
 | `make a0-stamps` | A0's stage stamps written afresh, with a digest of each |
 | `make gds-digests` | the sha256 of each revision's GDS with its dates zeroed |
-| `make signoff` | A0 to GDS, B0, C0, C1 and C2, the whole sign-off of each, and the own checks of each; `SIGNOFF_LEVELS` names fewer levels, `SIGNOFF_PARALLEL` signs off that many side by side (default 1) |
+| `make signoff` | A0 to GDS, B0, C0, C1, C2 and C3, the whole sign-off of each, and the own checks of each; `SIGNOFF_LEVELS` names fewer levels, `SIGNOFF_PARALLEL` signs off that many side by side (default 1) |
+| `make c3`, `make own-checks-c3`, `make lec_c3` | C3 laid out from its patched RTL with C0's flow under `build/c3/flow/`, its setup repair under `build/c3/fix/`, its own checks and the equivalence of its netlist with the C3-patched RTL |
+| `make c3-eco` | the functional ECO on C1's final database that runs r57 to r63 tried for C3, under `build/c3/`, outside `make signoff` |
+| `make clock-offsets` | the offset of ctl_clk's pin against core_clk's that the crossings of A0, B0, C0, C1 and C3 allow, from a sign-off slack run of each |
 | `make c2`, `make c2-layout`, `make lec_c2` | C2 by its metal-only ECO on C1's final database, under `build/c2/`, and the equivalence of its netlist with the C2-patched RTL |
 | `make c1`, `make own-checks-c1`, `make lec_c1` | C1 by its ECO on C0's final database, under `build/c1/`, its own checks and the equivalence of its netlist with the patched RTL |
 | `make own-checks`, `make own-checks-b0` | the project's own checks on A0 and on B0 |
 | `make lec`, `make lec_final`, `make lec_b0` | equivalence of the synthesized, A0's and B0's netlists with the RTL |
-| `make views` | hand-off views of A0, B0, C0, C1 and C2 under `build/views/`, each read back |
+| `make views` | hand-off views of A0, B0, C0, C1, C2 and C3 under `build/views/`, each read back |
 | `make pin-order` | writes the pin order table again and fails if it moved |
 | `make added-cells` | the cells that layout adds beyond synthesis, by cause |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
@@ -215,9 +224,9 @@ views, KLayout merges the GDS, and Verilator runs the testbench.
 | `tests/` | model tests, generated cases, lane-count, four-state, latency, scan tests and the planted faults of the own checks |
 | `constraints/` | timing constraints by mode, A0's and B0's (which C0 shares) |
 | `flow/` | layout stages, floorplan scripts and view writers; C0's own under `flow/c0/` |
-| `eco/` | B0's ECO, its violation classes and change counts; C1's patches, ECO, spare groups and counts |
+| `eco/` | B0's ECO, its violation classes and change counts; C1's patches, ECO, spare groups and counts; C2's patches, map and metal-only route; C3's patches, its setup repair and its ECO trial |
 | `scripts/` | the project's own checks and CI |
-| `signoff/` | sign-off configurations of A0, B0, C0 and C1, locked limits and pending items |
+| `signoff/` | sign-off configurations of A0, B0, C0, C1, C2 and C3, locked limits and pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes, pin order, release notes |
 | `runs/` | the runs table, run records and layout pictures |
 | `tools/` | tool include, synthesis script, equivalence job and tool notes |
