@@ -1,9 +1,9 @@
 .. ======================================================================
-.. c3_eco.rst    revision C3, ECO trials on C1 and a new layout (r57 to r64)
+.. c3_eco.rst    revision C3, ECO trials on C1 and a new layout (r57 to r65)
 .. ======================================================================
 
 ===================================================
-Runs r57 to r64: Revision C3, ECO on C1, new layout
+Runs r57 to r65: Revision C3, ECO on C1, new layout
 ===================================================
 
 1 Cause
@@ -212,5 +212,48 @@ Hold buffers, share of area   1.52%       1.55%
 
 The flow's worst paths at SS are west port inputs, ``s_act_tdata[97]``
 into ``port_data[97]`` at -2.0 ps, on its own extraction. C3 holds none of
-C1's spare cells. Its sign-off is in section 4.
+C1's spare cells.
+
+Sign-off of run r64 passed lock, size, placement, design, coverage,
+structure, bench, grid, crossings, lvs, equiv, rtl, macros, electrical,
+parasitics, corners and power, and failed slack, before the run was
+stopped for run r65:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1806 s
+         fail setup/func/SS: -0.009908 ns (at least 0), s_act_tdata[97] to
+         u_act_buffer.port_data[97]$_DFF_P_/D; 62 of 37328 endpoints miss,
+         by 0.2363 ns in all
+
+Each failing path is a west port input through its input buffer and two
+or three hold buffers that the flow's hold repair had put there (the 460
+ps input delay leaves 229 ps less the register's setup). The endpoints'
+hold slack in that run was 71 ps at SS, 52 ps at TT and 42 ps at FF.
+
+4 Setup repair
+==============
+
+Run r65 repairs run r64's routed database as a scripted stage (``make
+build/c3/fix/gemv_slice.gds``, part of ``make c3``): ``eco/c3.tcl`` with
+an empty patch and a setup margin of 14 ps, since sign-off read run r64
+7.9 ps worse than the flow. The layout tool's setup repair changed
+nothing on these paths, so each round first takes out the last hold
+buffer of every path from ``s_act_t*`` short of the margin whose endpoint
+keeps 30 ps of hold slack at every corner, then runs the usual repairs.
+The first round removed 115 hold buffers and rerouted 460 nets, and the
+second changed 11 cells. On the stage's own extraction:
+
+=====================  ==========  ==========
+Figure                 r64         r65
+=====================  ==========  ==========
+Setup WNS, SS          -11.9 ps    +1.8 ps
+Hold WNS, SS           +14.5 ps    +4.2 ps
+Hold WNS, FF           +5.8 ps     +5.8 ps
+Router violations      0           0
+Cells removed          n/a         115
+=====================  ==========  ==========
+
+The worst setup path of run r65 is ``s_act_tdata[127]`` at +1.8 ps, and
+``make lec_c3`` proved its netlist equal to the C3-patched RTL.
 

@@ -77,6 +77,7 @@ r61    ECO         -297.7   n/a       +3.4     n/a       0      n/a        n/a
 r62    ECO         -419.4   n/a       +3.2     n/a       0      n/a        n/a
 r63    ECO         -206.7   n/a       +3.4     n/a       0      n/a        n/a
 r64    final       -2.0     -2.9      +5.8     0         0      19,149     137,656
+r65    ECO         +1.8     0         +4.2     n/a       0      n/a        n/a
 =====  ==========  =======  ========  =======  ========  =====  =========  =======
 
 Run r01 synthesized the RTL while the lane arithmetic was still being
@@ -125,7 +126,8 @@ out. Run r51 is C2's layout; its whole sign-off is in the C2 record.
 Runs r57 to r63 are trials of revision C3 as a functional ECO on run
 r32's routed database, with the ECO's own figures as for C1. None met
 setup at SS, and run r58 failed sign-off's equivalence check. Run r64
-lays C3 out anew with C0's flow, which is C3's layout.
+lays C3 out anew with C0's flow, and run r65 repairs its setup on the
+routed database, which is C3's layout.
 
 2 Records
 =========
@@ -176,7 +178,7 @@ c2_eco.rst                 revision C2 by a metal-only ECO on C1, its map
 c3_eco.rst                 revision C3: the ECO trials on C1 and why
                            none closed, the new layout, its sign-off and
                            the clock offsets that each revision allows
-                           (runs r57 to r64)
+                           (runs r57 to r65)
 =========================  ==================================================
 
 The placed layout of run r05 is shown in ``r05_placed.png``, the routed
