@@ -480,7 +480,8 @@ for {set round 1} {$round <= $::env(C3_ROUNDS)} {incr round} {
         repair_design -slew_margin $::env(C3_SLEW_MARGIN) -cap_margin 0
     }
     # A path from a port that C3_UNBUFFER_PORTS names, short of the setup
-    # margin, loses the last hold buffer on it where the endpoint keeps
+    # margin, loses the last hold buffer on it (an HB cell, or a buffer
+    # that hold repair named) where the endpoint keeps
     # C3_UNBUFFER_HOLD_PS of hold slack at every corner. Hold repair below
     # restores any that the removal leaves short.
     set unbuffered_next {}
@@ -502,7 +503,9 @@ for {set round 1} {$round <= $::env(C3_ROUNDS)} {incr round} {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
                 set cell [$pin instance]
-                if {[string match HB* [get_property $cell ref_name]]} { set last [get_full_name $cell] }
+                if {[string match HB* [get_property $cell ref_name]] || [string match hold* [get_full_name $cell]]} {
+                    set last [get_full_name $cell]
+                }
             }
             set buffer [$block findInst $last]
             if {$last eq "" || $buffer eq "NULL"} continue
