@@ -73,12 +73,14 @@ A0          44.0 / 124.7  69.3 / 74.0   60.0 / 38.9
 B0          44.0 / 124.8  64.3 / 69.0   55.0 / 33.9
 C0          39.3 / 106.6  81.4 / 57.2   62.5 / 27.6
 C1          39.4 / 64.5   81.0 / 25.1   62.0 / 1.4
-C3          @C3SS@        @C3TT@        @C3FF@
+C3          95.9 / 118.8  75.6 / 62.2   58.7 / 26.7
 ==========  ============  ============  ============
 
 A late ``ctl_clk`` is bound at SS by setup from the ``COLS`` register to
-the west port's ready register, and at TT and FF by hold from the
-sequencer's error bits into the read data register. An early one is
+the west port's ready register in A0 to C1, and to the shape check in C3,
+and at TT and FF by hold from the sequencer's error bits into the read
+data register. C3's figures were read on the parasitics of its sign-off
+run of run r65. An early one is
 bound by hold from the shape registers into the core domain, and in C1 at
 FF by ``clear_pulse[4]`` into ``pulse_sync[5]``, which leaves 1.4 ps.
 
@@ -448,3 +450,16 @@ SS. The register arrival of core_clk at SS is C1's, 514.6 to 551.8 ps
 (mean 531.1). That of ctl_clk spans 547.9 to 553.6 ps (mean 549.1) over
 85 registers, the last being the mask's flop at the far end of its leaf,
 4.6 ps after C1's latest.
+
+10 Revision C3
+==============
+
+C3 carries C1's function and mends two faults of A0 to C2: a started
+matrix now runs with the shape of its START and judges its vector against
+that START's ``COLS``, whatever ctl resets or register writes follow (the
+specification, sections 3.4, 4.1 and 9.7). The ports, the register map,
+the latency and the throughput are C1's, and C3 reads REVISION 0x00 as
+A0 to C1 do. It is laid out anew on C0's floorplan, so its die, macros,
+supply grid and pins are C0's (``doc/pin_order_c0.csv``), and it holds no
+spare cells. Its views are not written yet.
+
