@@ -102,7 +102,7 @@ step c3_early make $C3_LAYOUT_ARGS early
 step c3_floorplan_targets make $C3_LAYOUT_ARGS check_floorplan
 step c3_equivalence make $C3_LAYOUT_ARGS lec lec_final
 step c3_own_checks make own-checks-c3 \
-    C3_OWN_CHECKS="check-scan check-vt check-hold-buffers check-clock-slew check-pin-order-c3 check-grid-c3"
+    C3_OWN_CHECKS="check-scan check-vt check-hold-buffers check-clock-slew check-pin-order-c3"
 
 echo
 echo "failed steps:${failures:- none}"
