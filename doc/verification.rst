@@ -776,7 +776,17 @@ fault, failed B (a COLS write while BUSY dropped), C (the table base
 taken from ROW_BASE when the matrix starts) and E (a vector judged
 against COLS at its first beat, or COLS kept through a ctl reset).
 
-8.3 Open points
+8.3 Equivalence
+---------------
+
+``make lec_c3`` proved the netlist of C3's repaired layout, run r65, equal
+to the C3-patched RTL (``Verdict: EQUIVALENT (exit 0)``), as ``make REV=c3
+lec lec_final`` did for the synthesized and the routed netlist of run r64.
+Sign-off's own equivalence, RTL and gate-level bench checks passed on run
+r65 (24 of 24 gate-level items). No damaged copy of C3's netlist was
+compared.
+
+8.4 Open points
 ---------------
 
 No case counts a ``tlast`` beat in the cycle in which a matrix starts,

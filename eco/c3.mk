@@ -221,7 +221,7 @@ c3: $(C3_SRC)/design.json
 # Own checks of C3
 # ----------------------------------------------------------------------
 
-C3_RUN ?= r64
+C3_RUN ?= r65
 
 # C0's pins, pin order and supply shapes stand unchanged in C3
 check-pin-order-c3:

@@ -257,3 +257,41 @@ Cells removed          n/a         115
 The worst setup path of run r65 is ``s_act_tdata[127]`` at +1.8 ps, and
 ``make lec_c3`` proved its netlist equal to the C3-patched RTL.
 
+5 Sign-off
+==========
+
+The whole sign-off of run r65, with ``--record`` (``make
+signoff-level-c3`` at commit 551a9f6, 1 h 55 min while CI shared the
+machine, peak 26.71 GB), ended as follows. Its own checks followed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1644 s
+   PASS  drc          3 of 3 items passed, 6558 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=289.9 period_ns=0.709 setup_slack_ns=0.009296
+            hold_slack_ns=0.003591 ...
+   SIGNOFF PASS gemv_slice_c3: 29 passed; not applicable: frozen, antenna,
+            rebuilt, levels, record
+
+The worst drop was 1.42% on VSS and 1.31% on VDD, and the workload drew
+289.9 mW at TT, 1.2 mW under C1. The table below gives C3 against C1's
+recorded sign-off.
+
+=======================  ==============  ==============
+Figure                   C1 (r32)        C3 (r65)
+=======================  ==============  ==============
+Setup WNS                +5.6 ps         +9.3 ps
+Hold WNS, 10 ps          +0.6 ps         +3.6 ps
+Power, workload, TT      291.1 mW        289.9 mW
+Cell area                19,182.8 um2    18,807 um2
+Synthesized cells        96,651          98,029
+Spare cells              1,350           none
+=======================  ==============  ==============
+
+The crossing slack that ``scripts/crossing_slack.tcl`` read on this run's
+parasitics matched its worst setup and hold at every corner, and gives the
+ctl_clk pin offsets of the integration notes, section 3. Not checked:
+C3's hand-off views, and the reason for the 8,836 VSS segments that its
+grid cuts otherwise than C0's (``check-grid-c3``).
+

@@ -55,3 +55,17 @@ gemv_slice_c1,setup_slack_ns,0.005644
 gemv_slice_c1,synth_cells,96651
 gemv_slice_c1,timed_endpoints,74834
 gemv_slice_c1,wire_length_um,1.16451e+06
+gemv_slice_c3,bench_group_cycles,2048
+gemv_slice_c3,cell_area_um2,18807.1
+gemv_slice_c3,core_area_um2,65621.7
+gemv_slice_c3,die_area_um2,67898.5
+gemv_slice_c3,excepted_endpoints,8
+gemv_slice_c3,exceptions,4
+gemv_slice_c3,hold_slack_ns,0.003591
+gemv_slice_c3,max_delays_ns,0.709
+gemv_slice_c3,period_ns,0.709
+gemv_slice_c3,power_mw,289.9
+gemv_slice_c3,setup_slack_ns,0.009296
+gemv_slice_c3,synth_cells,98029
+gemv_slice_c3,timed_endpoints,75026
+gemv_slice_c3,wire_length_um,1.13729e+06
