@@ -194,7 +194,7 @@ copied x1 gates on paths that C1's placement had timed within 40 ps, and
 every run above left one of them 100 to 650 ps short. Run r64 therefore
 lays C3 out anew from its patched RTL with C0's floorplan, settings,
 scripts and constraints (``make c3``, which runs the flow with ``REV=c3``
-under ``build/c3/flow``). Synthesis gave 98,073 cells. The table below
+under ``build/c3/flow``). Synthesis gave 98,029 standard cells. The table below
 gives the flow's figures of run r64 against C0's run r22 (the runs
 table), setup at SS and hold with 10 ps of uncertainty.
 
