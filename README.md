@@ -77,6 +77,26 @@ hold at FF, with extracted parasitics and 5% on-chip variation.
 | Macros | 44 | 44 | synthesis |
 | Power on the workload, TT | estimate | 291.1 mW | sign-off, power |
 
+The table below gives C3 against the same targets, from its sign-off of
+run r65 at commit 551a9f6 (`runs/c3_eco.rst`), with C1's limits.
+
+| Target | C3 limit | C3 (r65) | Source |
+|---|---|---|---|
+| Setup WNS, func and shift, all corners | at least 0 | +9.3 ps | sign-off, slack |
+| Hold, every corner and mode | met with 10 ps | +3.6 ps | sign-off, slack |
+| Max transition on data nets | 90 ps | met | sign-off, electrical |
+| SLVT share of cells | at most 28% | 8.8% | `make own-checks-c3` (check-vt) |
+| Hold buffers, share of cell area | under 7% | 1.51% | `make own-checks-c3` (check-hold-buffers) |
+| Latency, last index read to result beat | at most 16 cycles | 15 cycles | `make own-checks-c3` (check-latency) |
+| Cycles per 8-row group, 8,192 columns | 2,048 | 2,048 | testbench workload |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.42% | sign-off, ir; `make own-checks-c3` |
+| Clock-tree pin slew, every corner and mode | 60 ps | 49.1 ps (SS) | `make own-checks-c3` (check-clock-slew) |
+| Die area (locked goal) | at most 67,900 um2 | 67,898.5 um2 | sign-off, goals |
+| Pins and pin order, M7 feed points | C0's | equal | `make own-checks-c3` (check-pin-order-c3, check-feeds) |
+| Equivalence with the C3-patched RTL | proved | proved | `make lec_c3`; sign-off, equiv |
+| Synthesized cells of the patched RTL | about 82,000 | 98,029 standard cells | synthesis |
+| Power on the workload, TT | estimate | 289.9 mW | sign-off, power |
+
 The cell count misses the estimate by 19% (21% for C0, whose synthesis
 takes B0's constraints). C1's synthesis of the patched RTL with C0's
 settings and constraints gives 96,651 cells, 18% over and 2,452 fewer
@@ -106,6 +126,18 @@ build at commit 431c8e8, which declares release 1.2, gave SIGNOFF PASS
 for all four with every planted fault caught and every figure within the
 record, and the own checks passed again. `runs/c1_signoff.rst` records
 both runs. `signoff/pending` is empty.
+
+Revision C3 mends two faults that every revision from A0 to C2 keeps, and
+which the release notes list as known limits: a ctl reset or a write of
+`COLS` while `BUSY` hung a started matrix at its vector's length check,
+and a START taken at the third ctl_clk edge of a ctl reset started a
+matrix of zero size. It is C1's function with `eco/c3/rtl.patch` and its
+bench cases (`eco/c3/tb.patch`), laid out anew with C0's flow (`make c3`,
+run r64) and its setup repaired on the routed database (run r65). Its whole sign-off with `--record` (`make signoff-level-c3` at commit 551a9f6, 1 h 55 min while CI shared the machine, peak 26.71 GB) gave SIGNOFF PASS for `gemv_slice_c3`, with setup +9.3 ps and hold +3.6 ps, and added its figures to `runs/signoff.csv`; its own checks passed. Its supply grid is drawn afresh by C0's script, and 8,836 of C0's 67,626 VSS segments are cut otherwise (not analysed); its M7 feed points are C0's.
+C3 holds none of C1's spare cells, is not part of a release, and reads
+REVISION 0x00 as A0 to C1 do. The functional ECO on C1's database that
+runs r57 to r63 tried first (`make c3-eco`, outside `make signoff` and
+CI) rebuilds run r63 at commit 04b70a1.
 
 Revision C2, a metal-only ECO on C1 that adds `SAT_MASK` (CTRL bit 2) and
 `REVISION` (ID bits 15 to 8, 0xC2) with C1's spare cells, is not signed
