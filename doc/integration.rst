@@ -460,6 +460,7 @@ that START's ``COLS``, whatever ctl resets or register writes follow (the
 specification, sections 3.4, 4.1 and 9.7). The ports, the register map,
 the latency and the throughput are C1's, and C3 reads REVISION 0x00 as
 A0 to C1 do. It is laid out anew on C0's floorplan, so its die, macros,
-supply grid and pins are C0's (``doc/pin_order_c0.csv``), and it holds no
-spare cells. Its views are not written yet.
+M7 supply feed points and pins are C0's (``doc/pin_order_c0.csv``); its
+supply grid is drawn by C0's script on its own placement, so its segments
+are not C0's. It holds no spare cells. Its views are not written yet.
 

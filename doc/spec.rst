@@ -1082,9 +1082,10 @@ Revision C3 gives a started matrix the shape of its START (4.1) and judges
 its vector against that shape's ``COLS`` (3.4), on top of C1's function.
 Its RTL is C1's patched RTL with a second patch applied to the copy, and
 it is laid out anew with C0's floorplan, settings, scripts and
-constraints, so its outline, macros, pins and supply grid are C0's. It
-holds none of C1's spare cells, which C1's ECO added. C2's mask and
-revision field are not part of C3.
+constraints, so its outline, macros, pins and M7 supply feed points are
+C0's. Its supply grid is drawn by C0's script on its own placement, so
+its segments are not C0's. It holds none of C1's spare cells, which
+C1's ECO added. C2's mask and revision field are not part of C3.
 
 The change adds 48 flops on core_clk, 37 in the sequencer and 11 in the
 activation buffer. The table below lists them.

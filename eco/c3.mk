@@ -223,7 +223,7 @@ c3: $(C3_SRC)/design.json
 
 C3_RUN ?= r65
 
-# C0's pins, pin order and supply shapes stand unchanged in C3
+# C0's pins and pin order stand unchanged in C3
 check-pin-order-c3:
 	@$(call need_file,check-pin-order-c3,$(C3_LAYOUT).def)
 	@mkdir -p $(CHECKS)
@@ -242,9 +242,8 @@ check-grid-c3:
 # The checks of C0 run on C3's layout, constraints, patched RTL and
 # sign-off report: A0's set, the floorplan and scan targets at C0's
 # settings, the feed points of C3's configuration, and the pins against
-# C0's. C3's grid is drawn afresh by C0's script, and check-grid-c3 found
-# 8,836 of C0's 67,626 VSS segments cut otherwise, so it is not one of
-# them.
+# C0's. C3's supply grid is drawn by C0's script on its own placement, so
+# its segments are not C0's and check-grid-c3 is not one of them.
 C3_SIGNOFF_REPORT ?= build/signoff/$(TOP)_c3/report.json
 C3_OWN_CHECKS     := check-latency check-scan check-vt check-hold-buffers check-clock-slew check-ir-share \
                      check-pin-order-c3

@@ -133,7 +133,7 @@ which the release notes list as known limits: a ctl reset or a write of
 and a START taken at the third ctl_clk edge of a ctl reset started a
 matrix of zero size. It is C1's function with `eco/c3/rtl.patch` and its
 bench cases (`eco/c3/tb.patch`), laid out anew with C0's flow (`make c3`,
-run r64) and its setup repaired on the routed database (run r65). Its whole sign-off with `--record` (`make signoff-level-c3` at commit 551a9f6, 1 h 55 min while CI shared the machine, peak 26.71 GB) gave SIGNOFF PASS for `gemv_slice_c3`, with setup +9.3 ps and hold +3.6 ps, and added its figures to `runs/signoff.csv`; its own checks passed. Its supply grid is drawn afresh by C0's script, and 8,836 of C0's 67,626 VSS segments are cut otherwise (not analysed); its M7 feed points are C0's.
+run r64) and its setup repaired on the routed database (run r65). Its whole sign-off with `--record` (`make signoff-level-c3` at commit 551a9f6, 1 h 55 min while CI shared the machine, peak 26.71 GB) gave SIGNOFF PASS for `gemv_slice_c3`, with setup +9.3 ps and hold +3.6 ps, and added its figures to `runs/signoff.csv`; its own checks passed. Its supply grid is drawn by C0's script on its own placement, so its segments are not C0's; its M7 supply feed points are.
 C3 holds none of C1's spare cells, is not part of a release, and reads
 REVISION 0x00 as A0 to C1 do. The functional ECO on C1's database that
 runs r57 to r63 tried first (`make c3-eco`, outside `make signoff` and
